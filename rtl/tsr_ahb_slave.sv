@@ -70,7 +70,7 @@ module tsr_ahb_slave (
   assign local_addr = word;
   assign size_ok = (hsize == 3'd2) & (haddr[1:0] == 2'd0);
   assign hit_local = (word[9:1] == 9'h000);
-  assign hit_dsp = ((word >= 10'h040) && (word <= 10'h04A)) || ((word[9:5] == 5'b00100) && !word[2]);
+  assign hit_dsp = ((word >= 10'h040) && (word <= 10'h04A)) || ((word[9:5] == 5'b00100) && (!word[2] || (word[2:0] == 3'd4)));
   assign hit_fe = (word[9:1] == 9'h060);
   assign hit_rp = (word[9:2] == 8'h40);
   assign hit_remote = {hit_rp, hit_fe, hit_dsp};

@@ -36,6 +36,18 @@ module tsr_bank
   localparam int TAG_W = HYP_W + 2;
   localparam int STREAM_DELAY = 6;                // buffer read 2, rotator 2, requantizer 2
 
+  // RESET
+  // The bank releases its reset on its own clock tree, so recovery is timed
+  // inside the level and not across the difference in insertion delay
+  logic bank_rst_n;
+
+  tsr_reset_sync u_reset_sync (
+    .clk(clk_dsp),
+    .rst_n_in(rst_dsp_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(bank_rst_n)
+  );
+
   // INPUT STAGE
   logic                        sample_valid;
   logic [FFT_LOG2-1:0]         sample_index;
@@ -47,7 +59,7 @@ module tsr_bank
 
   tsr_bank_input u_input (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .bb_valid(bb_valid),
     .bb_index(bb_index),
     .bb_data(bb_data),
@@ -72,7 +84,7 @@ module tsr_bank
 
   tsr_bank_registers u_registers (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .write_valid(write_valid),
     .write_addr(write_addr),
     .write_data(write_data),
@@ -92,7 +104,7 @@ module tsr_bank
 
   tsr_bank_buffer u_buffer (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .sample_valid(sample_valid),
     .sample_index(sample_index),
     .sample_data(sample_data),
@@ -120,7 +132,7 @@ module tsr_bank
     .TAG_W(TAG_W)
   ) u_sequencer (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .swap(sample_swap),
     .fill_half(fill_half),
     .active_base(active_base),
@@ -155,7 +167,7 @@ module tsr_bank
     .PHASE_W(PHASE_W)
   ) u_nco (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .advance(reading),
     .rate(rate),
     .phase(phase)
@@ -163,7 +175,7 @@ module tsr_bank
 
   tsr_bank_sine u_sine (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .phase(phase),
     .blank(blank),
     .sine(sine),
@@ -172,7 +184,7 @@ module tsr_bank
 
   tsr_bank_rotator u_rotator (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .sample(read_data),
     .sine(sine),
     .cosine(cosine),
@@ -182,7 +194,7 @@ module tsr_bank
 
   tsr_bank_requantizer u_requantizer (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .x(rotated_x),
     .y(rotated_y),
     .shift(block_shift),
@@ -196,8 +208,8 @@ module tsr_bank
   logic [STREAM_DELAY-1:0]     valid_delay;
   logic [STREAM_DELAY-1:0]     first_delay;
 
-  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
-    if (!rst_dsp_n) begin
+  always_ff @(posedge clk_dsp or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       valid_delay <= '0;
       first_delay <= '0;
     end else begin
@@ -218,7 +230,7 @@ module tsr_bank
     .TAG_W(TAG_W)
   ) u_fft (
     .clk(clk_dsp),
-    .rst_n(rst_dsp_n),
+    .rst_n(bank_rst_n),
     .scan_en(scan_en),
     .in_valid(valid_delay[STREAM_DELAY-1]),
     .in_first(first_delay[STREAM_DELAY-1]),
@@ -244,7 +256,7 @@ module tsr_bank
     .TAG_W(TAG_W)
   ) u_peak (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .bin_valid(bin_valid),
     .bin_first(bin_first),
     .bin_tag(bin_tag),
@@ -263,7 +275,7 @@ module tsr_bank
     .TAG_W(TAG_W)
   ) u_result (
     .clk_dsp(clk_dsp),
-    .rst_dsp_n(rst_dsp_n),
+    .rst_dsp_n(bank_rst_n),
     .done(done),
     .done_tag(done_tag),
     .peak(peak),

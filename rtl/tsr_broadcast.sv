@@ -24,6 +24,7 @@ module tsr_broadcast
 
   // MERGE
   output logic                           block_start,
+  output logic                           block_last,  // block register: swap loads at the next edge
   output logic [BANKS-1:0]               block_mask
 );
 
@@ -32,7 +33,6 @@ module tsr_broadcast
   logic                block_valid;
   logic [FFT_LOG2-1:0] block_index;
   logic [31:0]         block_data;
-  logic                block_last;
 
   // Samples read before the domain is live are dropped, so a bank that leaves
   // reset on its own synchronizer never misses the first sample of a block.

@@ -1,4 +1,4 @@
-// Turns register writes into bank configuration writes and keeps each bank's pending set for read-back.
+// Turns register writes into bank configuration writes and mirrors each bank's register sets for read-back.
 module tsr_config_sequencer
   import tsr_pkg::*;
 (
@@ -8,12 +8,14 @@ module tsr_config_sequencer
   input  logic                          write,
   input  logic [9:0]                    addr,        // word address
   input  logic [31:0]                   wdata,
+  input  logic                          block_last,  // swap issued at this edge, level with cfg_valid
   output logic [BANKS-1:0]              cfg_valid,
   output logic [2:0]                    cfg_addr,
   output logic [31:0]                   cfg_data,
   output logic [BANKS-1:0][31:0]        pending_base,
   output logic [BANKS-1:0][31:0]        pending_step,
-  output logic [BANKS-1:0][COUNT_W-1:0] pending_count
+  output logic [BANKS-1:0][COUNT_W-1:0] pending_count,
+  output logic [BANKS-1:0][31:0]        set_block
 );
 
   localparam logic [9:0] WORD_SHIFT = 10'h041;
@@ -24,6 +26,8 @@ module tsr_config_sequencer
   logic [1:0]           field;
   logic [2:0]           field_addr;
   logic [COUNT_W-1:0]   count_limited;
+  logic [BANKS-1:0]     staged_valid;
+  logic [31:0]          block_number;
 
   // DECODE
   // Bank registers sit at word 0x80 + 8b + field, field 0..3 for RATE_BASE,
@@ -74,6 +78,34 @@ module tsr_config_sequencer
         end
         if (cfg_valid[b] && (cfg_addr == CFG_COUNT)) begin
           pending_count[b] <= count_limited;
+        end
+      end
+    end
+  end
+
+  // STAGED AND ACTIVE SETS
+  // The request register and block_last are loaded into the launch registers
+  // at the same edge, so the bank sees them in the same order. A commit in the
+  // swap's cycle lands after the swap, as in the bank, and stays staged for the
+  // next one. set_block records the number of the first block that each bank
+  // searches with its active set, which is the sequence number of its report.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= '0;
+      block_number <= '0;
+      set_block <= '0;
+    end else begin
+      if (block_last) begin
+        block_number <= block_number + 1'b1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (block_last && staged_valid[b]) begin
+          set_block[b] <= block_number;
+        end
+        if (cfg_valid[b] && (cfg_addr == CFG_COMMIT)) begin
+          staged_valid[b] <= 1'b1;
+        end else if (block_last) begin
+          staged_valid[b] <= 1'b0;
         end
       end
     end

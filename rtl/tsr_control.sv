@@ -187,6 +187,8 @@ module tsr_control
   logic [BANKS-1:0][31:0]        pending_base;
   logic [BANKS-1:0][31:0]        pending_step;
   logic [BANKS-1:0][COUNT_W-1:0] pending_count;
+  logic [BANKS-1:0][31:0]        set_block;
+  logic                          block_last;
 
   tsr_register_port u_register_port_dsp (
     .clk(clk_dsp),
@@ -220,7 +222,8 @@ module tsr_control
     .trk_accel(trk_accel),
     .pending_base(pending_base),
     .pending_step(pending_step),
-    .pending_count(pending_count)
+    .pending_count(pending_count),
+    .set_block(set_block)
   );
 
   tsr_config_sequencer u_config_sequencer (
@@ -230,12 +233,14 @@ module tsr_control
     .write(held_write),
     .addr(held_addr),
     .wdata(held_wdata),
+    .block_last(block_last),
     .cfg_valid(cfg_req_valid),
     .cfg_addr(cfg_req_addr),
     .cfg_data(cfg_req_data),
     .pending_base(pending_base),
     .pending_step(pending_step),
-    .pending_count(pending_count)
+    .pending_count(pending_count),
+    .set_block(set_block)
   );
 
   // CLK_FE REGISTERS
@@ -362,6 +367,7 @@ module tsr_control
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .block_start(block_start),
+    .block_last(block_last),
     .block_mask(block_mask)
   );
 

@@ -25,7 +25,8 @@ module tsr_registers_dsp
   input  logic [31:0]                   trk_accel,
   input  logic [BANKS-1:0][31:0]        pending_base,
   input  logic [BANKS-1:0][31:0]        pending_step,
-  input  logic [BANKS-1:0][COUNT_W-1:0] pending_count
+  input  logic [BANKS-1:0][COUNT_W-1:0] pending_count,
+  input  logic [BANKS-1:0][31:0]        set_block
 );
 
   localparam logic [9:0] WORD_CTRL = 10'h040;
@@ -79,7 +80,8 @@ module tsr_registers_dsp
   end
 
   // READ MUX
-  // Bank registers sit at word 0x80 + 8b + field; COMMIT reads as zero.
+  // Bank registers sit at word 0x80 + 8b + field; COMMIT reads as zero and
+  // SET_BLOCK sits at field 4.
   always_comb begin
     rdata = '0;
     case (addr)
@@ -102,6 +104,9 @@ module tsr_registers_dsp
             2'd2: rdata = 32'(pending_count[bank]);
             default: rdata = '0;
           endcase
+        end
+        if ((addr[9:5] == 5'b00100) && (addr[2:0] == 3'd4)) begin
+          rdata = set_block[bank];
         end
       end
     endcase

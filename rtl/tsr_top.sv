@@ -194,7 +194,7 @@ module tsr_top
 
   tsr_bank u_bank0 (
     .clk_dsp(dsp_clk),
-    .rst_dsp_n(dsp_rst_n),
+    .rst_dsp_n(rst_dsp_n),
     .bb_valid(bb_valid[0]),
     .bb_index(bb_index[0]),
     .bb_data(bb_data[0]),
@@ -217,7 +217,7 @@ module tsr_top
 
   tsr_bank u_bank1 (
     .clk_dsp(dsp_clk),
-    .rst_dsp_n(dsp_rst_n),
+    .rst_dsp_n(rst_dsp_n),
     .bb_valid(bb_valid[1]),
     .bb_index(bb_index[1]),
     .bb_data(bb_data[1]),
@@ -240,7 +240,7 @@ module tsr_top
 
   tsr_bank u_bank2 (
     .clk_dsp(dsp_clk),
-    .rst_dsp_n(dsp_rst_n),
+    .rst_dsp_n(rst_dsp_n),
     .bb_valid(bb_valid[2]),
     .bb_index(bb_index[2]),
     .bb_data(bb_data[2]),
@@ -263,7 +263,7 @@ module tsr_top
 
   tsr_bank u_bank3 (
     .clk_dsp(dsp_clk),
-    .rst_dsp_n(dsp_rst_n),
+    .rst_dsp_n(rst_dsp_n),
     .bb_valid(bb_valid[3]),
     .bb_index(bb_index[3]),
     .bb_data(bb_data[3]),

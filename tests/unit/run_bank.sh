@@ -10,7 +10,7 @@ mkdir -p "$BUILD"
 # BUILD
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module bank_tb --Mdir "$BUILD" -o bank_tb \
-  rtl/tsr_pkg.sv rtl/tsr_sram_2p.sv rtl/tsr_clock_gate.sv rtl/tsr_bank*.sv $FFT_SOURCES \
+  rtl/tsr_pkg.sv rtl/tsr_sram_2p.sv rtl/tsr_clock_gate.sv rtl/tsr_reset_sync.sv rtl/tsr_bank*.sv $FFT_SOURCES \
   tests/unit/kit_cells.sv \
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
