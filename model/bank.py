@@ -1,9 +1,19 @@
 import math
+import os
+import re
 
 import fft
 
+
+def package_log2():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    with open(os.path.join(root, "rtl", "tsr_pkg.sv")) as handle:
+        match = re.search(r"FFT_LOG2\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
+
+
 # SIZES
-FFT_LOG2 = 8
+FFT_LOG2 = package_log2()
 FFT_LEN = 1 << FFT_LOG2
 FRAME_GAP = 16
 FRAME_CYCLES = FFT_LEN + FRAME_GAP

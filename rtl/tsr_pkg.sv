@@ -2,7 +2,7 @@
 package tsr_pkg;
 
   // FFT AND BLOCK
-  localparam int FFT_LOG2 = 8;                        // transform and block length 2**FFT_LOG2
+  localparam int FFT_LOG2 = 7;                        // transform and block length 2**FFT_LOG2
   localparam int FFT_LEN = 1 << FFT_LOG2;
   localparam int FFT_IN_W = 8;                        // requantized I and Q
   localparam int FFT_OUT_W = FFT_IN_W + FFT_LOG2 + 1; // one bit a stage and one guard bit

@@ -56,8 +56,9 @@ def clip16(value):
 
 
 def blocks(rng):
-    tone_step = 1 << 20
-    tone_base = 3 << 20
+    # a step of 16 bins of sweep per frame at any FFT length
+    tone_step = 1 << (36 - 2 * bank.FFT_LOG2)
+    tone_base = 3 * tone_step
     tone_rate = (tone_base + 2 * tone_step) & MASK32
     return [
         # nothing configured yet, so a null result

@@ -48,7 +48,7 @@ module merge_tb;
     logic [31:0] peak;
     logic [31:0] mean;
     logic [9:0]  hyp;
-    logic [7:0]  bin;
+    logic [FFT_LOG2-1:0] bin;
   } result_t;
 
   typedef struct {
@@ -91,7 +91,7 @@ module merge_tb;
     r.peak = peak;
     r.mean = $urandom;
     r.hyp = 10'(results.size());
-    r.bin = 8'($urandom);
+    r.bin = FFT_LOG2'($urandom);
     results.push_back(r);
     result_at[cycle][bank] = results.size();
     bank_free[bank] = cycle + 8;

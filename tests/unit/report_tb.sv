@@ -81,7 +81,7 @@ module report_tb;
     for (int k = 0; k < CANDIDATES; k++) begin
       p[k + 1] = '0;
       if (list_entry_valid[k]) begin
-        p[k + 1] = {list_peak[k], 1'b1, 1'b0, list_bank[k], 2'd0, list_hyp[k], 7'd0, 1'b0, list_bin[k]};
+        p[k + 1] = {list_peak[k], 1'b1, 1'b0, list_bank[k], 2'd0, list_hyp[k], 7'd0, 9'(list_bin[k])};
       end
     end
     p[9] = {track_freq, track_rate};
