@@ -1,0 +1,188 @@
+Design review
+=============
+
+Each finding was shown on the plan with a concrete failing case, and the plan
+was fixed before design work. R1 to R16 are findings against the first plan.
+R17 to R19 are findings against the reset, configuration and merge rules that
+those fixes introduced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - In shift, ``scan_clk`` reached top flops through unequal functional
+       trees (``clk_dsp`` about 3.0 ns, ``hclk`` about 1.2 ns). The crossings
+       stay timed in shift, so about 280 ``hclk`` to ``clk_dsp`` paths became
+       same-clock hold paths near -1.6 ns, and the scan port registers spread
+       1.8 ns.
+     - serious
+     - The four top trees are built to one insertion delay, 2.4 to 3.0 ns;
+       bank chains enter through a lockup latch and leave through a top flop,
+       so every scan port register is a top register.
+     - signoff timing in shift at both levels; skew script in shift; hold
+       repair by cause
+   * - R2
+     - The later FFT delays move only on a push, so the second half of a
+       block's last spectrum left with the next block's first frame, about
+       22,000 cycles late at COUNT 1,024, and never if samples stopped.
+     - serious
+     - One flush frame of zeros after the last hypothesis, with no result;
+       the merge list is double-buffered.
+     - bench run ``report`` (samples stop after one block, every last result
+       reaches the list); run ``count`` (COUNT 1,024 reported within one
+       block time); FFT unit bench (last frame complete after the flush)
+   * - R3
+     - Enabling bank 3 during block k made list k wait for a bank that first
+       reports in block k+1, and a retune written as RATE_BASE, swap,
+       RATE_STEP ran one block with a mixed set.
+     - serious
+     - Pending bank registers take effect together at the swap after a
+       COMMIT; the enable mask is latched with each block at its swap.
+     - bench run ``config`` (mask changed in mid-block, retune with a swap
+       between RATE_BASE and RATE_STEP)
+   * - R4
+     - ``rst_fe_n`` alone moved the FIFO write pointer from Gray 0101 to 0000
+       while the read side held 6, so the read side could see 0001 or 0100,
+       read stale words and shift every later swap. A write into a domain in
+       reset was never acknowledged, and a packet cut by a reset had no
+       ``tlast``.
+     - serious
+     - A reset of either side clears both sides of each crossing, released
+       through a synchronizer in each clock; an access to a domain in reset
+       gets ERROR; ``tvalid`` is low in reset; report packets carry a sequence
+       number; each reset has a minimum length.
+     - bench runs ``resets`` (each reset alone in mid-traffic, minimum
+       lengths from a random start, alone and together), ``sweep`` (resets
+       across the cycles of the sample crossing) and ``registers`` (access in
+       the first cycle after each reset); top-control unit bench
+   * - R5
+     - The fabric releases ``hresetn`` after edge k and may issue a NONSEQ at
+       k+1. Behind a two-flop synchronizer the slave was still in reset at
+       k+1 and lost the write.
+     - serious
+     - ``hresetn`` resets the slave directly and is timed as an ``hclk``
+       input.
+     - bench run ``registers``; top-control unit bench (access in the first
+       cycle after ``hresetn``, minimum-length and short)
+   * - R6
+     - A bank with COUNT 0 sent no ``res_last``, so the list never closed and
+       no report was sent; a count above 1,024 wrapped ``res_hyp``.
+     - serious
+     - Exactly one ``res_last`` result per bank and block, a null result at
+       COUNT 0; COUNT is limited to 1,024 when written.
+     - bench run ``count`` (COUNT 0, 1 and 1,024, and a write of 5,000)
+   * - R7
+     - A clipped tone has corner samples of magnitude 181 and reaches
+       256 x 181 = 46,341 in one component (41,556 at bin 65), beyond a 16-bit
+       output, so the peak wrapped and the wrong rate ranked first.
+     - serious
+     - One guard bit, 17-bit output; the power stays below 2^32.
+     - FFT unit bench (clipped tones at bins 0, 1, 65, 128 and 255); bench
+       run ``clip``
+   * - R8
+     - Only the newest end of the window was guarded. A full-window replay
+       stalled by ``rp_tready`` for about 20 us while recording had its
+       oldest word overwritten, jumped 82 ms unflagged, and both ports could
+       meet on one address. The window was given as 82 ms, not 81.92 ms.
+     - serious
+     - Every beat is checked against the synchronized write pointer with a
+       guard of 4 beats at both ends; a failing beat ends the packet with
+       overrun counted; frozen replay covers all 8,192 samples.
+     - bench run ``recorder`` (full-window replay with a long stall while
+       recording, newest-end guard, frozen replay of all 8,192 samples);
+       recorder unit bench
+   * - R9
+     - The plan quoted the SRAM address hold (0.85 ns slow) for every input;
+       DIN needs 1.03 ns slow and 0.40 ns fast.
+     - minor
+     - One delay cell per driven SRAM input budgeted; bit masks tied high.
+     - hold repair by cause
+   * - R10
+     - A 0.5 ns SRAM clock lead put SRAM pins outside the 0.6 ns skew window,
+       which SRAM pins count in.
+     - minor
+     - SRAM pins count; lead at most 0.3 ns; hold closed with delay cells.
+     - skew script with SRAM pins listed
+   * - R11
+     - The plan assumed signoff does not measure skew and latency. It does,
+       but for one level's own registers, without SRAM clock pins and
+       without the banks' flops at the top.
+     - minor
+     - The project's scripts measure skew with SRAM pins and flat insertion
+       to bank flops.
+     - those scripts, each seen to fail once on a bad input
+   * - R12
+     - The falling-edge capture argument had setup and hold reversed.
+     - minor
+     - Corrected: setup has T/2 plus the skew, hold T/2 less it; the scheme
+       stays for its margin at every corner.
+     - signoff timing of ``bb_`` and ``cfg_`` at all corners; flat timing
+   * - R13
+     - At real slews and loads, clock to DOUT is about 6.65 ns (512x32) and
+       7.47 ns (1024x32), not the figures in the budget table.
+     - minor
+     - Budgets recomputed, 1.27 ns and 1.86 ns; both close.
+     - placed and signoff timing
+   * - R14
+     - A first-stage read at w - 128 plus the macro's read register gives a
+       delay of 129 or 130.
+     - minor
+     - The read runs behind the write by the delay less the loop's register
+       stages; the memory is at least twice the delay deep.
+     - FFT unit bench against the model
+   * - R15
+     - A swap exchanged the halves at once, so the transform in flight read
+       part of the new block.
+     - minor
+     - Each transform latches its read half at its start.
+     - bench run ``clip`` (next swap during hypothesis 2)
+   * - R16
+     - During a fade P grew without bound; Newton-Raphson from a fixed seed
+       diverged once S x0 > 2; with R = 0 the reciprocal overflowed.
+     - minor
+     - Leading-zero normalization before the iteration; P halved as a whole
+       while a diagonal element exceeds TRK_PMAX, so its correlations are
+       kept; a floor on R; every number format specified.
+     - tracker unit bench, sequence ``fade``; bench run ``fade``
+   * - R17
+     - ``rst_fe_n`` alone cleared the FIFO's read pointer and synchronized
+       write pointer in ``clk_dsp`` asynchronously while the block counter
+       there ran on, so "not empty" could pulse and the counter take a
+       partial increment (127 to 255), giving an early ``bb_swap``.
+       ``hresetn`` likewise cleared held write data while a live ``clk_dsp``
+       register was loading it.
+     - serious
+     - Assertion is synchronized into the far domain as well as release;
+       each side first stops using the crossing, and only then are pointers,
+       handshakes and held data cleared on both sides; the sequence is part
+       of each reset's minimum length.
+     - bench run ``sweep`` (``rst_fe_n`` and ``rst_dsp_n`` swept across the
+       FIFO transfer, swaps checked); top-control unit bench, which flags any
+       Gray pointer copy that changes by more than one bit
+   * - R18
+     - The top and a bank could apply different rate sets to one block: a
+       COMMIT followed by a pending write before the swap, or a COMMIT within
+       a cycle or two of ``bb_swap``.
+     - serious
+     - COMMIT takes a snapshot that later pending writes cannot change;
+       ``cfg_`` and ``bb_`` have equal depth; the top takes its copy of each
+       block's settings (the enable mask) at the cycle in which the banks see
+       the swap; a write in the swap's cycle lands after the swap.
+     - bench run ``config`` (a pending write after COMMIT; COMMIT swept
+       across the cycles around a swap)
+   * - R19
+     - The merge ranked raw peak powers from banks that could use different
+       requantizer shifts for one block, so a real tone in one bank could
+       rank below noise in another.
+     - serious
+     - SHIFT is one top-level register written to all four banks in one
+       cycle and applied by all at the same swap, outside the per-bank
+       COMMIT.
+     - bench run ``shift`` (SHIFT written in mid-block and swept across the
+       cycles around a swap, all banks against the model)

@@ -1,0 +1,1163 @@
+Keighley-TSR plan
+=================
+
+Keighley-TSR searches the relay receiver's decimated channel for the lander's
+multiple-frequency-shift tones during entry, descent and landing, and records
+the same channel for the decoder. Samples arrive as 16-bit I and Q at 100 ksps
+on ``clk_fe``. The top cuts them into blocks of N = 256 samples (2.56 ms) and
+broadcasts every block to four identical search banks. A bank dechirps the
+block for one Doppler-rate hypothesis at a time, takes an N-point FFT and
+reports the strongest bin and the mean power of each spectrum. The top merges
+the eight strongest candidates of each block, runs a three-state Kalman
+tracker on them and sends one report packet per block on an AXI4-Stream. Beside
+the search, the top keeps the last 8,192 samples as 8-bit I and Q and replays
+them on request over a second AXI4-Stream. Registers sit behind a 32-bit
+AHB-Lite slave.
+
+We build it in IHP SG13G2 in two levels:
+
+- ``tsr_bank``, hardened once and placed four times (``u_bank0`` to
+  ``u_bank3``)
+- ``tsr_top``, which holds the banks, the four recorder memories and all logic
+  that the banks share
+
+The limits of each level are the specification's and stand in
+``signoff/tsr_bank.limits.toml`` and ``signoff/tsr_top.limits.toml``. Ports,
+registers and everything else seen from outside are specified in the
+Keighley-TSR interface. This document gives the design behind them, its
+floorplan and clocking, and the sizes and margins derived from them.
+
+Sizes
+-----
+
+The FFT length sets the size of almost everything in a bank. It is
+N = 2^FFT_LOG2 in ``rtl/tsr_pkg.sv``, planned at 256 and accepted from 128 to
+512 after the first synthesis. The block length equals N, the block buffer is
+2N deep and the first FFT stage delays N/2 samples in a memory at least twice
+that deep. A transform occupies FRAME_CYCLES = N + 16 cycles, and a block with
+the largest count needs 1,024 hypothesis frames and one flush frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT_LOG2
+     - 7
+     - 8 (planned)
+     - 9
+   * - block length and time
+     - 128, 1.28 ms
+     - 256, 2.56 ms
+     - 512, 5.12 ms
+   * - block buffer
+     - 256x32
+     - 512x32
+     - 1024x32
+   * - first-stage delay memory
+     - 256x32 (delay 64)
+     - 256x32 (delay 128)
+     - 512x32 (delay 256)
+   * - FRAME_CYCLES
+     - 144
+     - 272
+     - 528
+   * - clk_dsp cycles per block
+     - 150,400
+     - 300,800
+     - 601,600
+   * - cycles for 1,024 + 1 frames
+     - 147,600
+     - 278,800
+     - 541,200
+   * - margin
+     - 1.9%
+     - 7.3%
+     - 10.0%
+   * - FFT output width
+     - 16
+     - 17
+     - 18
+
+The cycles per block are the block time at 117.5 MHz (2.56 ms x 117.5 MHz =
+300,800). The last result of a block with COUNT = 1,024 leaves
+3 + 1,023 x 272 + 555 = 278,814 cycles after its swap (see Peak and mean), so
+it completes with 21,986 cycles to spare. At 128 the margin is thin but positive; at
+512 the memories grow by one macro size each.
+
+Clocks and modes
+----------------
+
+All clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty (3%)
+     - clocks
+   * - ``clk_dsp``
+     - SoC clock generator
+     - 8.51 ns (117.5 MHz)
+     - 0.256 ns
+     - banks, broadcast, merge, tracker, report
+   * - ``clk_fe``
+     - front end
+     - 25.0 ns
+     - 0.75 ns
+     - sample capture, recorder writes
+   * - ``clk_rp``
+     - decoder fabric
+     - 10.0 ns
+     - 0.30 ns
+     - recorder reads, replay
+   * - ``hclk``
+     - fabric
+     - 20.0 ns
+     - 0.60 ns
+     - AHB-Lite slave
+   * - ``scan_clk``
+     - tester
+     - 40.0 ns
+     - 1.20 ns
+     - every flop, shift mode only
+
+Hold uncertainty is 50 ps for every clock. Setup is timed at the slow corner
+(1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with 5%
+derates early and late on cells and nets.
+
+There are two modes:
+
+- ``func``: ``scan_mode`` and ``scan_en`` are 0 and every functional clock
+  runs.
+- ``shift``: ``scan_mode`` and ``scan_en`` are 1. A ``tsr_clock_mux`` at the
+  root of each functional tree of the top (``clk_dsp``, ``clk_fe``,
+  ``clk_rp``, ``hclk``) selects ``scan_clk``. The bank has no multiplexer of
+  its own and takes ``scan_clk`` through the top's ``clk_dsp`` tree.
+
+The functional crossings stay timed in shift, because the D-pin checks of a
+scan flop carry no scan-enable condition. That is why the four top trees are
+built to one insertion delay (see Clock trees).
+
+The crossings between the functional clocks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what crosses
+     - how
+   * - ``clk_fe``
+     - ``clk_dsp``
+     - samples
+     - 8-word FIFO with Gray pointers
+   * - ``clk_fe``
+     - ``clk_rp``
+     - recorder write pointer, record enable
+     - Gray word pointer, two-flop synchronizers
+   * - ``hclk``
+     - ``clk_dsp``, ``clk_fe``, ``clk_rp``
+     - register accesses
+     - request and acknowledge handshake with held address and data
+   * - ``clk_dsp``, ``clk_fe``, ``clk_rp``
+     - ``hclk``
+     - in-reset state of each domain
+     - two-flop synchronizers
+   * - each side of a crossing
+     - the other side
+     - state of the crossing's reset sequencer
+     - 2-bit Gray state, two-flop synchronizers
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+the shorter of its two periods, with ``set_false_path -hold``. For a Gray
+pointer the bound keeps the skew between its bits below one source period, so
+the far side never sees two bits change in one capture. For held data the
+bound keeps the data settled before the request toggle that qualifies it has
+passed its two synchronizer flops. Synchronizers are instances of
+``tsr_sync`` and ``tsr_reset_sync`` only, so the constraints find every
+crossing by module.
+
+Period budgets
+--------------
+
+The tight paths are the SRAM reads, because clock to DOUT takes most of a
+cycle. DOUT therefore goes straight into a flop with no logic in front. The
+figures are at the slow corner at the pin slews and loads expected after
+placement, with the 5% late derate on the macro arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - clock to DOUT
+     - budget
+     - left for setup and wire
+   * - 512x32 block buffer read
+     - 6.65 ns
+     - 8.51 - 0.256 - 6.65 x 1.05
+     - 1.27 ns
+   * - 256x32 FFT delay read
+     - 5.35 ns
+     - 8.51 - 0.256 - 5.35 x 1.05
+     - 2.64 ns
+   * - 1024x32 recorder read on ``clk_rp``
+     - 7.47 ns
+     - 10.0 - 0.30 - 7.47 x 1.05
+     - 1.86 ns
+   * - 1024x32 recorder write on ``clk_fe``
+     - 
+     - 25.0 - 0.75
+     - 24.25 ns for address and data
+
+Each read budget gains the SRAM clock lead, at most 0.3 ns (see Clock trees).
+Logic paths on ``clk_dsp`` have about 7.3 ns after clock to output, setup,
+uncertainty and derate, which is 12 to 16 levels of simple gates. Every unit is
+pipelined to that depth: a 16 x 12 multiply takes two stages, and the
+tracker's 33 x 33 multiply two (radix-4 Booth partial products and a Wallace
+tree, then the 64-bit add) before its window shift and rounding.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+     - measured by
+   * - insertion to top flops, every functional tree
+     - 2.4 to 3.0 ns at slow
+     - own script, per domain
+   * - insertion to bank flops, flat
+     - at most 5.1 ns at slow
+     - own script, flat
+   * - bank's own tree, clock pin to flops
+     - at most 2.1 ns
+     - signoff ``clock_latency_ns`` of the bank
+   * - skew per domain within each level, SRAM clock pins included
+     - 0.6 ns
+     - own script
+   * - SRAM clock lead over the register tree
+     - 0 to 0.3 ns
+     - own script
+   * - port registers of one interface
+     - within 2% of the period or 0.3 ns of their mean arrival
+     - signoff timing
+
+The three small top trees (``clk_fe``, ``clk_rp``, ``hclk``) are padded at
+their roots to the depth of the ``clk_dsp`` tree. In shift every top flop then
+sees ``scan_clk`` within 0.6 ns of every other, so the crossings timed in shift
+need little hold repair. The banks' clock pins are leaves of the top's
+``clk_dsp`` tree in the same window as the top flops, so bank flops sit 0 to
+2.7 ns behind the top flops that feed them: 2.1 ns of bank tree plus at most
+0.6 ns of top skew.
+
+Top to bank interface
+~~~~~~~~~~~~~~~~~~~~~
+
+``bb_`` and ``cfg_`` leave launch registers of the top placed at each bank's
+pins and are captured in the bank on the falling edge of ``clk_dsp`` (flops
+behind a local clock inverter). They pass to rising-edge flops half a cycle
+later. With T = 8.51 ns and s the lateness of the bank flops against the
+launch register, setup has T/2 + s and hold has T/2 - s before the flop's own
+terms. The hold hazard here is the one described in "Synchronization problems
+in digital devices" (section "Solving the problem"): the fastest launch
+changes the data before the late capture has held it. Capturing half a cycle
+away removes it without delay elements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - setup (T/2 + s)
+     - hold (T/2 - s)
+   * - 0
+     - 4.26 ns
+     - 4.26 ns
+   * - 2.1 ns (bank tree alone)
+     - 6.36 ns
+     - 2.16 ns
+   * - 2.7 ns (bank tree and top skew)
+     - 6.96 ns
+     - 1.56 ns
+
+Both margins stay positive at every corner and for any bank latency within the
+limits, at no area. Hold buffers for the same skew at the top would cost about
+15,000 um2 (about three delay cells on each of 312 paths at the fast corner)
+and would have to track the skew across corners. The falling-edge to
+rising-edge transfer inside the bank has T/2 less the bank skew and setup
+uncertainty, about 3.4 ns, and is kept free of logic.
+
+In the other direction ``res_`` leaves a bank register and enters a capture
+register of the top next to the bank with no logic between. Setup then has
+T - s less uncertainty, at least 5.5 ns, and hold has s plus clock to output,
+so the skew costs setup only.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+SRAM inputs need up to 1.03 ns of hold on DIN at the slow corner (0.40 ns
+fast) and 0.85 ns on the address. SRAM clock pins count in the 0.6 ns skew of
+their domain, so they are taken off the tree builder's macro tree and hung on
+the register tree with a lead of at most 0.3 ns. The lead helps hold on the
+SRAM inputs and the read budgets above. Every driven SRAM input then needs
+about one delay cell. The bit-mask pins are tied high, because every write is
+a full word.
+
+Resets
+------
+
+Each domain has its own active-low reset: ``rst_dsp_n``, ``rst_fe_n``,
+``rst_rp_n`` and ``hresetn``. Assertion is asynchronous. ``rst_dsp_n``,
+``rst_fe_n`` and ``rst_rp_n`` are released through a ``tsr_reset_sync`` in
+each level that uses them, so a bank releases on its own tree. ``hresetn`` is
+released synchronously by the fabric, as AHB-Lite requires, and resets the AHB
+slave directly, timed as an ``hclk`` input, so that the slave takes a transfer
+in the first cycle after it. In ``scan_mode`` every synchronizer is bypassed.
+Clocks must run during reset.
+
+A reset of either side of a crossing clears both sides, and a live side never
+sees an asynchronous clear. Each side of each crossing has a four-state
+sequencer (run, isolate, clear, release) whose state is Gray coded and
+synchronized into the other side:
+
+1. The side in reset sees its own reset as a level in its own clock and
+   moves to isolate: it stops using the crossing.
+2. The other side sees that and moves to isolate too.
+3. Each side moves to clear when it sees the other isolated, and holds its
+   pointers, handshake flops and held data at their reset values.
+4. Each side moves to release once it has held clear for an edge and sees the
+   other in clear, and back to run when it sees the other leave clear. The
+   crossing is used one edge after run, so that its data synchronizers have
+   settled behind the state synchronizer.
+
+The crossing restarts while the reset is still held, and the reset is served
+once, so a long reset does not restart it. Each domain has a live flag, its
+synchronized reset taken through two more flops of its own clock, so that
+logic feeding a crossing stops at an edge of its own clock rather than when
+the reset asserts. Registers that feed or end a crossing are never cleared by
+their own domain's asynchronous reset. Their asynchronous reset is a quiet
+reset, asserted only while all four resets are low, when no logic can be
+reading them, and released through a ``tsr_reset_sync`` in each clock. The
+reason is the one given in "Synchronization problems in digital devices"
+(section "Solving the problem"): a flop may take a new value only when the
+value has settled, and a Gray pointer cleared at an arbitrary time offers the
+reading flops a change of several bits at once.
+
+A change of state is acted on by the other side within four of its periods:
+two synchronizer flops, one period of phase, one more if the first flop goes
+metastable and settles to the old value. Counting each step of the sequence
+that way, with T\ :sub:`X` the period of the domain in reset and T\ :sub:`Y`
+that of the other side, both sides are back in run after at most
+max(13 T\ :sub:`X` + 8 T\ :sub:`Y`, 9 T\ :sub:`X` + 10 T\ :sub:`Y`). The same
+time covers the in-reset flag, which reaches STATUS within three ``hclk``
+periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - crossings (other clock)
+     - longest sequence
+     - minimum length
+   * - ``rst_dsp_n``
+     - sample FIFO (``clk_fe``), register handshake (``hclk``)
+     - 9 x 8.51 + 10 x 25 = 327 ns
+     - 40 ``clk_dsp`` cycles (340 ns)
+   * - ``rst_fe_n``
+     - sample FIFO (``clk_dsp``), recorder pointer (``clk_rp``), register
+       handshake (``hclk``)
+     - 13 x 25 + 8 x 20 = 485 ns
+     - 20 ``clk_fe`` cycles (500 ns)
+   * - ``rst_rp_n``
+     - recorder pointer (``clk_fe``), register handshake (``hclk``)
+     - 9 x 10 + 10 x 25 = 340 ns
+     - 35 ``clk_rp`` cycles (350 ns)
+   * - ``hresetn``
+     - register handshakes (``clk_dsp``, ``clk_fe``, ``clk_rp``)
+     - 13 x 20 + 8 x 25 = 460 ns
+     - 24 ``hclk`` cycles (480 ns)
+
+The unit bench measured at most 231, 350, 238 and 305 ns for the four
+sequences, from 12 random start phases each. The bank adds nothing, because
+its flops are cleared asynchronously and its only crossing is with the top on
+one clock. With all four resets asserted together, only the synchronizers
+need clock edges after release. What each reset does at each port and
+crossing is part of the interface.
+
+The bank
+--------
+
+A bank is a pipeline that never stalls inside a transform. All bank logic runs
+on ``clk_dsp``, and ``rst_dsp_n`` clears every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - input stage
+     - ``bb_`` and ``cfg_`` in falling-edge flops, then rising-edge flops
+   * - block buffer
+     - 2N x 32 two-port SRAM (RM_IHPSG13_2P_512x32), port A writes, port B
+       reads
+   * - sequencer
+     - hypothesis frames, flush frame, read half, result tags
+   * - dechirp
+     - quadratic-phase NCO, quarter-wave sine table, 16 x 12 rotator,
+       requantizer to 8-bit I and Q
+   * - FFT
+     - N-point radix-2\ :sup:`2` single-path delay-feedback pipeline, first
+       delay in a 256x32 two-port SRAM (RM_IHPSG13_2P_256x32)
+   * - peak and mean
+     - bin power, its maximum and bin, and the sum of all N powers
+   * - result register
+     - drives ``res_`` with no logic behind it
+
+Block buffer
+~~~~~~~~~~~~
+
+The buffer holds two halves of N words of ``{I[15:0], Q[15:0]}``. A fill-half
+bit selects the half that port A writes. The rising-edge register of the input
+stage drives port A directly, so a sample presented at the ports in cycle k is
+written at the edge that ends cycle k+1, at word ``{fill half, bb_index}``. At
+the same edge a sample with ``bb_swap`` inverts the fill half, so the block
+just completed becomes readable and the next one goes to the other half. Port B
+reads ``{frame half, read index}`` with both parts taken straight from flops.
+
+Sequencer
+~~~~~~~~~
+
+Work is done in frames of FRAME_CYCLES = N + 16 cycles. In slot n = 0 to N-1
+of a frame one sample is read, and the 16 remaining slots restart the NCO and
+the rate. Frames follow each other without idle cycles, so in steady state a
+transform starts every 272 cycles. A block with COUNT = C runs C hypothesis
+frames, h = 0 to C-1, then one flush frame:
+
+- The rate of hypothesis h is RATE_BASE + h x RATE_STEP, modulo 2^32.
+- Each hypothesis frame latches its read half at slot 0 and keeps it to its
+  end, even when a swap arrives during the frame.
+- The flush frame pushes N zeros into the FFT to bring out the last spectrum
+  of the block, because the FFT moves only on a push. It reads nothing and
+  gives no result.
+
+A block starts when the bank is free after a swap and takes the active set,
+SHIFT and the half just filled at that moment. With the bank idle, a swap
+presented at the ports in cycle k gives slot 0 of hypothesis 0 in cycle k+3,
+and of hypothesis h in cycle k + 3 + 272 h. A swap that arrives while the bank
+is busy waits for the frame in flight and the flush frame it owes. Successive
+swaps are at least 2 x FRAME_CYCLES + 1 = 545 cycles apart, the longest time a
+cut block takes to clear. Samples at one per ``clk_fe`` cycle, the fastest
+that the top can send, give blocks 752 cycles apart.
+
+If a swap arrives before the last hypothesis of a block has started, the block
+is cut: the frame in flight completes from its latched half and is reported
+with ``res_last`` and ``res_overrun``, the flush frame follows, and the new
+block starts. A swap in the last slot of a frame counts as arriving during that
+frame. The frame in flight reads its half one word a cycle while the new block
+writes the same half from index 0 at most once per ``clk_fe`` cycle, so the
+read stays ahead of the writes.
+
+Dechirp
+~~~~~~~
+
+The NCO holds a 32-bit phase P and a 32-bit frequency F, both zero in slot 0.
+After each of slots 0 to N-1, P takes P + F and F takes F + rate, both modulo
+2^32, so sample n is rotated by P(n) = rate x n(n-1)/2 modulo 2^32. P counts
+2^-32 of a cycle, and the rate registers count 2^-32 cycle per sample squared.
+
+The rotator angle uses the top ten bits of P, a = P[31:22], as the angle
+2 pi (a + 1/2) / 1024. The half step makes the table symmetric, so one quarter
+wave of 256 entries in logic gives both sine and cosine:
+
+  T[k] = floor(2047 sin(pi (2k + 1) / 1024) + 1/2),  k = 0 to 255
+
+With quadrant q = a[9:8], k = a[7:0] and k' = 255 - k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sine
+     - cosine
+   * - 0
+     - T[k]
+     - T[k']
+   * - 1
+     - T[k']
+     - -T[k]
+   * - 2
+     - -T[k]
+     - -T[k']
+   * - 3
+     - -T[k']
+     - T[k]
+
+Sine and cosine are 12-bit signed, within [-2047, 2047]. In the flush frame
+both are forced to zero. The rotator multiplies I + jQ by cos - j sin, which
+removes the hypothesized chirp:
+
+  X = I cos + Q sin,   Y = Q cos - I sin
+
+X and Y are exact 28-bit signed values. Each 16 x 12 product is formed from two
+16 x 6 partial products in one stage and summed in the next. The requantizer
+divides by 2^s with s = 8 + SHIFT (8 to 23), rounds half away from zero and
+saturates symmetrically:
+
+  r = X + 2^(s-1) - (1 if X < 0 else 0),   t = floor(r / 2^s),
+  out = min(max(t, -127), 127)
+
+The same applies to Y. SHIFT = 3 keeps the scale of the input samples, because
+the table amplitude is close to 2^11, and a full-scale 16-bit input just fills
+the 8-bit range at SHIFT = 11. The output never takes the value -128, so the
+requantizer is odd-symmetric and adds no DC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - registers
+   * - slot n
+     - read address, NCO phase P(n)
+   * - n + 1
+     - two table entries and the quadrant
+   * - n + 2
+     - sample from the SRAM, sine and cosine
+   * - n + 3
+     - eight 22-bit partial products
+   * - n + 4
+     - X and Y
+   * - n + 5
+     - rounded values r
+   * - n + 6
+     - 8-bit I and Q at the FFT input (one push)
+
+The FFT tag, given with the first push of a frame, carries a result flag
+(clear for the flush frame), a last flag (set for h = C-1) and h.
+
+FFT
+~~~
+
+Stage s (s = 1 to L, L = FFT_LOG2) is a radix-2 butterfly with a feedback
+delay of N/2\ :sup:`s` samples. Odd stages are BF2I butterflies and even stages
+BF2II, which also apply the trivial factor -j. A twiddle multiplier follows
+every even stage except the last. For odd L the last stage is a plain BF2I
+behind the last twiddle multiplier. At N = 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - kind
+     - delay
+     - storage
+     - in width
+     - out width
+   * - 1
+     - BF2I
+     - 128
+     - 256x32 SRAM
+     - 8
+     - 9
+   * - 2
+     - BF2II
+     - 64
+     - flops
+     - 9
+     - 10
+   * - R1
+     - twiddle
+     - 
+     - 
+     - 10
+     - 11
+   * - 3
+     - BF2I
+     - 32
+     - flops
+     - 11
+     - 12
+   * - 4
+     - BF2II
+     - 16
+     - flops
+     - 12
+     - 13
+   * - R2
+     - twiddle
+     - 
+     - 
+     - 13
+     - 13
+   * - 5
+     - BF2I
+     - 8
+     - flops
+     - 13
+     - 14
+   * - 6
+     - BF2II
+     - 4
+     - flops
+     - 14
+     - 15
+   * - R3
+     - twiddle
+     - 
+     - 
+     - 15
+     - 15
+   * - 7
+     - BF2I
+     - 2
+     - flops
+     - 15
+     - 16
+   * - 8
+     - BF2II
+     - 1
+     - flops
+     - 16
+     - 17
+
+Every butterfly adds one bit and the first twiddle multiplier adds the guard
+bit, so the output is 8 + L + 1 bits. The width follows from the largest
+input. An input sample has magnitude at most 128 sqrt(2) = 181.02, counting
+the value -128 that the requantizer never produces. A butterfly at most
+doubles the largest magnitude, so a 256-point output reaches
+256 x 181.02 = 46,341 in one component, above the 32,767 of a 16-bit word (a
+full-scale clipped tone at bin 65 reaches 41,388). A twiddle multiplier scales
+by at most 1 + 2^-10.5 and its rounding adds at most sqrt(2)/2, which gives a
+bound of 46,497 after stage 8, and 17 bits hold it with a factor of about 1.41
+to spare. The power I\ :sup:`2` + Q\ :sup:`2` is the squared magnitude, at most
+46,497\ :sup:`2` = 2.16 x 10\ :sup:`9` < 2\ :sup:`32`. With the requantizer's
+limit of 127 the bound is 46,134, and the power stays below
+2\ :sup:`31` (2.13 x 10\ :sup:`9`). There is no scaling or saturation inside the
+FFT. At N = 512 the bound is 93,059 and the power of a strong tone exceeds
+2\ :sup:`32`, so ``res_peak`` would saturate and equal peaks could no longer be
+ranked.
+
+Butterfly. A stage counts its input samples by index i within the frame. With
+b = bit log2(D) of i, it stores the first D samples of every block of 2D and
+combines them with the next D. With a the delay output and x the input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - output
+     - into the delay
+   * - 0
+     - a
+     - x
+   * - 1
+     - a + x'
+     - a - x'
+
+In a BF2I stage x' = x. In a BF2II stage x' = -j x (I' = Q, Q' = -I) when bit
+log2(2D) of i is also set, else x' = x.
+
+Twiddle multiplier. Behind stage s it works on sub-transforms of length
+M = N / 4\ :sup:`(s-2)/2`. For a sample at index i, with u = i mod M,
+k1 = bit log2(M) - 1 of u, k2 = bit log2(M) - 2 of u and n = u mod M/4, the
+sample is multiplied by exp(-j 2 pi e / M) with e = n (k1 + 2 k2). Twiddles
+are kept in units of 2 pi / 512 at every FFT length (index t = 512 e / M, 0 to
+383) as 12-bit signed values with 10 fraction bits, so 1.0 is 1024 and the
+trivial twiddles are exact. One octant, i = 0 to 64, is a case table in logic:
+
+  C(i) = floor(1024 cos(2 pi i / 512) + 1/2),   S(i) = floor(1024 sin(2 pi i / 512) + 1/2)
+
+With q = t div 128 and r = t mod 128, the pair is (C(r), S(r)) for r up to 64
+and (S(128 - r), C(128 - r)) above. The pair (c, s) gives cos and sin by
+quadrant: (c, s), (-s, c), (-c, -s), (s, -c) for q = 0 to 3, and W = cos - j
+sin. With input (vI, vQ) and W = (wI, wQ):
+
+  I = (vI wI - vQ wQ + 512) >> 10,   Q = (vI wQ + vQ wI + 512) >> 10
+
+with an arithmetic shift, so a result rounds half up. The multiplier has three
+register stages. The first holds the sample, vI + vQ and the factors wI,
+wQ - wI and wI + wQ, which fit in 12 bits because abs(wI) + abs(wQ) is at most
+1,448. The second holds three real products, each factor split into a signed
+high and an unsigned low part of 6 bits, and the third the rounded sums, using
+
+  vI wI - vQ wQ = (vI + vQ) wI - vQ (wI + wQ),   vI wQ + vQ wI = (vI + vQ) wI + vI (wQ - wI)
+
+Both identities are exact, so the result is the same bit for bit. The twiddle
+is looked up two registers ahead of the data, from the index at the input of
+the stage before.
+
+First-stage delay. The 128 samples of stage 1 stand in the 256x32 behind
+``tsr_sram_2p``, with the 9-bit I in bits 24:16 and Q in bits 8:0. Ports A and
+B write and read on every stage-1 sample. The loop has two registers besides
+the array, the macro's read register and one behind it, so a word written with
+sample t is read with sample t + N/2 - 2. The read address is the write
+address plus 130 modulo 256: the ports never meet on one address, and a word
+is read 130 samples before it is written again.
+
+Timing. The pipeline is data-driven: a register, delay line or the delay
+memory advances only in a cycle in which its own valid is high, so idle cycles
+change nothing. Delay lines and the output registers of stages 2 to L are
+clocked through ``tsr_clock_gate`` with the stage's input valid as enable.
+There are R = 1 + L + 3 floor((L-1)/2) registers from input to output (17, 18
+and 22 at L = 7, 8 and 9). Output
+position j of a frame carries bin bitrev(j), and appears R cycles after the
+push of input sample N - 1 + j counted from the frame's sample 0. Position 0
+therefore leaves R cycles after the frame's last push, and the rest during the
+next frame, which for the last hypothesis is the flush frame.
+
+Peak and mean
+~~~~~~~~~~~~~
+
+For every bin the bank forms p = min(re\ :sup:`2` + im\ :sup:`2`, 2\ :sup:`32`
+- 1) from the 17-bit outputs. The peak is the largest p of the frame and its
+bin the lowest bin number among the bins with that power, compared by bin
+number because bins arrive in bit-reversed order. The sum of the N powers is
+kept in 32 + FFT_LOG2 bits and the mean is the sum shifted right by FFT_LOG2,
+truncated. Each square is formed from three partial products in one stage and
+summed in the next. Saturation follows in a third stage, and the maximum and
+sum are updated in a fourth. The saturation is built only at N = 512, because
+at N = 256 a power stays below 2\ :sup:`31` (see FFT).
+
+The FFT tag of a frame is 12 bits: a result flag, a last flag and h. A tag of
+zero gives no result, so whatever the FFT holds after reset is never reported.
+The result of hypothesis h has ``res_valid`` a fixed time after its slot 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - slot 0 to the first push of the frame
+     - 6
+   * - to the last push of the next frame, which brings out the last bin
+     - FRAME_CYCLES + N - 1
+   * - through the FFT
+     - R - 1
+   * - power, maximum and result registers
+     - 5
+   * - total at N = 256
+     - 555
+
+In steady state results are FRAME_CYCLES apart. A block can start while the
+last result of the block before is still in the FFT, so a null result
+(COUNT = 0) waits for it and follows it by one cycle. When a block is cut, the
+FFT tag of the frame in flight was already sent, so the result register keeps
+a mark with its hypothesis number and sets ``res_last`` and ``res_overrun`` on
+that result.
+
+The top
+-------
+
+Sample input
+~~~~~~~~~~~~
+
+``fe_`` is registered at the west edge on ``clk_fe``. Each sample goes to the
+recorder and into an 8-word FIFO with Gray pointers into ``clk_dsp``. At most
+one sample arrives per ``clk_fe`` cycle, and ``clk_dsp`` takes one per cycle, so
+the FIFO never fills in operation.
+
+Broadcast
+~~~~~~~~~
+
+The block register counts samples 0 to N-1. Sample k goes to the launch
+registers of all four banks with ``bb_index`` = k, and ``bb_swap`` with
+k = N-1. Each launch register is placed at its bank's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - block register
+   * - 1
+     - launch register at the bank's pins
+   * - 1.5
+     - bank falling-edge capture
+   * - 2
+     - bank rising-edge register
+   * - 3
+     - block buffer write
+   * - 4
+     - limit of the specification
+
+All four banks write each sample and exchange halves on the same edge. The
+configuration path (register to launch register to bank) has the same depth,
+so a write and a swap issued by the top in one cycle meet in the bank in one
+cycle.
+
+Merge
+~~~~~
+
+Each bank's ``res_`` outputs enter a capture register of the top with no
+logic in front. From there a result waits until it is inserted into the list
+of its block, in the order of capture, and results captured at one edge are
+inserted bank 0 first. An insertion takes two stages: a compare stage that
+compares the new peak with all eight entries at once, and a shift stage that
+moves the entries. A new result enters the compare stage every other cycle, so
+it always compares against a list that already holds the result before it. A
+result captured at edge 0 is in the list at edge 4, and four results captured
+together at edges 4, 6, 8 and 10. A bank must leave at least eight cycles
+between two of its results, and leaves 272.
+
+A new result goes in front of the first entry that is empty or strictly
+smaller, and the entries behind move down one place, so the ninth falls off. The list is a stable sort
+of the block's results by peak power, descending, cut to eight. All
+hypotheses of a block see the same noise and all banks requantize a block with
+one SHIFT, so raw peak power ranks them. Only the mean of entry 0 is kept,
+because an entry that leaves place 0 never returns to it.
+
+There are two lists, front and back. The list of block k opens at the block's
+swap, in the front slot if that is free and otherwise in the back slot, and
+takes the enable mask latched at that swap. It closes when every bank enabled
+in its mask has sent ``res_last`` for block k, and at once if the mask is
+empty. Each bank counts its own ``res_last`` results, and a result belongs to
+the block whose number equals that count, so a bank can finish block k,
+overrun result included, after block k+1 has opened. Two bits of each count
+are compared, which is enough because a bank is never more than one block
+behind (swaps are at least 545 cycles apart). The closed front list is held
+until the tracker and the report have taken it, while the back list collects
+the next block. Lists are handed on in block order.
+
+Tracker
+~~~~~~~
+
+The tracker is a three-state Kalman filter with a time step of one block. Its
+state is the frequency f in bins, the rate r in bins per block and the rate of
+change a in bins per block squared. The top starts one update per closed list.
+If the strongest candidate passes the detection test, the update is a
+prediction followed by a measurement update with the candidate's bin, and
+otherwise a prediction only:
+
+.. code-block:: text
+
+       | 1  1  1/2 |
+   F = | 0  1  1   |      Q = diag(0, 0, TRK_Q)      H = [1 0 0]
+       | 0  0  1   |
+
+   predict:  x = F x,  P = F P F' + Q
+   update:   S = P00 + max(TRK_R, Rmin),  K = P H' / S,
+             x = x + K (z - f),  P = (I - K H) P
+
+Every state, covariance and noise value is Q(L).(32-L): a signed 32-bit word
+with 32 - L fraction bits, whose integer range is one transform, [-N/2, N/2)
+bins. At N = 256 that is Q8.24. The measurement z is ``cand_bin`` followed by
+32 - L zero bits, read as signed, and frequency sums wrap modulo 2^32, that is
+modulo N bins, so a tone crossing from bin N/2 - 1 to N/2 gives an innovation
+of one bin. The other sums saturate. P is stored as its upper triangle, so it
+stays symmetric. After every prediction and every measurement update P is
+bounded in two steps:
+
+1. Each diagonal element below zero is set to zero.
+2. While any diagonal element exceeds TRK_PMAX, all six elements are halved
+   (floor(P / 2)).
+
+Halving the whole matrix keeps its correlations, so P stays positive
+semidefinite, and a long fade ends with the largest diagonal element between
+TRK_PMAX / 2 and TRK_PMAX. Clamping elements one by one does not: from
+P = TRK_PMAX I one prediction and element clamps give P00 = P01 = P11 =
+TRK_PMAX, a correlation of one between f and r, and the next detection moves r
+by the whole innovation, from which the filter does not recover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format at N = 256
+     - rule
+   * - f
+     - Q8.24
+     - wraps modulo N bins
+   * - r, a, P, gains K
+     - Q8.24
+     - saturate
+   * - TRK_Q, TRK_R
+     - Q8.24 signed
+     - TRK_Q added to P22 at every prediction
+   * - Rmin
+     - 0x0010_0000 (1/16 bin squared, 2^(28-L) in general)
+     - floor of TRK_R
+   * - TRK_PMAX
+     - Q8.24, bits 30:0
+     - ceiling of the diagonal of P
+   * - reciprocal
+     - Q2.30
+     - of the normalized S, in [1/2, 1)
+
+Rmin lies below the quantization noise of an integer bin (1/12 bin squared),
+so it never limits a sensible setting, and it keeps S at or above 1/16, which
+bounds the reciprocal and the gains. The first update after reset loads
+P00 = P11 = P22 = TRK_PMAX before its prediction.
+
+The detection test forms M = min(floor(THRESHOLD x mean / 256), 2^32 - 1) on
+the multiplier and detects when the list has a candidate and peak > M. That
+equals peak x 256 > THRESHOLD x mean exactly for every input, so an equal
+product is not a detection.
+
+Products are formed exactly in 64 bits and a 32-bit window is taken by an
+arithmetic shift with rounding half up (truncation for the normalization and
+the detection product), then saturated. The reciprocal of S is taken after a
+leading-zero normalization: d = S 2^e / 4 lies in [1/2, 1), the seed
+48/17 - (32/17) d has a relative error of at most 1/17, and three
+Newton-Raphson iterations x = x (2 - d x) bring the error below the resolution
+of Q2.30. The gains take the exponent back in their window, so K keeps the
+full precision of x for every S.
+
+One pipelined 33 x 33 multiplier and one 33-bit adder serve every step. The
+multiplier forms the 17 radix-4 Booth partial products and reduces them to two
+rows in a Wallace tree in its first stage, with a constant row that also adds
+the rounding bit of the window. It adds the rows into the 64-bit product in
+the second stage, shifts in the third and saturates in the fourth. The adder
+applies the output rule of its operation a cycle after the sum. A
+product can be read 5 cycles after it issues, an adder result 3 cycles after,
+and a flag for a branch 2 cycles after. One operation issues per cycle and the
+microcode places every operation after its operands are written, so there is
+no interlock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - update, without halving
+     - cycles from start to done
+   * - prediction only
+     - 29
+   * - detection
+     - 118
+   * - first after reset, prediction only
+     - 34
+   * - first after reset, detection
+     - 123
+
+Each halving pass adds 12 cycles. The first update after reset takes two
+passes, because the prediction of TRK_PMAX I gives P00 = 2.25 TRK_PMAX, and a
+long fade takes one now and then. There are at most 31 passes per bound, so
+the worst update stays below 900 cycles.
+
+The fixed update sequence is a microprogram with its microcode as a case
+table in logic. It follows the compositional microprogram control unit with
+natural addressing in "Optimization of a compositional microprogram control
+unit": the update is cut into operational linear chains whose
+microinstructions sit at consecutive addresses, a microinstruction counter
+steps through each chain, and a transition is computed only at the output of
+a chain. The condition and target of a transition are held in spare bits of
+the microinstruction itself, a second source of the state code as in "Two
+sources of code and natural encoding in a compositional microprogram control
+unit" (section 3), so the transition logic is a multiplexer. The branch
+conditions are STEADY (not the first update after reset), MISS (no
+detection), FIT (no diagonal element above TRK_PMAX) and ALWAYS. The datapath
+controls are grouped into encoded fields (operation, sources and window) and
+direct bits, after "Method of encoding fragment sets of variables". The case
+table is read at the next address and its word registered, so the datapath
+starts each cycle from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - chain
+   * - 0
+     - entry: detection product; to 6 unless this is the first update after
+       reset
+   * - 1 to 5
+     - initial covariance; falls into the prediction
+   * - 6 to 30
+     - prediction; to 38 when no diagonal element exceeds TRK_PMAX
+   * - 31 to 37
+     - halving; back to the ceiling test at 26
+   * - 38
+     - detection branch; to 135 without a detection
+   * - 39 to 127
+     - measurement update, Newton-Raphson written out; to 135 when within
+       the ceiling
+   * - 128 to 134
+     - halving; back to the ceiling test at 123
+   * - 135
+     - end: done, first-update flag cleared
+
+The tracker holds its inputs (the strongest candidate and the four tracker
+registers) from start to done, and its outputs are valid from done to the next
+start. A block is 300,800 cycles, so the tracker is idle for more than 99.9%
+of it. The bit-exact model of the update sequence is ``model/tracker.py``.
+
+Report
+~~~~~~
+
+When the tracker has finished its update for the front list, the top takes
+the list and the tracker outputs into a buffer that holds one packet, and
+releases the list. The packet leaves on ``trk_`` as eleven beats through one
+output register. A build at edge 0 shows beat 0 at edge 1. The buffer counts
+as empty once beat 10 has moved into the output register. A full buffer costs
+a packet and never holds up the merge.
+
+Recorder
+~~~~~~~~
+
+Four two-port 1024x32 (RM_IHPSG13_2P_1024x32) hold 4 x 1,024 words x 2 samples
+= 8,192 samples of 8-bit I and Q, which is exactly 81.92 ms at 100 ksps.
+Samples are paired into words, even sample in bits 15:0 and odd sample in bits
+31:16, and word w is written into memory w[1:0] at address w >> 2 when its
+odd sample arrives. A replay beat b reads words 2b and 2b+1 from memories 0
+and 1 (b even) or 2 and 3 (b odd) at address b >> 1, so one 64-bit beat reads
+two memories in one cycle. Port A writes on ``clk_fe`` and port B reads on
+``clk_rp``, and only a two-input decode stands between the unit registers and
+the memory pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_fe`` edge after the sample
+     - writer
+   * - 1
+     - requantized sample registered
+   * - 2
+     - sample pointer steps; for an odd sample the memory write register and
+       the Gray word pointer load
+   * - 3
+     - memory written
+
+The word pointer is sent to ``clk_rp`` in Gray code from a register of its own,
+one ``clk_fe`` cycle ahead of its write. The writer's activity flag (recording
+enabled, or a write still on its way) goes with it, so the replay sees
+recording start before the first write and stop only after the last.
+
+While recording, every replay beat is checked against that pointer with a
+guard of REC_GUARD_BEATS = 4 beats (16 samples, 0.16 ms) at both ends of the
+window. The pointer is up to 75 ns old when the read happens: one ``clk_fe``
+cycle to be sampled, two ``clk_rp`` cycles in the synchronizer, one to convert
+it to binary and two from the check to the read. At the fastest sample rate
+(one per ``clk_fe`` cycle) the writer moves three samples in that time, less
+than one beat, so the guard leaves three beats at each end and no read meets a
+write on one address. While recording, 2,041 of the 2,048 beats are readable
+(81.64 ms). With recording frozen, all 8,192 samples are.
+
+The replay pipeline never stalls. A read issued at edge 1 is performed by the
+memory at edge 2, captured at edge 3 (clock to DOUT is 7.5 ns, so DOUT goes
+straight into the capture flops) and pushed into a five-entry output queue at
+edge 4. A read is issued only while fewer than five beats are in flight or
+queued. A beat holds its credit for four cycles with ``rp_tready`` high, so
+five credits sustain one beat per cycle and back-pressure fills the queue
+without loss.
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite slave runs on ``hclk``. Each register lives in the domain that
+uses it. An access to a register of another domain crosses by a request and
+acknowledge handshake with held address and data, and the slave inserts wait
+states on ``ahb_hreadyout`` until the acknowledge returns.
+
+Scan
+----
+
+Flops become ``sg13g2_sdfrbpq`` before the power grid is built. Each chain
+stays inside one clock tree and one level, falling-edge flops first. Each bank
+has 4 chains. At the top each bank chain is entered through a lockup latch
+(``sg13g2_dllrq``) and left through one top flop, both on the top's
+``clk_dsp`` tree, and its ends are ``scan_in[15:0]`` and ``scan_out[15:0]``
+(bank b on bits 4b to 4b+3). Every register on a scan port path is therefore
+a top register. The top's own flops form 8 chains, at least one per domain, on
+``scan_in[23:16]`` and ``scan_out[23:16]``. Clock gates are ``sg13g2_slgcp``
+with ``scan_en`` on the test enable. In shift, half a ``scan_clk`` period is
+20 ns, so the falling-edge flops at the head of a bank chain take their data
+from the lockup latch with wide margins.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank core is about 1,050 x 1,270 um. The 512x32 block buffer
+(685.49 x 219.77 um) is flush with the north edge, pins facing south. The
+256x32 delay memory (702.83 x 136.97 um) is flush with the south edge at the
+west, mirrored so that its pins face north. The bank's pins and clock entry
+sit on the south edge east of the 256x32, which leaves 347 um for them. The
+data flows from the pins north to the buffer, down through the dechirp to the
+first FFT stage beside the 256x32, then east through the later stages to the
+peak unit at the pins. The height is set so that cells and macros fill 56% of
+the core once the first placement gives the cell area.
+
+Signals route on Metal1 to Metal5. Metal5 straps cross the SRAMs' Metal4
+supply pins, and TopMetal1 stripes are the bank's supply pins.
+
+Top
+~~~
+
+The top die is about 4,340 x 1,820 um. The four banks sit in a row along the
+north edge, each outline about 1,060 x 1,280 um, with 20 um channels between
+them and 20 um to the west and east edges (4 x 1,060 + 3 x 20 + 2 x 20 =
+4,340). The four 1024x32 (685.49 x 385.37 um) sit along the south edge from
+the west, mirrored so that their pins face north. That leaves a band of about
+115 um between the recorder and the banks, and a south-east region of about
+1,480 x 400 um east of the memories.
+
+- broadcast block register: centre of the band
+- launch and capture registers: in the band at each bank's pins
+- recorder interface: above the memories
+- replay and AHB: at the south pins east of the memories
+- tracker and report: towards the east edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``fe_``, ``clk_fe``, ``rst_fe_n``
+   * - east
+     - ``trk_``
+   * - south
+     - ``rp_``, ``ahb_``, scan, other clocks and resets
+
+Signals may use TopMetal1. TopMetal2 carries the receiver's grid and joins the
+banks' TopMetal1 stripes.
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add: 1.5% in the bank (18 mV at 1.2 V) and 1.5% at the top,
+from the TopMetal2 connection to the bank's TopMetal1 pins and the top's own
+cells. The bank's grid is Metal1 rails, Metal5 straps and TopMetal1 stripes.
+The top's grid is TopMetal1 stripes joined to TopMetal2.
+
+Area and cells
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - cells, estimate
+     - 18,000
+     - 13,000
+   * - cells, limit of the specification
+     - 36,000
+     - 26,000
+   * - standard-cell area, estimate
+     - about 500,000 um2
+     - about 330,000 um2
+   * - macros
+     - 512x32 and 256x32, 246,917 um2
+     - four 1024x32, 1,056,668 um2
+   * - core
+     - 1,050 x 1,270 um at 56%
+     - 4,340 x 1,820 um die
+   * - hold-buffer budget, 8% of standard-cell area
+     - about 40,000 um2
+     - about 26,000 um2
+
+All four banks and the top give 85,000 cells. The bank estimate rests on
+about a fifth of its cells being scan flops of 63.5 um2 (the later FFT delays
+alone hold 2,906 bits) and an average of about 28 um2 a cell. At 56%, the
+500,000 um2 of cells and 246,917 um2 of macros need 1.33 mm2 of core, that is
+1,050 x 1,270 um.
+
+The hold budget is expected to bind in the bank only through the SRAM inputs:
+about 100 driven inputs at one delay cell each, about 0.4% of the bank's cell
+area. At the top, the recorder inputs take about 1% and the functional
+crossings timed in shift are small with balanced trees. The account of hold
+repair by cause, with the buffer area at each level, is kept with the runs.
