@@ -30,7 +30,7 @@ those fixes introduced.
    * - R2
      - The later FFT delays move only on a push, so the second half of a
        block's last spectrum left with the next block's first frame, about
-       22,000 cycles late at COUNT 1,024, and never if samples stopped.
+       2,900 cycles late at COUNT 1,024, and never if samples stopped.
      - serious
      - One flush frame of zeros after the last hypothesis, with no result;
        the merge list is double-buffered.
@@ -78,13 +78,14 @@ those fixes introduced.
        COUNT 0; COUNT is limited to 1,024 when written.
      - bench run ``count`` (COUNT 0, 1 and 1,024, and a write of 5,000)
    * - R7
-     - A clipped tone has corner samples of magnitude 181 and reaches
-       256 x 181 = 46,341 in one component (41,556 at bin 65), beyond a 16-bit
-       output, so the peak wrapped and the wrong rate ranked first.
+     - A clipped tone has corner samples of magnitude 181 and reaches N x 181
+       in one component (23,170 at N = 128, and 20,692 for a tone at bin 33),
+       beyond an output of 8 + L bits (16,383 at 15 bits), so the peak wrapped
+       and the wrong rate ranked first.
      - serious
-     - One guard bit, 17-bit output; the power stays below 2^32.
-     - FFT unit bench (clipped tones at bins 0, 1, 65, 128 and 255); bench
-       run ``clip``
+     - One guard bit, 8 + L + 1 = 16-bit output; the power stays below 2^30.
+     - FFT unit bench (clipped tones at bins 0, 1, 33, 64 and 127 at
+       L = 7); bench run ``clip``
    * - R8
      - Only the newest end of the window was guarded. A full-window replay
        stalled by ``rp_tready`` for about 20 us while recording had its
@@ -120,21 +121,24 @@ those fixes introduced.
    * - R12
      - The falling-edge capture argument had setup and hold reversed.
      - minor
-     - Corrected: setup has T/2 plus the skew, hold T/2 less it; the scheme
-       stays for its margin at every corner.
+     - Corrected: setup has T/2 plus the skew, hold T/2 less it, so with
+       bank flops 2.7 ns late (2.1 ns of bank tree and 0.6 ns of top skew)
+       setup has 6.96 ns and hold 1.56 ns; the scheme stays for its margin at
+       every corner.
      - signoff timing of ``bb_`` and ``cfg_`` at all corners; flat timing
    * - R13
-     - At real slews and loads, clock to DOUT is about 6.65 ns (512x32) and
+     - At real slews and loads, clock to DOUT is about 5.35 ns (256x32) and
        7.47 ns (1024x32), not the figures in the budget table.
      - minor
-     - Budgets recomputed, 1.27 ns and 1.86 ns; both close.
+     - Budgets recomputed, 2.64 ns and 1.86 ns; both close.
      - placed and signoff timing
    * - R14
-     - A first-stage read at w - 128 plus the macro's read register gives a
-       delay of 129 or 130.
+     - A first-stage read at w - N/2 plus the macro's read register gives a
+       delay of N/2 + 1 or N/2 + 2.
      - minor
-     - The read runs behind the write by the delay less the loop's register
-       stages; the memory is at least twice the delay deep.
+     - The read runs behind the write by the delay less the loop's two
+       register stages (read address = write address + 194 modulo 256 at
+       N = 128); the memory is at least twice the delay deep.
      - FFT unit bench against the model
    * - R15
      - A swap exchanged the halves at once, so the transform in flight read
@@ -154,7 +158,7 @@ those fixes introduced.
      - ``rst_fe_n`` alone cleared the FIFO's read pointer and synchronized
        write pointer in ``clk_dsp`` asynchronously while the block counter
        there ran on, so "not empty" could pulse and the counter take a
-       partial increment (127 to 255), giving an early ``bb_swap``.
+       partial increment (63 to 127), giving an early ``bb_swap``.
        ``hresetn`` likewise cleared held write data while a live ``clk_dsp``
        register was loading it.
      - serious
@@ -171,11 +175,15 @@ those fixes introduced.
        a cycle or two of ``bb_swap``.
      - serious
      - COMMIT takes a snapshot that later pending writes cannot change;
-       ``cfg_`` and ``bb_`` have equal depth; the top takes its copy of each
-       block's settings (the enable mask) at the cycle in which the banks see
-       the swap; a write in the swap's cycle lands after the swap.
+       ``cfg_`` and ``bb_`` have equal depth; the top mirrors each bank's
+       staged set at the launch stage and takes the enable mask there, so its
+       copy changes in the cycle in which the banks see the swap; a write in
+       the swap's cycle lands after the swap. SET_BLOCK[b] gives the sequence
+       number of the first block searched with the committed set, so software
+       knows which reports used it.
      - bench run ``config`` (a pending write after COMMIT; COMMIT swept
-       across the cycles around a swap)
+       across the cycles around a swap); top-control unit bench (SET_BLOCK
+       mapped); the value of SET_BLOCK is not yet checked by a run
    * - R19
      - The merge ranked raw peak powers from banks that could use different
        requantizer shifts for one block, so a real tone in one bank could

@@ -7,7 +7,7 @@ behind it, its sizes and its clocking are in the Keighley-TSR plan.
 
 Cycles are counted in rising edges of the clock named, from the edge that
 samples the input in question (edge 0). N is the FFT length, 2^FFT_LOG2 from
-``tsr_pkg`` (256), and C a bank's active COUNT. Where two requests can meet on
+``tsr_pkg`` (128, FFT_LOG2 = 7), and C a bank's active COUNT. Where two requests can meet on
 one address or resource, the outcome is stated, or the order is stated to be
 free.
 
@@ -127,7 +127,8 @@ never falls before the beat is taken, except by ``rst_dsp_n``.
        candidates (0 to 8)
    * - 1 to 8
      - candidate k-1, strongest first: [63:32] peak, [31] valid, [29:28] bank,
-       [25:16] hypothesis, [8:0] bin (zero-extended); all zero if not valid
+       [25:16] hypothesis, [8:0] bin (zero-extended, so [8:7] are zero at
+       N = 128); all zero if not valid
    * - 9
      - [63:32] tracker frequency, [31:0] tracker rate
    * - 10
@@ -178,13 +179,16 @@ on, wrapping at 2,048, and then one status beat with ``rp_tlast``:
    * - others
      - zero
 
-While recording, each beat is checked before it is read against the
-writer's word pointer as seen in ``clk_rp``. With w\ :sub:`b` the beat being
-written (word pointer >> 1), beat b is read only if
+While recording is active, the next beat of the replay is checked against
+the writer's word pointer as seen in ``clk_rp``, in every cycle while data
+beats remain and not only when the beat is read. With w\ :sub:`b` the beat
+being written (word pointer >> 1), beat b passes only if
 4 <= (b - w\ :sub:`b`) mod 2048 <= 2044 (REC_GUARD_BEATS = 4). A beat that fails
-is not read: the status beat follows at once with overrun set, the overrun
-count steps and RP_STATUS[1] is set until the next start. With recording
-frozen, every beat is read.
+is not read: the status beat follows the beats already read with overrun set,
+the overrun count steps and RP_STATUS[1] is set until the next start.
+Recording counts as active from before the first write after REC_CTRL[0] is
+set until after the last write once it is cleared. With recording frozen,
+every beat is read.
 
 With ``rp_tready`` high the replay sends one beat per cycle. A start sampled
 at edge 0 sets RP_STATUS busy at edge 0 and shows the first beat on
@@ -275,18 +279,18 @@ Registers
      - TRK_Q
      - dsp
      - RW
-     - tracker process noise, Q8.24 signed
+     - tracker process noise, Q7.25 signed
    * - 0x110
      - TRK_R
      - dsp
      - RW
-     - tracker measurement noise, Q8.24 signed; the tracker applies a floor
-       of 0x0010_0000
+     - tracker measurement noise, Q7.25 signed; the tracker applies a floor
+       of 0x0020_0000
    * - 0x114
      - TRK_PMAX
      - dsp
      - RW
-     - covariance ceiling, Q8.24, [30:0] used
+     - covariance ceiling, Q7.25, [30:0] used
    * - 0x118
      - REPORT_DROPS
      - dsp
@@ -301,17 +305,17 @@ Registers
      - TRK_FREQ
      - dsp
      - RO
-     - tracker frequency, Q8.24 bins, modulo N
+     - tracker frequency, Q7.25 bins, modulo N
    * - 0x124
      - TRK_RATE
      - dsp
      - RO
-     - tracker rate, Q8.24 bins per block
+     - tracker rate, Q7.25 bins per block
    * - 0x128
      - TRK_ACCEL
      - dsp
      - RO
-     - tracker rate of change, Q8.24 bins per block squared
+     - tracker rate of change, Q7.25 bins per block squared
    * - 0x200 + 0x20 b
      - RATE_BASE[b]
      - dsp
@@ -332,6 +336,12 @@ Registers
      - dsp
      - WO
      - any write commits bank b
+   * - 0x210 + 0x20 b
+     - SET_BLOCK[b]
+     - dsp
+     - RO
+     - [31:0] sequence number of the first block that bank b searched with
+       its active set
    * - 0x300
      - REC_CTRL
      - fe
@@ -365,8 +375,8 @@ Registers
      - [0] busy, [1] last replay overran, [31:16] overrun count, saturating at
        65,535
 
-The tracker formats are Q(L).(32-L) with L = FFT_LOG2, that is Q8.24 at
-N = 256, so the integer range is one transform, [-N/2, N/2) bins.
+The tracker formats are Q(L).(32-L) with L = FFT_LOG2, that is Q7.25 at
+N = 128, so the integer range is one transform, [-N/2, N/2) bins.
 
 Search configuration
 ~~~~~~~~~~~~~~~~~~~~
@@ -392,6 +402,15 @@ by the banks enabled at its swap.
 The ``cfg_`` path and the ``bb_`` path have the same depth, so a register write
 and a swap that the top issues in one ``clk_dsp`` cycle meet in the bank in one
 cycle. Such a write lands after the swap.
+
+SET_BLOCK[b] tells software which reports a committed set applies to. At the
+swap that makes bank b's staged set active, SET_BLOCK[b] takes the number of
+the block that this swap starts, which is the sequence number of that block's
+report. Every report from that number on, up to the next change of
+SET_BLOCK[b], has bank b's entries searched with the set, so an entry's
+hypothesis h gives the rate RATE_BASE + h x RATE_STEP of that set. The
+register changes at the ``clk_dsp`` edge at which the top launches the swap to
+the banks. The addresses 0x214 to 0x21C + 0x20 b are unmapped.
 
 Where requests meet
 -------------------
@@ -448,7 +467,8 @@ Where requests meet
      - the second snapshot replaces the first
    * - COUNT = 0
      - one null result per block (hypothesis 0, bin 0, peak 0, mean 0) with
-       ``res_last``; it enters the list as a candidate of peak 0
+       ``res_last``; it is inserted like any result, so it is a valid
+       candidate of peak 0 when fewer than eight stronger entries exist
    * - COUNT written above 1,024
      - 1,024 is stored and read back
    * - access to a domain in reset
@@ -485,13 +505,14 @@ Every bank port is on ``clk_dsp``, on the bank's south edge.
      - meaning
    * - ``clk_dsp``, ``rst_dsp_n``
      - in
-     - clock and reset; the bank releases through its own synchronizer
+     - clock and reset; ``rst_dsp_n`` arrives as at the top's port and the
+       bank releases it through its own synchronizer
    * - ``bb_valid``
      - in
      - one sample in this cycle
    * - ``bb_index[FFT_LOG2-1:0]``
      - in
-     - position of the sample in its block
+     - position of the sample in its block ([6:0] at N = 128)
    * - ``bb_data[31:0]``
      - in
      - I in [31:16], Q in [15:0], two's complement
@@ -519,7 +540,8 @@ Every bank port is on ``clk_dsp``, on the bank's south edge.
      - hypothesis index h
    * - ``res_bin[FFT_LOG2-1:0]``
      - out
-     - bin of the peak, natural order
+     - bin of the peak ([6:0] at N = 128), natural order; on equal power the
+       lowest bin
    * - ``res_peak[31:0]``
      - out
      - largest bin power I\ :sup:`2` + Q\ :sup:`2`, saturating at 2^32 - 1
@@ -577,10 +599,10 @@ Bank results
 ~~~~~~~~~~~~
 
 With the bank idle, a swap presented at the ports in cycle k starts hypothesis
-0 in cycle k+3 and hypothesis h in cycle k + 3 + 272 h. Results leave in the
+0 in cycle k+3 and hypothesis h in cycle k + 3 + 144 h. Results leave in the
 order of their hypotheses, block after block. The result of hypothesis h has
-``res_valid`` 555 cycles after its start, so in steady state results are 272
-cycles apart.
+``res_valid`` 298 cycles after its start, so in steady state results are 144
+cycles apart (FRAME_CYCLES).
 
 .. list-table::
    :header-rows: 1
@@ -612,11 +634,14 @@ cycles apart.
      - 0
 
 COUNT = 0 gives ``res_valid`` in cycle k+3, or one cycle after the last
-result of the block before if that is still in the pipeline. A swap that
+result of the block before if that is still in the pipeline (after a swap
+during the flush frame of the block before), so results leave in block
+order. A swap that
 arrives after the last hypothesis has started is not an overrun: that
 hypothesis and the flush frame complete, and the new block starts after them.
-Swaps must be at least 545 cycles apart, which the top's sample rate
-guarantees.
+Swaps must be at least 289 cycles apart (2 x FRAME_CYCLES + 1), which the
+top's sample rate guarantees: at one sample per ``clk_fe`` cycle they are 376
+cycles apart.
 
 Resets
 ------

@@ -4,7 +4,7 @@ Keighley-TSR plan
 Keighley-TSR searches the relay receiver's decimated channel for the lander's
 multiple-frequency-shift tones during entry, descent and landing, and records
 the same channel for the decoder. Samples arrive as 16-bit I and Q at 100 ksps
-on ``clk_fe``. The top cuts them into blocks of N = 256 samples (2.56 ms) and
+on ``clk_fe``. The top cuts them into blocks of N = 128 samples (1.28 ms) and
 broadcasts every block to four identical search banks. A bank dechirps the
 block for one Doppler-rate hypothesis at a time, takes an N-point FFT and
 reports the strongest bin and the mean power of each spectrum. The top merges
@@ -24,25 +24,29 @@ We build it in IHP SG13G2 in two levels:
 The limits of each level are the specification's and stand in
 ``signoff/tsr_bank.limits.toml`` and ``signoff/tsr_top.limits.toml``. Ports,
 registers and everything else seen from outside are specified in the
-Keighley-TSR interface. This document gives the design behind them, its
-floorplan and clocking, and the sizes and margins derived from them.
+Keighley-TSR interface, and the testbench and its runs in Keighley-TSR
+verification. This document gives the design behind them, its floorplan and
+clocking, and the sizes and margins derived from them.
 
 Sizes
 -----
 
 The FFT length sets the size of almost everything in a bank. It is
-N = 2^FFT_LOG2 in ``rtl/tsr_pkg.sv``, planned at 256 and accepted from 128 to
-512 after the first synthesis. The block length equals N, the block buffer is
-2N deep and the first FFT stage delays N/2 samples in a memory at least twice
-that deep. A transform occupies FRAME_CYCLES = N + 16 cycles, and a block with
-the largest count needs 1,024 hypothesis frames and one flush frame.
+N = 2^FFT_LOG2 in ``rtl/tsr_pkg.sv``, and the specification let it move from
+the planned 256 to anywhere from 128 to 512 after the first synthesis. We set
+N = 128 (FFT_LOG2 = 7) after that synthesis, because it came nearest the
+planned bank size. The counts at both lengths are in the run record of the
+first synthesis. The block length equals N, the block buffer is 2N deep and
+the first FFT stage delays N/2 samples in a memory at least twice that deep. A
+transform occupies FRAME_CYCLES = N + 16 cycles, and a block with the largest
+count needs 1,024 hypothesis frames and one flush frame.
 
 .. list-table::
    :header-rows: 1
 
    * - FFT_LOG2
-     - 7
-     - 8 (planned)
+     - 7 (chosen)
+     - 8
      - 9
    * - block length and time
      - 128, 1.28 ms
@@ -77,11 +81,11 @@ the largest count needs 1,024 hypothesis frames and one flush frame.
      - 17
      - 18
 
-The cycles per block are the block time at 117.5 MHz (2.56 ms x 117.5 MHz =
-300,800). The last result of a block with COUNT = 1,024 leaves
-3 + 1,023 x 272 + 555 = 278,814 cycles after its swap (see Peak and mean), so
-it completes with 21,986 cycles to spare. At 128 the margin is thin but positive; at
-512 the memories grow by one macro size each.
+The cycles per block are the block time at 117.5 MHz (1.28 ms x 117.5 MHz =
+150,400). The last result of a block with COUNT = 1,024 leaves
+3 + 1,023 x 144 + 298 = 147,613 cycles after its swap (see Peak and mean), so
+it completes with 2,787 cycles to spare. The margin is thin but positive. Every
+figure below is given at N = 128.
 
 Clocks and modes
 ----------------
@@ -184,7 +188,9 @@ Period budgets
 The tight paths are the SRAM reads, because clock to DOUT takes most of a
 cycle. DOUT therefore goes straight into a flop with no logic in front. The
 figures are at the slow corner at the pin slews and loads expected after
-placement, with the 5% late derate on the macro arc.
+placement, with the 5% late derate on the macro arc. For the 256x32 the
+kit's slow Liberty gives 5.35 to 5.36 ns for a rising DOUT at a clock slew of
+0.03 to 0.06 ns and a load of 34 fF.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +199,7 @@ placement, with the 5% late derate on the macro arc.
      - clock to DOUT
      - budget
      - left for setup and wire
-   * - 512x32 block buffer read
-     - 6.65 ns
-     - 8.51 - 0.256 - 6.65 x 1.05
-     - 1.27 ns
-   * - 256x32 FFT delay read
+   * - 256x32 block buffer and FFT delay reads
      - 5.35 ns
      - 8.51 - 0.256 - 5.35 x 1.05
      - 2.64 ns
@@ -284,7 +286,7 @@ away removes it without delay elements.
 
 Both margins stay positive at every corner and for any bank latency within the
 limits, at no area. Hold buffers for the same skew at the top would cost about
-15,000 um2 (about three delay cells on each of 312 paths at the fast corner)
+15,000 um2 (about three delay cells on each of 308 paths at the fast corner)
 and would have to track the skew across corners. The falling-edge to
 rising-edge transfer inside the bank has T/2 less the bank skew and setup
 uncertainty, about 3.4 ns, and is kept free of logic.
@@ -311,7 +313,10 @@ Resets
 Each domain has its own active-low reset: ``rst_dsp_n``, ``rst_fe_n``,
 ``rst_rp_n`` and ``hresetn``. Assertion is asynchronous. ``rst_dsp_n``,
 ``rst_fe_n`` and ``rst_rp_n`` are released through a ``tsr_reset_sync`` in
-each level that uses them, so a bank releases on its own tree. ``hresetn`` is
+each level that uses them. The top passes ``rst_dsp_n`` to the bank ports
+as it comes from the top's port, and each bank releases it through its own
+synchronizer on its own tree, so the release meets the bank flops with the
+bank's own insertion delay. ``hresetn`` is
 released synchronously by the fabric, as AHB-Lite requires, and resets the AHB
 slave directly, timed as an ``hclk`` input, so that the slave takes a transfer
 in the first cycle after it. In ``scan_mode`` every synchronizer is bypassed.
@@ -390,7 +395,8 @@ The bank
 --------
 
 A bank is a pipeline that never stalls inside a transform. All bank logic runs
-on ``clk_dsp``, and ``rst_dsp_n`` clears every flop.
+on ``clk_dsp``, and ``rst_dsp_n``, released by the bank's own synchronizer,
+clears every flop.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +406,7 @@ on ``clk_dsp``, and ``rst_dsp_n`` clears every flop.
    * - input stage
      - ``bb_`` and ``cfg_`` in falling-edge flops, then rising-edge flops
    * - block buffer
-     - 2N x 32 two-port SRAM (RM_IHPSG13_2P_512x32), port A writes, port B
+     - 2N x 32 two-port SRAM (RM_IHPSG13_2P_256x32), port A writes, port B
        reads
    * - sequencer
      - hypothesis frames, flush frame, read half, result tags
@@ -432,7 +438,7 @@ Sequencer
 Work is done in frames of FRAME_CYCLES = N + 16 cycles. In slot n = 0 to N-1
 of a frame one sample is read, and the 16 remaining slots restart the NCO and
 the rate. Frames follow each other without idle cycles, so in steady state a
-transform starts every 272 cycles. A block with COUNT = C runs C hypothesis
+transform starts every 144 cycles. A block with COUNT = C runs C hypothesis
 frames, h = 0 to C-1, then one flush frame:
 
 - The rate of hypothesis h is RATE_BASE + h x RATE_STEP, modulo 2^32.
@@ -445,11 +451,11 @@ frames, h = 0 to C-1, then one flush frame:
 A block starts when the bank is free after a swap and takes the active set,
 SHIFT and the half just filled at that moment. With the bank idle, a swap
 presented at the ports in cycle k gives slot 0 of hypothesis 0 in cycle k+3,
-and of hypothesis h in cycle k + 3 + 272 h. A swap that arrives while the bank
+and of hypothesis h in cycle k + 3 + 144 h. A swap that arrives while the bank
 is busy waits for the frame in flight and the flush frame it owes. Successive
-swaps are at least 2 x FRAME_CYCLES + 1 = 545 cycles apart, the longest time a
+swaps are at least 2 x FRAME_CYCLES + 1 = 289 cycles apart, the longest time a
 cut block takes to clear. Samples at one per ``clk_fe`` cycle, the fastest
-that the top can send, give blocks 752 cycles apart.
+that the top can send, give blocks 376 cycles apart.
 
 If a swap arrives before the last hypothesis of a block has started, the block
 is cut: the frame in flight completes from its latched half and is reported
@@ -543,7 +549,7 @@ Stage s (s = 1 to L, L = FFT_LOG2) is a radix-2 butterfly with a feedback
 delay of N/2\ :sup:`s` samples. Odd stages are BF2I butterflies and even stages
 BF2II, which also apply the trivial factor -j. A twiddle multiplier follows
 every even stage except the last. For odd L the last stage is a plain BF2I
-behind the last twiddle multiplier. At N = 256:
+behind the last twiddle multiplier. At N = 128:
 
 .. list-table::
    :header-rows: 1
@@ -556,13 +562,13 @@ behind the last twiddle multiplier. At N = 256:
      - out width
    * - 1
      - BF2I
-     - 128
+     - 64
      - 256x32 SRAM
      - 8
      - 9
    * - 2
      - BF2II
-     - 64
+     - 32
      - flops
      - 9
      - 10
@@ -574,13 +580,13 @@ behind the last twiddle multiplier. At N = 256:
      - 11
    * - 3
      - BF2I
-     - 32
+     - 16
      - flops
      - 11
      - 12
    * - 4
      - BF2II
-     - 16
+     - 8
      - flops
      - 12
      - 13
@@ -592,13 +598,13 @@ behind the last twiddle multiplier. At N = 256:
      - 13
    * - 5
      - BF2I
-     - 8
+     - 4
      - flops
      - 13
      - 14
    * - 6
      - BF2II
-     - 4
+     - 2
      - flops
      - 14
      - 15
@@ -610,33 +616,25 @@ behind the last twiddle multiplier. At N = 256:
      - 15
    * - 7
      - BF2I
-     - 2
+     - 1
      - flops
      - 15
      - 16
-   * - 8
-     - BF2II
-     - 1
-     - flops
-     - 16
-     - 17
 
 Every butterfly adds one bit and the first twiddle multiplier adds the guard
-bit, so the output is 8 + L + 1 bits. The width follows from the largest
+bit, so the output is 8 + L + 1 = 16 bits. The width follows from the largest
 input. An input sample has magnitude at most 128 sqrt(2) = 181.02, counting
 the value -128 that the requantizer never produces. A butterfly at most
-doubles the largest magnitude, so a 256-point output reaches
-256 x 181.02 = 46,341 in one component, above the 32,767 of a 16-bit word (a
-full-scale clipped tone at bin 65 reaches 41,388). A twiddle multiplier scales
-by at most 1 + 2^-10.5 and its rounding adds at most sqrt(2)/2, which gives a
-bound of 46,497 after stage 8, and 17 bits hold it with a factor of about 1.41
-to spare. The power I\ :sup:`2` + Q\ :sup:`2` is the squared magnitude, at most
-46,497\ :sup:`2` = 2.16 x 10\ :sup:`9` < 2\ :sup:`32`. With the requantizer's
-limit of 127 the bound is 46,134, and the power stays below
-2\ :sup:`31` (2.13 x 10\ :sup:`9`). There is no scaling or saturation inside the
-FFT. At N = 512 the bound is 93,059 and the power of a strong tone exceeds
-2\ :sup:`32`, so ``res_peak`` would saturate and equal peaks could no longer be
-ranked.
+doubles the largest magnitude, so a 128-point output reaches
+128 x 181.02 = 23,170 in one component, above the 16,383 of the 15 bits that
+the butterflies alone would give (a full-scale clipped tone at bin 33 reaches
+20,692). A twiddle multiplier scales by at most 1 + 2^-10.5 and its rounding
+adds at most sqrt(2)/2, which gives a bound of 23,249 after stage 7, and 16
+bits hold it with a factor of about 1.41 to spare. The power
+I\ :sup:`2` + Q\ :sup:`2` is the squared magnitude, at most
+23,249\ :sup:`2` = 5.41 x 10\ :sup:`8` < 2\ :sup:`30`. With the requantizer's
+limit of 127 the bound is 23,067 and the power stays below 2\ :sup:`29`
+(5.32 x 10\ :sup:`8`). There is no scaling or saturation inside the FFT.
 
 Butterfly. A stage counts its input samples by index i within the frame. With
 b = bit log2(D) of i, it stores the first D samples of every block of 2D and
@@ -687,20 +685,21 @@ Both identities are exact, so the result is the same bit for bit. The twiddle
 is looked up two registers ahead of the data, from the index at the input of
 the stage before.
 
-First-stage delay. The 128 samples of stage 1 stand in the 256x32 behind
-``tsr_sram_2p``, with the 9-bit I in bits 24:16 and Q in bits 8:0. Ports A and
-B write and read on every stage-1 sample. The loop has two registers besides
-the array, the macro's read register and one behind it, so a word written with
-sample t is read with sample t + N/2 - 2. The read address is the write
-address plus 130 modulo 256: the ports never meet on one address, and a word
-is read 130 samples before it is written again.
+First-stage delay. The 64 samples of stage 1 stand in a 256x32 behind
+``tsr_sram_2p``, the smallest macro, with the 9-bit I in bits 24:16 and Q in
+bits 8:0. Ports A and B write and read on every stage-1 sample. The loop has
+two registers besides the array, the macro's read register and one behind it,
+so a word written with sample t is read with sample t + N/2 - 2 = t + 62. The
+read address is the write address plus 194 modulo 256: the ports never meet on
+one address, and a word is read 62 samples after its write and 194 samples
+before it is written again.
 
 Timing. The pipeline is data-driven: a register, delay line or the delay
 memory advances only in a cycle in which its own valid is high, so idle cycles
 change nothing. Delay lines and the output registers of stages 2 to L are
 clocked through ``tsr_clock_gate`` with the stage's input valid as enable.
-There are R = 1 + L + 3 floor((L-1)/2) registers from input to output (17, 18
-and 22 at L = 7, 8 and 9). Output
+There are R = 1 + L + 3 floor((L-1)/2) = 17 registers from input to output.
+Output
 position j of a frame carries bin bitrev(j), and appears R cycles after the
 push of input sample N - 1 + j counted from the frame's sample 0. Position 0
 therefore leaves R cycles after the frame's last push, and the rest during the
@@ -710,14 +709,15 @@ Peak and mean
 ~~~~~~~~~~~~~
 
 For every bin the bank forms p = min(re\ :sup:`2` + im\ :sup:`2`, 2\ :sup:`32`
-- 1) from the 17-bit outputs. The peak is the largest p of the frame and its
+- 1) from the 16-bit outputs. The peak is the largest p of the frame and its
 bin the lowest bin number among the bins with that power, compared by bin
 number because bins arrive in bit-reversed order. The sum of the N powers is
 kept in 32 + FFT_LOG2 bits and the mean is the sum shifted right by FFT_LOG2,
 truncated. Each square is formed from three partial products in one stage and
-summed in the next. Saturation follows in a third stage, and the maximum and
-sum are updated in a fourth. The saturation is built only at N = 512, because
-at N = 256 a power stays below 2\ :sup:`31` (see FFT).
+summed in the next. The power is registered in a third stage, and the maximum
+and sum are updated in a fourth. A power stays below 2\ :sup:`30` at N = 128
+(see FFT), so the saturation to 2\ :sup:`32` - 1 is not built, and the third
+stage is a plain register.
 
 The FFT tag of a frame is 12 bits: a result flag, a last flag and h. A tag of
 zero gives no result, so whatever the FFT holds after reset is never reported.
@@ -736,12 +736,14 @@ The result of hypothesis h has ``res_valid`` a fixed time after its slot 0:
      - R - 1
    * - power, maximum and result registers
      - 5
-   * - total at N = 256
-     - 555
+   * - total at N = 128
+     - 298
 
 In steady state results are FRAME_CYCLES apart. A block can start while the
-last result of the block before is still in the FFT, so a null result
-(COUNT = 0) waits for it and follows it by one cycle. When a block is cut, the
+last result of the block before is still in the FFT, for example after a swap
+that arrives while the flush frame of the block before runs. A null result
+(COUNT = 0) then waits for that result and follows it by one cycle, so results
+leave in block order. When a block is cut, the
 FFT tag of the frame in flight was already sent, so the result register keeps
 a mark with its hypothesis number and sets ``res_last`` and ``res_overrun`` on
 that result.
@@ -785,7 +787,16 @@ k = N-1. Each launch register is placed at its bank's pins.
 All four banks write each sample and exchange halves on the same edge. The
 configuration path (register to launch register to bank) has the same depth,
 so a write and a swap issued by the top in one cycle meet in the bank in one
-cycle.
+cycle, and the write lands after the swap.
+
+The top keeps its own copy of each bank's pending RATE_BASE, RATE_STEP and
+COUNT for read-back, and one staged flag per bank. Both are updated at the
+edge that loads the launch registers, so a COMMIT and a swap are ordered in
+the top exactly as the bank will see them. At a swap that makes a bank's
+staged set active, SET_BLOCK[b] takes the number of the block that this swap
+starts, which is also the sequence number of that block's report. Software
+that commits a new set reads SET_BLOCK[b] to learn the first report whose
+entries from bank b were searched with it.
 
 Merge
 ~~~~~
@@ -799,14 +810,16 @@ moves the entries. A new result enters the compare stage every other cycle, so
 it always compares against a list that already holds the result before it. A
 result captured at edge 0 is in the list at edge 4, and four results captured
 together at edges 4, 6, 8 and 10. A bank must leave at least eight cycles
-between two of its results, and leaves 272.
+between two of its results, and leaves 144.
 
 A new result goes in front of the first entry that is empty or strictly
 smaller, and the entries behind move down one place, so the ninth falls off. The list is a stable sort
 of the block's results by peak power, descending, cut to eight. All
 hypotheses of a block see the same noise and all banks requantize a block with
 one SHIFT, so raw peak power ranks them. Only the mean of entry 0 is kept,
-because an entry that leaves place 0 never returns to it.
+because an entry that leaves place 0 never returns to it. The null result of
+a bank with COUNT = 0 is inserted like any other, so it takes a place as a
+candidate of peak 0 when fewer than eight stronger results exist.
 
 There are two lists, front and back. The list of block k opens at the block's
 swap, in the front slot if that is free and otherwise in the back slot, and
@@ -816,7 +829,7 @@ empty. Each bank counts its own ``res_last`` results, and a result belongs to
 the block whose number equals that count, so a bank can finish block k,
 overrun result included, after block k+1 has opened. Two bits of each count
 are compared, which is enough because a bank is never more than one block
-behind (swaps are at least 545 cycles apart). The closed front list is held
+behind (swaps are at least 289 cycles apart). The closed front list is held
 until the tracker and the report have taken it, while the back list collects
 the next block. Lists are handed on in block order.
 
@@ -842,7 +855,7 @@ otherwise a prediction only:
 
 Every state, covariance and noise value is Q(L).(32-L): a signed 32-bit word
 with 32 - L fraction bits, whose integer range is one transform, [-N/2, N/2)
-bins. At N = 256 that is Q8.24. The measurement z is ``cand_bin`` followed by
+bins. At N = 128 that is Q7.25. The measurement z is ``cand_bin`` followed by
 32 - L zero bits, read as signed, and frequency sums wrap modulo 2^32, that is
 modulo N bins, so a tone crossing from bin N/2 - 1 to N/2 gives an innovation
 of one bin. The other sums saturate. P is stored as its upper triangle, so it
@@ -864,22 +877,22 @@ by the whole innovation, from which the filter does not recover.
    :header-rows: 1
 
    * - quantity
-     - format at N = 256
+     - format at N = 128
      - rule
    * - f
-     - Q8.24
+     - Q7.25
      - wraps modulo N bins
    * - r, a, P, gains K
-     - Q8.24
+     - Q7.25
      - saturate
    * - TRK_Q, TRK_R
-     - Q8.24 signed
+     - Q7.25 signed
      - TRK_Q added to P22 at every prediction
    * - Rmin
-     - 0x0010_0000 (1/16 bin squared, 2^(28-L) in general)
+     - 0x0020_0000 (1/16 bin squared, 2^(28-L) in general)
      - floor of TRK_R
    * - TRK_PMAX
-     - Q8.24, bits 30:0
+     - Q7.25, bits 30:0
      - ceiling of the diagonal of P
    * - reciprocal
      - Q2.30
@@ -977,7 +990,7 @@ starts each cycle from flops.
 
 The tracker holds its inputs (the strongest candidate and the four tracker
 registers) from start to done, and its outputs are valid from done to the next
-start. A block is 300,800 cycles, so the tracker is idle for more than 99.9%
+start. A block is 150,400 cycles, so the tracker is idle for more than 99.4%
 of it. The bit-exact model of the update sequence is ``model/tracker.py``.
 
 Report
@@ -1021,9 +1034,12 @@ one ``clk_fe`` cycle ahead of its write. The writer's activity flag (recording
 enabled, or a write still on its way) goes with it, so the replay sees
 recording start before the first write and stop only after the last.
 
-While recording, every replay beat is checked against that pointer with a
-guard of REC_GUARD_BEATS = 4 beats (16 samples, 0.16 ms) at both ends of the
-window. The pointer is up to 75 ns old when the read happens: one ``clk_fe``
+While recording is active, the next replay beat is checked against that
+pointer with a guard of REC_GUARD_BEATS = 4 beats (16 samples, 0.16 ms) at
+both ends of the window. The check runs in every cycle while data beats
+remain, also while a full output queue holds the reads back. A writer that
+laps a stalled replay would otherwise pass the next beat unseen, and the
+distance would wrap back into the readable range. The pointer is up to 75 ns old when the read happens: one ``clk_fe``
 cycle to be sampled, two ``clk_rp`` cycles in the synchronizer, one to convert
 it to binary and two from the check to the read. At the fastest sample rate
 (one per ``clk_fe`` cycle) the writer moves three samples in that time, less
@@ -1068,10 +1084,13 @@ Floorplan
 Bank
 ~~~~
 
-The bank core is about 1,050 x 1,270 um. The 512x32 block buffer
-(685.49 x 219.77 um) is flush with the north edge, pins facing south. The
-256x32 delay memory (702.83 x 136.97 um) is flush with the south edge at the
-west, mirrored so that its pins face north. The bank's pins and clock entry
+The bank core is about 1,050 x 1,320 um, an estimate until the placed run at
+N = 128 gives the cell area. Both memories are RM_IHPSG13_2P_256x32
+(702.83 x 136.97 um), so the floorplan script finds them by instance, not by
+master: the block buffer under ``u_buffer`` and the delay memory under
+``u_fft``. The block buffer is flush with the north edge, pins facing south.
+The delay memory is flush with the south edge at the west, mirrored so that
+its pins face north. The bank's pins and clock entry
 sit on the south edge east of the 256x32, which leaves 347 um for them. The
 data flows from the pins north to the buffer, down through the dechirp to the
 first FFT stage beside the 256x32, then east through the later stages to the
@@ -1084,8 +1103,9 @@ supply pins, and TopMetal1 stripes are the bank's supply pins.
 Top
 ~~~
 
-The top die is about 4,340 x 1,820 um. The four banks sit in a row along the
-north edge, each outline about 1,060 x 1,280 um, with 20 um channels between
+The top die is about 4,340 x 1,870 um, which follows the bank estimate. The
+four banks sit in a row along the north edge, each outline about
+1,060 x 1,330 um, with 20 um channels between
 them and 20 um to the west and east edges (4 x 1,060 + 3 x 20 + 2 x 20 =
 4,340). The four 1024x32 (685.49 x 385.37 um) sit along the south edge from
 the west, mirrored so that their pins face north. That leaves a band of about
@@ -1131,33 +1151,43 @@ Area and cells
    * - figure
      - bank
      - top
-   * - cells, estimate
+   * - cells, estimate of the specification
      - 18,000
      - 13,000
-   * - cells, limit of the specification
+   * - cells planned in the specification's limits
      - 36,000
      - 26,000
-   * - standard-cell area, estimate
-     - about 500,000 um2
-     - about 330,000 um2
+   * - cells at the first synthesis
+     - about 37,000 mapped (estimate)
+     - 25,768 generic
+   * - standard-cell area
+     - about 585,000 um2 (estimate)
+     - about 330,000 um2 (estimate)
    * - macros
-     - 512x32 and 256x32, 246,917 um2
+     - two 256x32, 192,533 um2
      - four 1024x32, 1,056,668 um2
    * - core
-     - 1,050 x 1,270 um at 56%
-     - 4,340 x 1,820 um die
+     - 1,050 x 1,320 um at 56% (estimate)
+     - 4,340 x 1,870 um die (estimate)
    * - hold-buffer budget, 8% of standard-cell area
-     - about 40,000 um2
+     - about 47,000 um2
      - about 26,000 um2
 
-All four banks and the top give 85,000 cells. The bank estimate rests on
-about a fifth of its cells being scan flops of 63.5 um2 (the later FFT delays
-alone hold 2,906 bits) and an average of about 28 um2 a cell. At 56%, the
-500,000 um2 of cells and 246,917 um2 of macros need 1.33 mm2 of core, that is
-1,050 x 1,270 um.
+The size check lets the synthesized netlist hold 1.5 times the planned cells,
+so the bank has room up to 54,000. The bank stands at about twice the
+specification's estimate: the three twiddle rotators, the dechirp rotator and
+the power squares dominate, and the FFT's delay flops are fixed by the
+architecture. The bank figures at N = 128 are estimates that the placed run
+will replace. The mapped count is that of the first synthesis at 256 scaled by
+the generic counts at the two lengths. The area takes the mapped average of
+14.3 um2 a cell and adds 14.5 um2 for each of about 4,000 flops when they
+become scan flops (the later FFT delays hold 1,436 bits). At 56%, 585,000 um2
+of cells and 192,533 um2 of macros need 1.39 mm2 of core. The width of 1,050 um
+is kept for the 347 um of pins beside the delay memory, which gives a height
+of about 1,320 um.
 
 The hold budget is expected to bind in the bank only through the SRAM inputs:
-about 100 driven inputs at one delay cell each, about 0.4% of the bank's cell
+about 100 driven inputs at one delay cell each, about 0.3% of the bank's cell
 area. At the top, the recorder inputs take about 1% and the functional
 crossings timed in shift are small with balanced trees. The account of hold
 repair by cause, with the buffer area at each level, is kept with the runs.
