@@ -139,8 +139,7 @@
   "flow": {
     "config": "flow/tsr_top/config.mk",
     "sdc": [
-      "constraints/tsr_top.func.sdc",
-      "constraints/tsr_top.shift.sdc"
+      "constraints/tsr_top.func.sdc"
     ]
   },
   "goal": {

@@ -2,6 +2,7 @@
   "top": "tsr_bank",
   "files": [
     "rtl/tsr_pkg.sv",
+    "rtl/tsr_reset_sync.sv",
     "rtl/tsr_bank.sv",
     "rtl/tsr_bank_buffer.sv",
     "rtl/tsr_bank_input.sv",
@@ -58,7 +59,6 @@
       "rtl/tsr_replay.sv",
       "rtl/tsr_report.sv",
       "rtl/tsr_reset_control.sv",
-      "rtl/tsr_reset_sync.sv",
       "rtl/tsr_sample_fifo.sv",
       "rtl/tsr_sample_input.sv",
       "rtl/tsr_sync.sv",
@@ -102,8 +102,7 @@
   "flow": {
     "config": "flow/tsr_bank/config.mk",
     "sdc": [
-      "constraints/tsr_bank.func.sdc",
-      "constraints/tsr_bank.shift.sdc"
+      "constraints/tsr_bank.func.sdc"
     ]
   },
   "goal": {

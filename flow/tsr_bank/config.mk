@@ -1,0 +1,70 @@
+# DESIGN
+export DESIGN_NAME = tsr_bank
+export PLATFORM = ihp-sg13g2
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+BANK_DESIGN_JSON ?= $(PROJECT_DIR)/designs/tsr_bank.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/tsr_bank.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SCAN_PINS_FREE = 1
+
+# MEMORIES
+# The memory wrapper picks the macro by depth: both are 2P 256x32 at N = 128,
+# and the block buffer is a 512x32 at N = 256.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# CORNERS
+# Setup is repaired at slow and hold at both ends. Synthesis maps against slow.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Core 1050.24 x 1228.50 um (2188 sites by 325 rows). After scan replacement
+# the cells take 514,000 um2 beside 193,000 um2 of memories, and placement
+# adds about 3%, so this height puts cells and memories at 56% of the core.
+export DIE_AREA = 0 0 1059.84 1243.62
+export CORE_AREA = 4.80 7.56 1055.04 1236.06
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
+export MACRO_HALO_UM = 10.0
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/bank_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_pins.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The kit allows 2.5 ns slews, far too slow for an 8.51 ns clock. Repair aims
+# at 40% of the limits, about 1 ns.
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 20
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

@@ -1,0 +1,82 @@
+# DESIGN
+export DESIGN_NAME = tsr_top
+export PLATFORM = ihp-sg13g2
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+DESIGN_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+# The bank comes from its own Liberty view as a black box, so its RTL module
+# is left out and the top's netlist never synthesizes it again.
+export VERILOG_FILES = $(filter-out %/rtl/tsr_bank.sv,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/tsr_top.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SCAN_PINS_FREE = 1
+
+# MEMORIES AND BANKS
+# The bank is hardened once. Its abstract and timing views, one per corner,
+# are written from the bank's own run.
+BANK_VIEWS ?= $(PROJECT_DIR)/build/tsr_bank/views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The bank's memories are listed too, so that synthesis can elaborate the
+# bank's RTL before it is replaced by the black box.
+SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(BANK_VIEWS)/tsr_bank.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BANK_VIEWS)/tsr_bank_slow.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(BANK_VIEWS)/tsr_bank_typ.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(BANK_VIEWS)/tsr_bank_fast.lib
+
+# CORNERS
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Core 4340.16 x 1795.50 um (9042 sites by 475 rows): four banks in a row
+# along the north edge with 20 um channels, the recorder memories along the
+# south edge, and the top's logic in the 166 um band between them and east of
+# the memories.
+export DIE_AREA = 0 0 4349.76 1810.62
+export CORE_AREA = 4.80 7.56 4344.96 1803.06
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_HALO_UM = 10.0
+export BANK_CHANNEL_UM = 20.0
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The kit allows 2.5 ns slews, far too slow for an 8.51 ns clock. Repair aims
+# at 40% of the limits, about 1 ns.
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 20
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+
+# A scan_mode path into the clock multiplexers makes the stock metrics'
+# report_checks -from run without end.
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
