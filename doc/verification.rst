@@ -88,13 +88,19 @@ Runs
        back-pressure, a start and new settings ignored during a replay, a
        full-window replay stalled while recording that must end with overrun,
        a replay into the newest end, frozen replays of all 8,192 samples
-       against the model, lengths 0 and 4,095, and recording resumed.
+       against the model, lengths 0 and 4,095, and recording resumed. With
+       the writer at rest on each of beats 544 to 547, three replays end at
+       the newest guard, just inside the oldest guard and at the oldest
+       boundary, and the status beat's count of data beats must equal the
+       model's.
      - R8
    * - ``report``
      - Random back-pressure on ``trk_tready`` and a long stall that drops
        packets, with REPORT_DROPS and the header count checked against the
        gaps. Then one block at COUNT 8 with no further samples, arranged so
        that the last hypothesis of every bank is among the eight candidates.
+       Last, a packet stalled with ``trk_tready`` low is cut by
+       ``rst_dsp_n``: ``trk_tvalid`` must fall and stay low during the reset.
      - R2
    * - ``config``
      - The enable mask changed in mid-block three times and cleared, a retune
@@ -115,7 +121,9 @@ Runs
      - R2, R6
    * - ``clip``
      - Saturated tones at six bins, which need the FFT's guard bit, then a
-       block cut during its third hypothesis by the next swap.
+       block cut during its third hypothesis by the next swap. The cut
+       transform of bank 1 is the strongest candidate, so its last sample,
+       read from the half that the next block is filling, is checked.
      - R7, R15
    * - ``fade``
      - A tone for 6 blocks, 24 blocks of noise with no detection, then a new

@@ -53,6 +53,7 @@ RP_COMPARE_FILE = 1 << 2
 RP_FROM_WRITER = 1 << 3
 RP_BACKGROUND = 1 << 4
 RP_NO_SETUP = 1 << 5
+RP_EXACT = 1 << 6           # expected data beats in bits 27:16
 
 # REPORT ENTRY FLAGS (bits of the control word)
 EX_OPTIONAL = 1 << 32
@@ -67,6 +68,8 @@ R_FE = 2
 R_RP = 4
 R_H = 8
 R_ALL = 15
+RS_STOP = 1
+RS_TRK_HELD = 16
 RESET_NS = {R_DSP: 341, R_FE: 500, R_RP: 350, R_H: 480}   # the plan's minimum lengths
 
 # REGISTERS
@@ -342,6 +345,16 @@ class Case:
                 self.replay.append(self.recorder.beat((start + k) % tm.REC_BEATS))
             flags |= RP_COMPARE_FILE
         self.op(OP_REPLAY, start, length, flags, offset)
+
+    def guard_replay(self, start, length):
+        """Replay against a writer at rest: the model's guard gives the data beats before the status."""
+        start %= tm.REC_BEATS
+        beats = 0
+        while beats < length and self.recorder.readable((start + beats) % tm.REC_BEATS):
+            beats += 1
+        flags = RP_EXACT | beats << 16 | (RP_EXPECT_OVERRUN if beats < length else 0)
+        self.replay_command(start, length, flags, compare=True)
+        return beats
 
     def recent_replay(self, flags, limit=1500):
         """Replay of the newest samples written since the writer last started from 0."""
@@ -624,6 +637,24 @@ def recorder(seed):
     case.write(A_REC_CTRL, 1)
     case.stream([noise_block(rng, 3000)], spacing=1)
     case.read(A_REC_WPTR, case.recorder.position)
+
+    # GUARD BOUNDARIES WITH THE WRITER AT REST
+    # The writer beat is moved to each value of its two low bits, because an error in the
+    # synchronized pointer shows as one beat more or less at either end of the window.
+    if case.recorder.position % 16:
+        raise RuntimeError("recorder: the writer must rest on a beat that is a multiple of 4")
+    tail = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(12)]
+    for step in range(4):
+        if step:
+            case.stream([tail[4 * (step - 1):4 * step]], spacing=1)
+        case.wait_ns(300)
+        writer = case.recorder.position // 4
+        case.read(A_REC_WPTR, case.recorder.position)
+        newest = case.guard_replay(writer - 10, 20)
+        oldest = case.guard_replay(writer + tm.REC_GUARD_BEATS - 1, 5)
+        case.guard_replay(writer + tm.REC_GUARD_BEATS, 3)
+        if (newest, oldest) != (10 - tm.REC_GUARD_BEATS + 1, 0):
+            raise RuntimeError(f"recorder: replays at the guard give {newest} and {oldest} beats")
     return case
 
 
@@ -651,6 +682,20 @@ def report(seed):
         if not any(e["bank"] == b and e["hyp"] == 7 for e in entries):
             raise RuntimeError(f"report: bank {b}'s last hypothesis is not among the candidates")
     case.read(A_BLOCK_SEQ, case.entries[-1]["seq"])
+
+    # rst_dsp_n while a packet waits on trk_tready; trk_tvalid stays low until the next packet
+    case.op(OP_TRK_READY, 2, 0)
+    case.stream([chirp(rng, 50.0, true_rate, TONE, NOISE)], spacing=1, wait=False)
+    case.op(OP_WAIT_IDLE)
+    block = case.top.waiting
+    case.add_packets(case.top.flush(), EX_OPTIONAL)
+    case.wait_ns(latency(block) * DSP_NS + 2000)
+    case.op(OP_RESET, R_DSP, RESET_NS[R_DSP], RS_STOP | RS_TRK_HELD)
+    case.top.reset_dsp()
+    case.wait_ns(3000)
+    case.op(OP_TRK_READY, 0, 0)
+    standard(case, spread_sets(2, -4 * STEP))
+    case.stream(doppler_blocks(rng, 2, 80.0, 1.0 * STEP), spacing=1)
     return case
 
 
@@ -761,14 +806,26 @@ def clip(seed):
         raise RuntimeError("clip: no peak that needs the FFT's guard bit")
 
     # R15: the next swap arrives during hypothesis 2; that transform keeps its own half
+    # Bank 1 reaches the true rate at hypothesis 2, the transform in flight at the swap. Its last
+    # sample is read after the swap from the half that the next block fills, so a stray write
+    # there changes the strongest candidate.
     case.write(A_SHIFT, 8)
-    case.configure({b: ((-4 + b) * STEP & MASK32, STEP // 2, 8) for b in range(tm.BANKS)})
+    sets = {b: ((-4 + b) * STEP & MASK32, STEP // 2, 8) for b in range(tm.BANKS)}
+    sets[1] = (-5 * STEP & MASK32, STEP, 8)
+    case.configure(sets)
     first = doppler_blocks(rng, 1, 70.0, -3.0 * STEP)
     second = [chirp(rng, 190.0, 2 * STEP, TONE, NOISE)]
     case.stream(first + second, spacing=1)
     cut = case.entries[-2]["words"][0] >> 8 & 0xF
     if cut != 0xF:
         raise RuntimeError("clip: the first block was not cut in every bank")
+    entries = case.entries[-2]["packet"]["entries"]
+    if not any(e["bank"] == 1 and e["hyp"] == 2 for e in entries[:2]):
+        raise RuntimeError("clip: bank 1's cut hypothesis is not among the strongest candidates")
+    cut_block = case.entries[-2]["packet"]["block"]
+    offset = (case.entries[-1]["packet"]["block"].swap - cut_block.starts[1]) % tm.FRAME_CYCLES
+    if not 20 < offset < tm.FFT_LEN - 20:
+        raise RuntimeError(f"clip: the swap lands {offset:.0f} cycles into the cut frame, not inside its reads")
     return case
 
 

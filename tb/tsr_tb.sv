@@ -42,12 +42,14 @@ module tsr_tb;
   localparam int RP_FROM_WRITER = 3;
   localparam int RP_BACKGROUND = 4;
   localparam int RP_NO_SETUP = 5;
+  localparam int RP_EXACT = 6;         // flags[27:16] give the data beats the status beat must count
 
   // RESET COMMAND FLAGS
   localparam int RS_STOP = 0;         // no samples from assertion until STATUS clears
   localparam int RS_JUNK = 1;         // fe_valid with junk data while rst_fe_n is low
   localparam int RS_CHECK = 2;        // STATUS and an ERROR access while in reset
   localparam int RS_OWN_LENGTH = 3;   // each reset released at its own minimum length
+  localparam int RS_TRK_HELD = 4;     // a report beat must be waiting on trk_tready when rst_dsp_n falls
 
   // REPORT ENTRY FLAGS
   localparam int EX_OPTIONAL = 32;
@@ -574,6 +576,10 @@ module tsr_tb;
     if (!data[63] && replay_beats != length) begin
       fail($sformatf("replay sent %0d beats for length %0d without an overrun", replay_beats, length));
     end
+    if (replay_flags[RP_EXACT] && replay_beats != replay_flags[27:16]) begin
+      fail($sformatf("replay from %0d sent %0d data beats before its status, the model %0d", replay_start,
+                     replay_beats, replay_flags[27:16]));
+    end
     replay_overran = data[63];
     if (data[63]) begin
       replay_overruns = replay_overruns + 1;
@@ -803,6 +809,9 @@ module tsr_tb;
       ahb_idle();
     end
     #1;
+    if (flags[RS_TRK_HELD] && !(trk_tvalid && !trk_tready)) begin
+      fail("no report beat waits on trk_tready as rst_dsp_n is asserted");
+    end
     if (mask[R_DSP]) rst_dsp_n = 1'b0;
     if (mask[R_FE]) rst_fe_n = 1'b0;
     if (mask[R_RP]) rst_rp_n = 1'b0;
