@@ -30,7 +30,7 @@ Top (R03)
 The die is 4,349.8 x 1,810.6 um with the four banks along the north edge in
 20 um channels and the four recorder memories along the south edge.
 Synthesis gave 39,427 cells, of which 9,515 are ABC buffers, so 29,902 logic
-cells. The placed cell area is 619,075 um2, almost twice the plan's estimate.
+cells. The placed cell area is 635,807 um2, almost twice the plan's estimate.
 
 The first run stopped in the project's placement check, which reported the
 four bank reset pins as unconstrained endpoints::
@@ -46,14 +46,24 @@ as constrained only where a timed path with a finite slack ends on it. It was
 then seen to fail on a copy of the top SDC without the reset's bound (four
 unconstrained endpoints) and to pass on the committed SDC.
 
-Setup after placement and repair, from the session on the resized database::
+With the check fixed, ``make top-place`` ran through and the placement
+report reads::
+
+   setup WNS slow -0.040 ns, TNS -0.040 ns, failing endpoints 1
+   hold WNS slow -0.545 ns, TNS -11.781 ns
+   hold WNS fast -0.220 ns, TNS -8.056 ns
+   core 4340.2 x 1795.5 um, cells 635807 um2, macros 6328822 um2, utilization 89.4%
+   placed cells 38136 (buffers 6487, logic 31649), flops 5426 (scan 5426), clock gates 0, macros 8
+
+Worst setup per clock, from an earlier session on the resized database with
+the same repair::
 
    clk_rp   rp_tready -> u_replay.queue_data[145]   +0.01 ns
    clk_dsp  -> u_report.packet_bin[41]              +0.56 ns
    hclk     -> u_ahb_slave.hrdata[7]                +2.20 ns
    clk_fe   -> u_reset_control sync stage 1        +3.17 ns
 
-The only failing path (-0.036 ns) runs from ``scan_mode`` to
+The only failing path (-0.036 ns in that session) runs from ``scan_mode`` to
 ``u_bank0/scan_mode``, which the flow times at clk_dsp while sign-off holds
 it constant by case analysis. Both levels are within the 0.43 ns (5% of the
 period) allowed at this stage.

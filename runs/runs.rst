@@ -43,10 +43,10 @@ DRC figure yet.
    * - R03
      - tsr_top, N = 128
      - placement
-     - -0.036
-     - -0.036
-     - not reported
+     - -0.040
+     - -0.040
+     - -0.545 / -0.220
      - not run
      - not run
-     - 619,075 cells
+     - 635,807 cells + 6,328,822 macros
      - r02_trial_placement.rst

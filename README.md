@@ -20,7 +20,7 @@ RTL (unchanged since), with the flow and bench of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period | 8.51 ns | bank +1.557 ns, top -0.036 ns setup WNS at slow after placement (ideal clocks) | R02, R03 |
+| clk_dsp period | 8.51 ns | bank +1.557 ns, top -0.040 ns setup WNS at slow after placement (ideal clocks) | R02, R03 |
 | clk_fe, clk_rp, hclk | 25, 10, 20 ns | top worst +3.17, +0.01, +2.20 ns after placement | R03 |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
@@ -45,8 +45,8 @@ Closed:
   (doc/design_review.rst), integration notes, verification plan
 - bit-exact reference model (model/) and the full RTL (rtl/)
 - top-level testbench: twelve runs pass at both levels under `signoff`
-  (`--only lock,design,bench`), and mutants pass at the top (survivors are
-  listed below)
+  (`--only lock,design,bench`), and mutants pass at both levels (survivors
+  are listed below)
 - constraints for `func` and `shift` at both levels, synthesis, scan flop
   replacement, floorplan, power grid and placement of both levels, and
   `signoff run --early` PARTIAL (pass) on both placed databases
@@ -57,10 +57,14 @@ Open (rows in signoff/pending):
 - scan chain stitching and the shift simulation, the four-state reset
   simulation, skew and insertion per domain, hold-buffer area, flat timing
 - coverage in CI (from RTL freeze)
-- mutant survivors at the top: bb_valid of one bank stuck at 1, a bit of the
-  recorder's Gray pointer into clk_rp, trk_tvalid without reset, a bank
-  sequencer's busy reset value, the FFT tag capture condition and the replay's
-  upper guard
+- mutant survivors. Both levels pass the mutant bars, but each survivor still
+  wants a better test. At the top, a bank sequencer's end-of-frame busy value
+  and the FFT's tag capture condition change no output (the sequencer is free
+  either way, and the tag is held for the whole frame), and an extra recorder
+  memory read feeds nothing. The bank's own draw left six that are not yet
+  answered: the buffer's fill half and a rotator's operand valid without
+  reset, the sequencer's block start and busy stuck at 1, the FFT's settle
+  condition and the register file's commit stuck at 1.
 
 ## Use
 
