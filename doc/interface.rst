@@ -528,7 +528,8 @@ Every bank port is on ``clk_dsp``, on the bank's south edge.
      - register address and data
    * - ``res_valid``
      - out
-     - one cycle per result
+     - one cycle per result, at least eight cycles after the bank's result
+       before
    * - ``res_last``
      - out
      - with ``res_valid``: last result of the block, exactly one per block
@@ -633,10 +634,11 @@ cycles apart (FRAME_CYCLES).
      - 1
      - 0
 
-COUNT = 0 gives ``res_valid`` in cycle k+3, or one cycle after the last
+COUNT = 0 gives ``res_valid`` in cycle k+3, or eight cycles after the last
 result of the block before if that is still in the pipeline (after a swap
-during the flush frame of the block before), so results leave in block
-order. A swap that
+during the flush frame of the block before) or left less than eight cycles
+earlier, so results leave in block order and are at least eight cycles
+apart. A swap that
 arrives after the last hypothesis has started is not an overrun: that
 hypothesis and the flush frame complete, and the new block starts after them.
 Swaps must be at least 289 cycles apart (2 x FRAME_CYCLES + 1), which the

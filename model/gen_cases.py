@@ -713,14 +713,19 @@ def config(seed):
         # R3: retune with a swap between RATE_BASE and RATE_STEP
         (4 * N + 60, "write", [(rate_base(1), -2 * STEP)]),
         (5 * N + 60, "write", [(rate_step(1), STEP // 2), (count_reg(1), 4), (commit_reg(1), 0)]),
-        # R18: a pending write after COMMIT leaves the snapshot alone
-        (6 * N + 60, "write", [(rate_base(2), 1 * STEP), (commit_reg(2), 0), (rate_step(2), 3 * STEP)]),
+        # R18: pending writes after COMMIT leave the snapshot alone
+        (6 * N + 60, "write", [(rate_base(2), 1 * STEP), (commit_reg(2), 0), (rate_step(2), 3 * STEP),
+                               (rate_base(2), -20 * STEP)]),
         # two COMMITs before one swap: the second snapshot wins
         (8 * N + 60, "write", [(rate_base(0), -5 * STEP), (commit_reg(0), 0), (rate_base(0), -4 * STEP),
                                (commit_reg(0), 0)]),
         (9 * N + 60, "write", [(A_CTRL, 0x0)]),
     ]
     case.stream(blocks, spacing=2, events=events)
+    # the committed RATE_BASE of bank 2 must show in the candidates of the block searched with it
+    snapshot = next(e for e in case.entries if e["seq"] == 6)["packet"]["entries"]
+    if not any(e["bank"] == 2 for e in snapshot):
+        raise RuntimeError("config: no candidate of bank 2 in the block searched with its COMMIT")
     for b in range(tm.BANKS):
         case.read(A_SET_BLOCK + tm.BANK_STRIDE * b, case.top.set_block[b])
 
@@ -789,6 +794,24 @@ def count(seed, largest=1024):
     case.stream([chirp(rng, 11.0, 0, TONE, NOISE)], spacing=1)
     case.configure({b: (b * STEP, 0, 1) for b in range(tm.BANKS)})
     case.stream([chirp(rng, 12.0, STEP, TONE, NOISE)] * 2, spacing=1)
+
+    # Back-to-back blocks: the null results of banks 2 and 3 arrive while the list before
+    # still waits for banks 0 and 1, so they go into the back list
+    case.configure({0: (STEP, 0, 2), 1: (-STEP & MASK32, STEP, 2), 2: (0, 0, 0), 3: (0, 0, 0)})
+    case.stream([chirp(rng, 13.0 + 5 * k, 0, TONE, NOISE) for k in range(3)], spacing=1)
+    blocks = [e["packet"]["block"] for e in case.entries[-3:]]
+    for earlier, later in zip(blocks[:-1], blocks[1:]):
+        if later.starts[2] > earlier.starts[1] + tm.FRAME_CYCLES + tm.bank.result_latency():
+            raise RuntimeError("count: a null result comes after the block before has closed")
+
+    # Bank 0 turns to COUNT 0 in the second of two blocks, whose swap finds it in its flush
+    # frame, so its null result follows its last result of the first block by eight cycles
+    events = [(N + N // 2, "write", [(count_reg(0), 0), (commit_reg(0), 0)])]
+    case.stream([chirp(rng, 31.0 + 5 * k, 0, TONE, NOISE) for k in range(2)], spacing=1, events=events)
+    blocks = [e["packet"]["block"] for e in case.entries[-2:]]
+    last_result = blocks[0].starts[0] + tm.FRAME_CYCLES + tm.bank.result_latency()
+    if blocks[1].sets[0][2] != 0 or not blocks[1].starts[0] < last_result:
+        raise RuntimeError("count: the null result of bank 0 does not wait behind the block before")
     return case
 
 

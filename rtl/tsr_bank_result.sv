@@ -35,6 +35,7 @@ module tsr_bank_result
   logic [1:0]       lasts_waiting;
   logic             null_waiting;
   logic             null_send;
+  logic [2:0]       quiet;          // cycles since the last result, up to 7
 
   assign report = done & done_tag[TAG_W-1];
   assign done_hyp = done_tag[HYP_W-1:0];
@@ -59,8 +60,10 @@ module tsr_bank_result
   // NULL RESULT ORDER
   // A block of count 0 can start while the last result of the block before
   // is still in the FFT, so its null result waits until that one has left.
+  // The merge takes one result of a bank in eight cycles, so the null result
+  // also waits until eight cycles have passed since the last result.
   assign report_last = report & (done_tag[TAG_W-2] | marked);
-  assign null_send = (null_result | null_waiting) & (lasts_waiting == '0) & ~report;
+  assign null_send = (null_result | null_waiting) & (lasts_waiting == '0) & (quiet == 3'd7) & ~report;
 
   always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
@@ -73,6 +76,16 @@ module tsr_bank_result
         lasts_waiting <= lasts_waiting - 1'b1;
       end
       null_waiting <= (null_result | null_waiting) & ~null_send;
+    end
+  end
+
+  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      quiet <= 3'd7;
+    end else if (report | null_send) begin
+      quiet <= '0;
+    end else if (quiet != 3'd7) begin
+      quiet <= quiet + 1'b1;
     end
   end
 

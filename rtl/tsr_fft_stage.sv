@@ -24,8 +24,8 @@ module tsr_fft_stage
   logic                 gated_clk;
   logic                 second_half;
   logic                 rotate;
-  logic signed [IN_W:0] delay_re [DELAY];
-  logic signed [IN_W:0] delay_im [DELAY];
+  logic [DELAY-1:0][IN_W:0] delay_re;  // packed, so that synthesis keeps flops by name
+  logic [DELAY-1:0][IN_W:0] delay_im;
   logic signed [IN_W:0] result_re;
   logic signed [IN_W:0] result_im;
   logic signed [IN_W:0] feedback_re;

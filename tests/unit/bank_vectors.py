@@ -13,7 +13,7 @@ import bank  # noqa: E402
 N = bank.FFT_LEN
 MASK32 = bank.MASK32
 SAMPLE_PACE = 3                 # cycles per sample, close to one per clk_fe cycle
-FIRST_SWAP = 20 + SAMPLE_PACE * (N - 1)
+FIRST_SWAP = 4 + (N - 1)        # inside the first frame time after reset
 
 # TIMING OF THE SPECIFICATION
 START_LATENCY = 3               # port cycle of the swap to slot 0 of hypothesis 0
@@ -61,8 +61,9 @@ def blocks(rng):
     tone_base = 3 * tone_step
     tone_rate = (tone_base + 2 * tone_step) & MASK32
     return [
-        # nothing configured yet, so a null result
-        dict(name="reset count 0", samples=noise(rng, 1000), spacing=0, writes=[]),
+        # nothing configured yet, so a null result; one sample a cycle from reset, so the
+        # swap finds the bank idle well before a frame time has passed
+        dict(name="reset count 0", samples=noise(rng, 1000), spacing=0, pace=1, writes=[]),
         # four hypotheses of noise at full 32-bit rates, and writes to unused addresses
         dict(name="count 4", samples=noise(rng, 1000), spacing=800, writes=[
             (-200, SHIFT, 7), (-190, RATE_BASE, rng.getrandbits(32)), (-180, RATE_STEP, rng.getrandbits(32)),
@@ -157,14 +158,14 @@ def schedule(block_list):
     # frames, cuts and flush frames
     results = []
     free_from = 0
-    last_result = 0
     for index, (block, swap_cycle) in enumerate(zip(block_list, swaps)):
         (base, step, count), shift = settings[index]
         decision = max(swap_cycle + START_LATENCY - 1, free_from)
         if count == 0:
-            # a null result waits for the last result of the block before
-            last_result = max(decision + 1, last_result + 1)
-            results.append((last_result, True, False, 0, 0, 0, 0, block["name"]))
+            # a null result waits for the last result of the block before, and
+            # leaves eight cycles after it
+            previous = results[-1][0] if results else -math.inf
+            results.append((max(decision + 1, previous + 8), True, False, 0, 0, 0, 0, block["name"]))
             free_from = decision + 1
             continue
         starts = [decision + 1 + bank.FRAME_CYCLES * h for h in range(count)]
@@ -182,7 +183,6 @@ def schedule(block_list):
             results.append((starts[h] + RESULT_LATENCY, last, overrun and last, h, peak_bin, peak, mean,
                             block["name"]))
         free_from = starts[started - 1] + 2 * bank.FRAME_CYCLES - 1
-        last_result = starts[started - 1] + RESULT_LATENCY
         print(f"{block['name']}: count {count}, {started} started, shift {shift}")
     return events, results
 
