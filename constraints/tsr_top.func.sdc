@@ -61,13 +61,22 @@ set_output_delay {*}$outside -max 11.0 $ahb_out
 set_output_delay {*}$outside -min -0.3 $ahb_out
 
 # Scan data. The tester holds scan_in still and reads no scan_out in
-# functional mode. Both are timed against clk_dsp, whose chains hold most
-# flops; a chain of another domain meets the crossing bounds below.
-set outside [at_mean_arrival clk_dsp]
-set_input_delay {*}$outside -max 2.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# functional mode. Each chain is timed against the clock of its tree: the
+# bank chains 0 to 15 and own chains 16 to 20 on clk_dsp, 21 on clk_fe, 22 on
+# hclk and 23 on clk_rp.
+foreach {clock first last} {clk_dsp 0 20 clk_fe 21 21 hclk 22 22 clk_rp 23 23} {
+  set chain_in {}
+  set chain_out {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend chain_in [get_ports "scan_in\[$chain\]"]
+    lappend chain_out [get_ports "scan_out\[$chain\]"]
+  }
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 2.0 $chain_in
+  set_input_delay {*}$outside -min 0.0 $chain_in
+  set_output_delay {*}$outside -max 2.0 $chain_out
+  set_output_delay {*}$outside -min 0.0 $chain_out
+}
 
 # Test pins while the flow leaves them free. They change only between
 # tests, and their setup and hold are signed off in shift at scan_clk, so in

@@ -148,3 +148,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis and the chains, with their lockup latches, are stitched after placement; the scan ports stand in the RTL with outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the entry of each bank chain, open while clk_dsp is low, so that the bank's later clock cannot race the shift data"
+
+# At FFT_LOG2 = 7 the largest sub-transform of a rotator is 128, so every
+# twiddle address is the exponent shifted left by at least two bits
+[[coverage.exclude]]
+module = "tsr_fft_twiddle"
+text = [
+  "7'd1: entry", "7'd2: entry", "7'd3: entry", "7'd5: entry", "7'd6: entry", "7'd7: entry",
+  "7'd9: entry", "7'd10: entry", "7'd11: entry", "7'd13: entry", "7'd14: entry", "7'd15: entry",
+  "7'd17: entry", "7'd18: entry", "7'd19: entry", "7'd21: entry", "7'd22: entry", "7'd23: entry",
+  "7'd25: entry", "7'd26: entry", "7'd27: entry", "7'd29: entry", "7'd30: entry", "7'd31: entry",
+  "7'd33: entry", "7'd34: entry", "7'd35: entry", "7'd37: entry", "7'd38: entry", "7'd39: entry",
+  "7'd41: entry", "7'd42: entry", "7'd43: entry", "7'd45: entry", "7'd46: entry", "7'd47: entry",
+  "7'd49: entry", "7'd50: entry", "7'd51: entry", "7'd53: entry", "7'd54: entry", "7'd55: entry",
+  "7'd57: entry", "7'd58: entry", "7'd59: entry", "7'd61: entry", "7'd62: entry", "7'd63: entry",
+]
+reason = "twiddle addresses are multiples of 4 at FFT_LOG2 = 7; the other octant entries serve only FFT_LOG2 = 8 and 9"

@@ -8,6 +8,7 @@ BANK_DESIGN_JSON ?= $(PROJECT_DIR)/designs/tsr_bank.json
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/tsr_bank.func.sdc
 export LEVEL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/tsr_bank.shift.sdc
 export SCAN_PINS_FREE = 1
 
 # MEMORIES
@@ -35,11 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core 1050.24 x 1228.50 um (2188 sites by 325 rows). After scan replacement
-# the cells take 514,000 um2 beside 193,000 um2 of memories, and placement
-# adds about 3%, so this height puts cells and memories at 56% of the core.
-export DIE_AREA = 0 0 1059.84 1243.62
-export CORE_AREA = 4.80 7.56 1055.04 1236.06
+# Core 1050.24 x 1315.44 um (2188 sites by 348 rows). The routed bank of
+# run R04 had 580,800 um2 of cells, clock tree and hold buffers included,
+# beside 192,500 um2 of memories, which is 56.0% of this core.
+export DIE_AREA = 0 0 1059.84 1330.56
+export CORE_AREA = 4.80 7.56 1055.04 1323.00
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
@@ -49,6 +50,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/bank_pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/bank_scan.tcl
+export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -60,11 +63,18 @@ export CAP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# FINISHING
+# Filler only: the decap cells break Metal1 spacing beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,6 +12,7 @@ DESIGN_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys;
 export VERILOG_FILES = $(filter-out %/rtl/tsr_bank.sv,$(DESIGN_FILES))
 export SDC_FILE = $(PROJECT_DIR)/constraints/tsr_top.func.sdc
 export LEVEL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/tsr_top.shift.sdc
 export SCAN_PINS_FREE = 1
 
 # MEMORIES AND BANKS
@@ -41,12 +42,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core 4340.16 x 1795.50 um (9042 sites by 475 rows): four banks in a row
+# Core 4340.16 x 1984.50 um (9042 sites by 525 rows): four banks in a row
 # along the north edge with 20 um channels, the recorder memories along the
-# south edge, and the top's logic in the 166 um band between them and east of
-# the memories.
-export DIE_AREA = 0 0 4349.76 1810.62
-export CORE_AREA = 4.80 7.56 4344.96 1803.06
+# south edge, and the top's logic in the 269 um band between them and east of
+# the memories. The band carries about 680 horizontal wires between the
+# central registers and the four banks' pins; at 166 um it overflowed in
+# global routing (R06).
+export DIE_AREA = 0 0 4349.76 1999.62
+export CORE_AREA = 4.80 7.56 4344.96 1992.06
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
@@ -57,6 +60,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+# Chains are stitched on the full global placement, whose long wires between
+# far flops the repair that follows then sees.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+export SCAN_CHAINS = 24
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -72,11 +79,31 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The four trees are padded at their roots to one insertion delay at the slow
+# corner, inside the 2.4 to 3.0 ns that the plan gives.
+export TREE_INSERTION_NS = 2.7
+# The tree builder would delay the registers' tree by the banks' own
+# insertion from their timing views (nine buffers, 1 ns). The banks' clock
+# pins are meant to see clk_dsp with the top's flops, and their flops about
+# 1.8 ns later, so that balancing is off. Leaves take 8 sinks at most, the
+# kit's fanout limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 400 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -no_insertion_delay
+
+# Clock nets cross the die on Metal4 and Metal5, a quarter of the resistance
+# of the platform's clock wire estimate, so the trees stay near 2.7 ns.
+export CLOCK_LAYERS = Metal4-Metal5
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+
+# FINISHING
+# Filler only: the decap cells break Metal1 spacing beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

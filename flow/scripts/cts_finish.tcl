@@ -1,0 +1,189 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each memory clock pin joins the nearest leaf net of its own clock's tree
+# that has a load to spare, so that it sees the clock with the flops around
+# it. A leaf net here is one driven by a tree buffer and loading at least one
+# flop, reached from the original clock net through buffers only (never
+# through a gate or inverter).
+proc tree_leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master]} {
+        # Dummy loads that balance the tree drive no net
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match sg13g2_sdfrbp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$flops > 0 && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return {}
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    lassign [[$block findInst $inst_name] getLocation] pin_x pin_y
+  }
+  set best ""
+  set best_distance 0
+  foreach net [tree_leaf_nets [$block findNet $net_name]] {
+    # The kit's fanout limit of 8 holds for clock buffers too
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [net_driver_xy $net] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of $net_name for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  puts "SRAM clock $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+}
+
+# TREE BALANCE AT THE TOP
+# The top's four trees start at their scan multiplexers. A tree whose mean
+# arrival at its rising-edge flops is short of TREE_INSERTION_NS at the slow
+# corner gets buffers between its multiplexer and its tree.
+proc tree_latency {root_inst} {
+  set scene [sta::find_scene slow]
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+    lassign [clock_root $inst CLK] root inverted
+    if {$root ne $root_inst || $inverted} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL"} {
+      error "no timing pin for [$inst getName]/CLK"
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      # Clock arrivals only: scan_mode reaches the pin as unclocked data too
+      if {[regexp {^\S+ slow .*\(clock prop\)} [$path tag]]} {
+        set total [expr {$total + [$path arrival]}]
+        incr count
+        break
+      }
+    }
+    $paths finish
+  }
+  if {$count == 0} {
+    error "no rising-edge flop on the tree of $root_inst"
+  }
+  return [expr {$total / $count * 1e9}]
+}
+
+proc add_root_pad {mux master index} {
+  set block [ord::get_db_block]
+  set root_net [[$mux findITerm X] getNet]
+  set name "clkpad_${index}_[$root_net getName]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm X] connect $net
+  lassign [$mux getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+if {[info exists ::env(TREE_INSERTION_NS)]} {
+  source [file join [file dirname [info script]] scan_procs.tcl]
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set pad_master [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_4]
+  set muxes {}
+  set target $::env(TREE_INSERTION_NS)
+  foreach mux [$block getInsts] {
+    if {![string match *u_clock_mux_* [$mux getName]] || ![string match sg13g2_mux2* [[$mux getMaster] getName]]} continue
+    set latency [tree_latency [$mux getName]]
+    puts "Tree at [$mux getName]: [format %.3f $latency] ns"
+    lappend muxes $mux
+    set target [expr {max($target, $latency)}]
+  }
+
+  # A tree deeper than the target sets it for the others, so that in shift
+  # every flop sees scan_clk at one time. The first buffer measures the step,
+  # the rest of the estimate goes in at once, and single buffers finish.
+  foreach mux $muxes {
+    set latency [tree_latency [$mux getName]]
+    set pads 0
+    while {$latency < $target - 0.05 && $pads < 40} {
+      set count 1
+      if {$pads == 1} {
+        set count [expr {max(1, int(($target - 0.05 - $latency) / $step) - 1)}]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        add_root_pad $mux $pad_master $pads
+        incr pads
+      }
+      estimate_parasitics -placement
+      set previous $latency
+      set latency [tree_latency [$mux getName]]
+      set step [expr {max(0.02, ($latency - $previous) / $count)}]
+    }
+    puts "Tree at [$mux getName]: [format %.3f $latency] ns after $pads root buffers"
+  }
+  detailed_placement
+}
+
+# PORT BUDGETS AFTER THE TREE
+# The level's SDC places its port budgets at the mean clock arrival, which is
+# known only now. ORFS has dropped SDC_FILE by this stage, so the path comes
+# under its own name.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at the slow corner and hold at both, with HOLD_SLACK_MARGIN, in
+# functional mode. Shift mode follows in a session of its own
+# (shift_hold.tcl), since one session cannot drop the functional clocks.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,89 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# The last hold misses after routing are repaired on 5_route.odb with
+# extracted parasitics, in the mode whose SDC ECO_SDC names, and only the
+# nets that the repair touched are routed again. The result replaces
+# 5_route.odb, so the flow's finish step writes 6_final from it.
+# PARASITICS
+# Extraction rewrites the router's patches in the database, so it runs in a
+# session of its own and this one reads only its SPEF.
+set spef $::env(RESULTS_DIR)/5_4_eco_[file rootname [file tail $::env(ECO_SDC)]].spef
+set extraction $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+set handle [open $extraction w]
+puts $handle "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $handle "write_spef $spef"
+close $handle
+exec [info nameofexecutable] -no_init -no_splash -exit $extraction >@ stdout 2>@ stderr
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+read_spef $spef
+report_worst_slack -min
+
+# REPAIR
+# Only new cells may move: the routed cells are locked around legalization.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO hold cells: [llength $added]"
+
+# ROUTING
+# The nets on both sides of each new cell lose their old wires and are routed
+# again with the rest of the incremental global route.
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
