@@ -27,33 +27,51 @@ TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/tsr_top/base
 
 .PHONY: all bank top
 all: bank top
-bank: bank-place bank-report bank-views
-top: top-place top-report
+bank: bank-final bank-views
+top: top-final
 
 # BANK
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-report bank-views
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-report bank-views
 bank-synth:
 	$(BANK_FLOW) synth
 bank-floorplan:
 	$(BANK_FLOW) floorplan
 bank-place:
 	$(BANK_FLOW) place
+# The tree step repairs functional timing; shift-mode hold follows in a
+# session of its own and replaces 4_cts.odb.
 bank-cts:
 	$(BANK_FLOW) cts
-bank-route:
+	if [ ! $(BANK_RESULTS)/4_2_shift_hold.odb -nt $(BANK_RESULTS)/4_1_cts.odb ]; then \
+	  $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold; fi
+bank-route: bank-cts
 	$(BANK_FLOW) route
+
+# Hold misses left after routing are repaired on the routed database, one
+# session a mode, before the finish step writes 6_final.
+BANK_ECO_MODES = func
+bank-eco: bank-route
+	if [ ! $(BANK_RESULTS)/5_4_eco.odb -nt $(BANK_RESULTS)/5_3_fillcell.odb ]; then \
+	  for mode in $(BANK_ECO_MODES); do \
+	    $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
+	      ECO_SDC=$(CURDIR)/constraints/tsr_bank.$$mode.sdc || exit 1; \
+	  done; fi
+bank-final: bank-eco
+	$(BANK_FLOW) finish
 bank-report: bank-place
 	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
 
-# Views of the placed bank for the top, one corner to a session
-bank-views: bank-place
+# Views of the bank for the top, one corner to a session, from the stage that
+# VIEW_STAGE names (3_place for CI's early top, 6_final for the release)
+VIEW_STAGE ?= 6_final
+bank-views:
 	for corner in slow typ fast; do \
 	  $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(BANK_WORK)/views || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(BANK_WORK)/views || exit 1; \
 	done
 
 # TOP
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-report
 top-synth:
 	$(TOP_FLOW) synth
 top-floorplan:
@@ -62,10 +80,43 @@ top-place:
 	$(TOP_FLOW) place
 top-cts:
 	$(TOP_FLOW) cts
-top-route:
+	if [ ! $(TOP_RESULTS)/4_2_shift_hold.odb -nt $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold; fi
+top-route: top-cts
 	$(TOP_FLOW) route
+TOP_ECO_MODES = func shift
+top-eco: top-route
+	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  for mode in $(TOP_ECO_MODES); do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
+	      ECO_SDC=$(CURDIR)/constraints/tsr_top.$$mode.sdc || exit 1; \
+	  done; fi
+top-final: top-eco
+	$(TOP_FLOW) finish
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_report
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, ECOs included, the sign-off command at each
+# level, then the project's own scripts. It takes hours and runs outside CI;
+# every step runs, and the last line counts the failures.
+SIGNOFF_STEPS = signoff-bank signoff-top reset-sim reset-sim-bad scan-sim-bank scan-sim-top scan-sim-bad \
+  bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad
+.PHONY: signoff signoff-bank signoff-top $(SIGNOFF_STEPS)
+signoff:
+	$(MAKE) --no-print-directory bank
+	$(MAKE) --no-print-directory top
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
+	done; \
+	echo "$$failed steps failed"; \
+	test $$failed -eq 0
+signoff-bank:
+	$(SIGNOFF) run signoff/tsr_bank.toml -j $(NUM_CORES)
+signoff-top:
+	$(SIGNOFF) run signoff/tsr_top.toml -j $(NUM_CORES)
 
 # CHECKS
 .PHONY: bank-early top-early check-floorplan pictures
@@ -77,16 +128,14 @@ check-floorplan:
 	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# Small pictures of the placed levels for runs/
+# Small pictures of the routed levels for runs/, from each level's 6_final.def
 PICTURE_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_*x32_c2_bm_bist.lef)
 pictures:
-	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
-	klayout -zz -r scripts/layout_image.py -rd def=$(BANK_RESULTS)/3_place.def \
-	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/tsr_bank_placed.png
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
-	klayout -zz -r scripts/layout_image.py -rd def=$(TOP_RESULTS)/3_place.def \
-	  -rd lefs="$(PICTURE_LEFS) $(BANK_WORK)/views/tsr_bank.lef" -rd out=runs/tsr_top_placed.png
+	klayout -zz -r scripts/layout_image.py -rd def=$(BANK_RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/tsr_bank_routed.png
+	klayout -zz -r scripts/layout_image.py -rd def=$(TOP_RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS) $(BANK_WORK)/views/tsr_bank.lef" -rd out=runs/tsr_top_routed.png
 
 # CONTINUOUS INTEGRATION
 # The bank is built through placement, its views written and the top
@@ -107,11 +156,13 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff-bank:
-	$(SIGNOFF) run signoff/tsr_bank.toml --only lock,design,bench,mutants -j 12 --out build/ci/signoff-bank
+	$(SIGNOFF) run signoff/tsr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-bank
 ci-signoff-top:
-	$(SIGNOFF) run signoff/tsr_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/signoff-top
+	$(SIGNOFF) run signoff/tsr_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-top
 ci-flow:
-	$(CI_BANK) bank-place bank-views top-synth
+	$(CI_BANK) bank-place
+	$(CI_BANK) bank-views VIEW_STAGE=3_place
+	$(CI_BANK) top-synth
 ci-early-bank:
 	$(SIGNOFF) run signoff/tsr_bank.toml -D bank=build/ci/tsr_bank --early build/ci/tsr_bank/results/$(PLATFORM)/tsr_bank/base/3_place.odb --out build/ci/signoff-early-bank
 ci-early-top:
@@ -138,3 +189,168 @@ ci-floorplan:
 .PHONY: check-floorplan-bank
 check-floorplan-bank:
 	$(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# OWN SIMULATIONS
+# Four-state reset simulation of the RTL in Icarus, and scan shift through
+# every chain of the final netlists. A netlist that is missing is written from
+# the level's 6_final.odb into build/sims.
+SIMS = $(CURDIR)/build/sims
+RESET_CASES = tests/cases/reset
+SCAN_CASES = tests/cases/scan
+BANK_CHAINS = 4
+TOP_CHAINS = 24
+BANK_NETLIST ?= $(firstword $(wildcard $(BANK_RESULTS)/6_final.v) $(BANK_RESULTS)/6_final.odb)
+TOP_NETLIST ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.v) $(TOP_RESULTS)/6_final.odb)
+
+.PHONY: reset-sim reset-sim-bad scan-sim-bank scan-sim-top scan-sim-bad
+reset-sim:
+	python3 scripts/reset_sim.py bank top
+
+# Each bad case leaves one control flop without reset. The run must stop on
+# the unknown output (status 1), not on a patch or compile failure (status 2).
+reset-sim-bad:
+	mkdir -p $(SIMS)
+	status=0; python3 scripts/reset_sim.py bank --patch $(RESET_CASES)/bank_result_last.patch \
+	  > $(SIMS)/reset_bad_bank.log 2>&1 || status=$$?; cat $(SIMS)/reset_bad_bank.log; \
+	test $$status -eq 1 && grep -q "UNKNOWN res_last after release" $(SIMS)/reset_bad_bank.log || \
+	  { echo "the reset simulation missed res_last without reset"; exit 1; }
+	status=0; python3 scripts/reset_sim.py top --patch $(RESET_CASES)/replay_read_valid.patch \
+	  > $(SIMS)/reset_bad_top.log 2>&1 || status=$$?; cat $(SIMS)/reset_bad_top.log; \
+	test $$status -eq 1 && grep -q "UNKNOWN rp_tvalid after release" $(SIMS)/reset_bad_top.log || \
+	  { echo "the reset simulation missed the replay read valid without reset"; exit 1; }
+
+scan-sim-bank:
+	sh scripts/scan_shift.sh bank $(BANK_NETLIST) $(BANK_CHAINS)
+scan-sim-top:
+	sh scripts/scan_shift.sh top $(TOP_NETLIST) $(TOP_CHAINS) $(BANK_NETLIST)
+
+# The hand-stitched cases must pass with the lengths their structure gives.
+# Chain 1 of the bank case crosses a three-buffer clock branch, where the
+# kit's zero-delay models would drop a bit and give 3. The crossed copy must
+# fail on chain 1 alone.
+scan-sim-bad:
+	mkdir -p $(SIMS)
+	sh scripts/scan_shift.sh bank $(SCAN_CASES)/bank.v 2 > $(SIMS)/scan_case_bank.log 2>&1; \
+	status=$$?; cat $(SIMS)/scan_case_bank.log; test $$status -eq 0 && \
+	grep -q "chain 0: length 6 " $(SIMS)/scan_case_bank.log && grep -q "chain 1: length 4 " $(SIMS)/scan_case_bank.log || \
+	  { echo "the scan shift simulation failed the good bank case"; exit 1; }
+	sh scripts/scan_shift.sh top $(SCAN_CASES)/top.v 6 $(SCAN_CASES)/bank.v
+	sh scripts/scan_shift.sh bank $(SCAN_CASES)/bank_crossed.v 2 > $(SIMS)/scan_case_crossed.log 2>&1; \
+	status=$$?; cat $(SIMS)/scan_case_crossed.log; test $$status -eq 1 && \
+	grep -q "chain 1: FAIL, carries the pattern of chain 0" $(SIMS)/scan_case_crossed.log && \
+	! grep -q "chain 0: FAIL" $(SIMS)/scan_case_crossed.log || \
+	  { echo "the scan shift simulation passed a crossed chain"; exit 1; }
+
+# PHYSICAL REPORTS
+# Clock arrival, hold buffers, utilization and flat timing from the project's
+# own scripts, on the latest complete database of each level. A stage counts
+# once its step's log ends with the flow's Elapsed line and its copy matches
+# that step's database, so a database still being written is never read.
+REPORTS = $(CURDIR)/build/reports
+REPORT_THREADS = 2
+BANK_LOGS = $(BANK_WORK)/logs/$(PLATFORM)/tsr_bank/base
+TOP_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/tsr_top/base
+latest_stage = $(shell for entry in 6_final:6_report:6_final 5_route:5_3_fillcell:5_3_fillcell 4_cts:4_1_cts:4_1_cts; do \
+  set -- $$(echo $$entry | tr : ' '); \
+  if [ -f $(1)/$$1.odb ] && tail -n 5 $(2)/$$2.log 2>/dev/null | grep -q '^Elapsed time' && cmp -s $(1)/$$1.odb $(1)/$$3.odb; then \
+    echo $$1; break; fi; done)
+BANK_REPORT = $(BANK_FLOW) NUM_CORES=$(REPORT_THREADS) LOG_DIR=$(REPORTS)/tsr_bank REPORTS_DIR=$(REPORTS)/tsr_bank \
+  FLOW_LOG_DIR=$(BANK_LOGS) REPORT_STAGE=$(call latest_stage,$(BANK_RESULTS),$(BANK_LOGS)) run
+TOP_REPORT = $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) LOG_DIR=$(REPORTS)/tsr_top REPORTS_DIR=$(REPORTS)/tsr_top \
+  FLOW_LOG_DIR=$(TOP_LOGS) REPORT_STAGE=$(call latest_stage,$(TOP_RESULTS),$(TOP_LOGS)) run
+
+.PHONY: bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad
+bank-clock-report:
+	rm -f $(REPORTS)/tsr_bank/clock_func.txt $(REPORTS)/tsr_bank/clock_shift.txt
+	status=0; for mode in func shift; do \
+	  $(BANK_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$mode REPORT_MODE=$$mode || status=1; \
+	done; exit $$status
+
+# The flat insertion to bank flops adds the bank's own figures, so the bank's
+# report runs first; its verdict is that of bank-clock-report.
+top-clock-report:
+	-$(MAKE) --no-print-directory bank-clock-report
+	status=0; for mode in func shift; do \
+	  $(TOP_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$mode REPORT_MODE=$$mode \
+	    BANK_CLOCK_DIR=$(REPORTS)/tsr_bank || status=1; \
+	done; exit $$status
+
+bank-hold-report:
+	$(BANK_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+top-hold-report:
+	$(TOP_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+
+utilization-report:
+	status=0; \
+	$(BANK_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization || status=1; \
+	$(TOP_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization || status=1; \
+	exit $$status
+
+# Flat timing of the final netlists and parasitics, one corner to a session:
+# setup and hold at slow, hold at typ and fast. FLAT_OPTIONS=--no-spef with
+# other netlists gives development figures without parasitics.
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_BANK_SPEF ?= $(BANK_RESULTS)/6_final.spef
+FLAT_OPTIONS ?=
+FLAT_DIR ?= $(REPORTS)/flat
+flat_session = printf 'set argv {%s}\nsource %s\n' \
+  "--corner $(2) --sdc $(CURDIR)/constraints/tsr_top.$(1).sdc --top-netlist $(3) --bank-netlist $(4) \
+  --top-spef $(FLAT_TOP_SPEF) --bank-spef $(FLAT_BANK_SPEF) --platform-dir $(FLOW_HOME)/platforms/$(PLATFORM) \
+  --report-dir $(5) $(6)" $(CURDIR)/scripts/flat_timing.tcl > $(5)/flat_$(1)_$(2).tcl; \
+  sta -no_init -no_splash -threads $(REPORT_THREADS) -exit $(5)/flat_$(1)_$(2).tcl > $(5)/flat_$(1)_$(2).log 2>&1
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  $(call flat_session,$${mode},$${corner},$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_DIR),$(FLAT_OPTIONS)) || status=1; \
+	  grep -v '^\(Warning\|Info\)' $(FLAT_DIR)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# Each report must fail on its bad case in tests/cases/reports, a scratch
+# copy of a real database edited there, and fail for the case's own reason.
+# The flat case takes the top's final netlist, or one written from its latest
+# database (3_place before the tree), and must report the slow read path among
+# its worst paths.
+BAD = $(REPORTS)/bad
+REPORT_CASES = $(CURDIR)/tests/cases/reports
+CASE_EDIT = openroad -exit -no_init -no_splash -threads $(REPORT_THREADS)
+BAD_BANK = $(BANK_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=4_cts run
+reports-bad:
+	mkdir -p $(BAD)
+	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/late_clock.odb $(CASE_EDIT) $(REPORT_CASES)/late_clock.tcl
+	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=late_clock REPORT_MODE=func \
+	    REPORT_ODB=$(BAD)/late_clock.odb LOG_DIR=$(BAD)/late_clock REPORTS_DIR=$(BAD)/late_clock; then \
+	  echo "the clock report passed a bank with one late register"; exit 1; fi
+	grep -q '^FAIL: skew of clk_dsp at slow .*u_peak.bin_2' $(BAD)/late_clock/clock_func.txt || \
+	  { echo "the clock report missed the late register"; exit 1; }
+	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/excess_hold.odb $(CASE_EDIT) $(REPORT_CASES)/excess_hold.tcl
+	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=excess_hold \
+	    REPORT_ODB=$(BAD)/excess_hold.odb LOG_DIR=$(BAD)/excess_hold REPORTS_DIR=$(BAD)/excess_hold; then \
+	  echo "the hold buffer report passed a bank with 5,000 extra hold buffers"; exit 1; fi
+	grep -q '^FAIL: hold buffers take .* of the standard-cell area, over 8%' $(BAD)/excess_hold/hold_buffers.txt || \
+	  { echo "the hold buffer report failed for another reason"; exit 1; }
+	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/bank_without_fft.odb $(CASE_EDIT) $(REPORT_CASES)/bank_without_fft.tcl
+	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=bank_without_fft \
+	    REPORT_ODB=$(BAD)/bank_without_fft.odb LOG_DIR=$(BAD)/bank_without_fft REPORTS_DIR=$(BAD)/bank_without_fft; then \
+	  echo "the utilization report passed a bank without its FFT"; exit 1; fi
+	grep -q '^FAIL: utilization [1-4][0-9]\.[0-9]*% is more than 2 points from 56%' $(BAD)/bank_without_fft/utilization.txt || \
+	  { echo "the utilization report failed for another reason"; exit 1; }
+	SOURCE_ODB=$(TOP_RESULTS)/2_floorplan.odb BAD_ODB=$(BAD)/top_wide_channel.odb $(CASE_EDIT) $(REPORT_CASES)/top_wide_channel.tcl
+	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=2_floorplan run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl \
+	    RUN_LOG_NAME_STEM=top_wide_channel REPORT_ODB=$(BAD)/top_wide_channel.odb LOG_DIR=$(BAD)/top_wide_channel \
+	    REPORTS_DIR=$(BAD)/top_wide_channel; then \
+	  echo "the utilization report passed a top with an 80 um channel"; exit 1; fi
+	grep -q '^FAIL: channel between u_bank2 and u_bank3 is 80.00 um' $(BAD)/top_wide_channel/utilization.txt || \
+	  { echo "the utilization report missed the wide channel"; exit 1; }
+	mkdir -p $(BAD)/slow_path
+	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_NETLIST=$(BAD)/slow_path/tsr_bank.v $(CASE_EDIT) $(REPORT_CASES)/slow_path.tcl
+	top_stage=$(call latest_stage,$(TOP_RESULTS),$(TOP_LOGS)); \
+	if [ -f $(FLAT_TOP_NETLIST) ]; then cp $(FLAT_TOP_NETLIST) $(BAD)/slow_path/tsr_top.v; \
+	else SOURCE_ODB=$(TOP_RESULTS)/$${top_stage:-3_place}.odb NETLIST=$(BAD)/slow_path/tsr_top.v \
+	  $(CASE_EDIT) $(REPORT_CASES)/write_netlist.tcl; fi
+	if $(call flat_session,func,slow,$(BAD)/slow_path/tsr_top.v,$(BAD)/slow_path/tsr_bank.v,$(BAD)/slow_path,--no-spef); then \
+	  echo "flat timing passed a bank with a slow read path"; exit 1; fi
+	grep -q '^FAIL: setup WNS' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
+	  { echo "flat timing missed the slow read path"; exit 1; }
+	@echo "every report failed on its bad case"

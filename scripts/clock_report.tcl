@@ -1,0 +1,302 @@
+set level $::env(DESIGN_NAME)
+set mode $::env(REPORT_MODE)
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : ""}]
+if {$stage eq ""} {
+  error "no complete stage database of $level (6_final, 5_route or 4_cts)"
+}
+set project [file dirname [file dirname [file normalize [info script]]]]
+set odb [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "$::env(RESULTS_DIR)/$stage.odb"}]
+set skew_limit 0.6
+set top_limit 3.0
+set flat_limit 5.1
+set failures {}
+
+if {$mode ni {func shift}} {
+  error "REPORT_MODE must be func or shift, not $mode"
+}
+
+# DATABASE
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# A routed stage is extracted here, because its database holds no parasitics.
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set parasitics "6_final.spef"
+} elseif {[string match 5_* $stage]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(REPORTS_DIR)/clock_$mode.spef
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted from the routing"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+
+# CONSTRAINTS
+# The mode's own SDC, with the test pins held as the mode holds them
+unset -nocomplain ::env(SCAN_PINS_FREE)
+set ::clock_tree_built 1
+read_sdc $project/constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+
+# CLOCK SINKS
+# Register clock pins, SRAM clock pins and, at the top, the banks' clock pins.
+# Clock gates are no sinks of the tree.
+set sinks [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {[regexp {^sg13g2_s?lgcp} [$master getName]]} continue
+  set kind [expr {[$master isBlock] ? "macro" : "register"}]
+  dict set sinks [sta::get_full_name $pin] [list $pin $iterm $kind]
+}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match RM_IHPSG13_* $master_name]} {
+    set kind macro
+    set pin_names {A_CLK B_CLK}
+  } elseif {$master_name eq "tsr_bank"} {
+    set kind bank
+    set pin_names {clk_dsp}
+  } else {
+    continue
+  }
+  foreach pin_name $pin_names {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/$pin_name"]
+    dict set sinks [sta::get_full_name $pin] [list $pin $iterm $kind]
+  }
+}
+
+# TREE ROOTS
+# Each sink is traced back through buffers, inverters and clock gates to the
+# port or the clock multiplexer that roots its tree.
+set roots [dict create]
+proc tree_root {net} {
+  global roots
+  set start $net
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[dict exists $roots $net]} {
+      set root [dict get $roots $net]
+      break
+    }
+    lappend path $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      set root [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : "undriven [$net getName]"}]
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *u_clock_mux_*.u_cell [$driver getName]]} {
+      set root [regsub {\.u_cell$} [$driver getName] ""]
+      break
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set root [$driver getName]
+      break
+    }
+  }
+  if {![info exists root]} {
+    error "clock of [$start getName] not traced to a root"
+  }
+  foreach traced $path {
+    dict set roots $traced $root
+  }
+  return $root
+}
+
+# ARRIVALS
+# The late arrival of the active edge at each sink, less the time of the clock
+# edge that launched it, so a falling-edge register counts with its arrival of
+# the clock's falling edge less half a period.
+proc active_edge {pin} {
+  set active rise
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+proc sink_arrivals {pin} {
+  set found [dict create]
+  set paths [[lindex [$pin vertices] 0] path_iterator [active_edge $pin] max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock} [$path tag] -> corner clock mark]} continue
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
+    if {![dict exists $found $corner] || $latency > [lindex [dict get $found $corner] 0]} {
+      dict set found $corner [list $latency $clock $edge]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+set corners $::env(CORNERS)
+set groups [dict create]
+set unclocked {}
+dict for {name entry} $sinks {
+  lassign $entry pin iterm kind
+  set root [tree_root [$iterm getNet]]
+  set arrivals [sink_arrivals $pin]
+  foreach corner $corners {
+    if {![dict exists $arrivals $corner]} {
+      lappend unclocked "$name ($corner)"
+      continue
+    }
+    lassign [dict get $arrivals $corner] latency clock edge
+    set group [expr {$kind eq "bank" ? "bank clock pins" : $kind eq "macro" ? "SRAM clock pins" :
+      $edge eq "fall" ? "falling edge" : "rising edge"}]
+    dict lappend groups [list $root $corner all] [list $latency $name $clock]
+    dict lappend groups [list $root $corner $group] [list $latency $name $clock]
+  }
+}
+
+# TABLE
+proc figures {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  set total 0.0
+  foreach entry $sorted {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  return [list [llength $sorted] [lindex $sorted 0 0] [expr {$total / [llength $sorted]}] \
+    [lindex $sorted end 0] [lindex $sorted 0 1] [lindex $sorted end 1]]
+}
+
+set lines {}
+lappend lines "clock arrival of $level, mode $mode, $odb with $parasitics, late arrivals in ns"
+lappend lines [format "%-22s %-9s %-6s %-16s %6s %7s %7s %7s %7s" domain clock corner sinks count min mean max skew]
+set insertion [dict create]
+set roots_found [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
+foreach root $roots_found {
+  foreach corner $corners {
+    foreach group {all "rising edge" "falling edge" "SRAM clock pins" "bank clock pins"} {
+      if {![dict exists $groups [list $root $corner $group]]} continue
+      set entries [dict get $groups [list $root $corner $group]]
+      lassign [figures $entries] count minimum mean maximum earliest latest
+      set clocks [lsort -unique [lmap entry $entries {lindex $entry 2}]]
+      set skew [expr {$maximum - $minimum}]
+      lappend lines [format "%-22s %-9s %-6s %-16s %6d %7.3f %7.3f %7.3f %7.3f" \
+        $root [join $clocks ,] $corner $group $count $minimum $mean $maximum $skew]
+      if {$group ne "all"} continue
+      dict set insertion $root $corner $maximum
+      lappend lines "  earliest $earliest, latest $latest"
+      if {$skew > $skew_limit} {
+        lappend failures [format "skew of %s at %s is %.3f ns, over %.1f ns (latest %s)" \
+          $root $corner $skew $skew_limit $latest]
+      }
+      if {$level eq "tsr_top" && $maximum > $top_limit} {
+        lappend failures [format "insertion of %s at %s is %.3f ns, over %.1f ns (%s)" \
+          $root $corner $maximum $top_limit $latest]
+      }
+    }
+  }
+}
+if {[llength $unclocked]} {
+  lappend failures "[llength $unclocked] clock sinks see no clock, first [lindex $unclocked 0]"
+}
+if {![dict size $groups]} {
+  lappend failures "no clock sink found"
+}
+
+# FLAT INSERTION TO BANK FLOPS
+# The top's arrival at each bank's clock pin plus the bank's own latest
+# arrival, as the bank's report of the same mode gives it.
+if {$level eq "tsr_top"} {
+  set bank_report $::env(BANK_CLOCK_DIR)/clock_$mode.txt
+  set bank_insertion [dict create]
+  if {[file readable $bank_report]} {
+    set file [open $bank_report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^insertion clk_dsp (\S+) (\S+)$} $line -> corner value]} {
+        dict set bank_insertion $corner $value
+      }
+    }
+    close $file
+  }
+  lappend lines "flat insertion to bank flops, bank figures from $bank_report"
+  lappend lines [format "%-22s %-6s %9s %9s %9s" bank corner "top" "bank" "flat"]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tsr_bank"} {
+      lappend banks [$inst getName]
+    }
+  }
+  if {![llength $banks]} {
+    lappend failures "no bank instance at the top"
+  }
+  foreach inst [lsort $banks] {
+    set pin [sta::find_pin "$inst/clk_dsp"]
+    set arrivals [sink_arrivals $pin]
+    foreach corner $corners {
+      if {![dict exists $arrivals $corner] || ![dict exists $bank_insertion $corner]} {
+        lappend failures "no flat insertion for $inst at $corner"
+        continue
+      }
+      set top [lindex [dict get $arrivals $corner] 0]
+      set flat [expr {$top + [dict get $bank_insertion $corner]}]
+      lappend lines [format "%-22s %-6s %9.3f %9.3f %9.3f" $inst $corner $top [dict get $bank_insertion $corner] $flat]
+      if {$flat > $flat_limit} {
+        lappend failures [format "flat insertion to the flops of %s at %s is %.3f ns, over %.1f ns" \
+          $inst $corner $flat $flat_limit]
+      }
+    }
+  }
+}
+
+# VERDICT
+# The bank's figures also go to the report file for the top's flat figure.
+file mkdir $::env(REPORTS_DIR)
+set report [open $::env(REPORTS_DIR)/clock_$mode.txt w]
+foreach line $lines {
+  puts $line
+  puts $report $line
+}
+if {$level eq "tsr_bank"} {
+  dict for {root corners_of} $insertion {
+    dict for {corner value} $corners_of {
+      puts $report [format "insertion %s %s %.4f" $root $corner $value]
+    }
+  }
+}
+foreach failure $failures {
+  puts "FAIL: $failure"
+  puts $report "FAIL: $failure"
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+puts "$verdict: clock report of $level in $mode"
+puts $report "$verdict: clock report of $level in $mode"
+close $report
+if {[llength $failures]} {
+  exit 1
+}
