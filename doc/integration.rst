@@ -135,8 +135,20 @@ Scan
    * - ``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``, b = 0 to 3
      - the four chains of bank b, entered through a lockup latch and left
        through a top flop
-   * - ``scan_in[23:16]``, ``scan_out[23:16]``
-     - eight chains of the top's own flops, at least one per clock domain
+   * - ``scan_in[20:16]``, ``scan_out[20:16]``
+     - five chains of the top's ``clk_dsp`` flops
+   * - ``scan_in[21]``, ``scan_out[21]``
+     - the top's ``clk_fe`` flops
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - the top's ``hclk`` flops
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - the top's ``clk_rp`` flops
+
+A bank chain measures its bank's chain plus the lockup latch and the exit
+flop; the bank's four chains hold 962 to 964 flops each. Shift at the top
+runs on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high and every reset
+released. ``make scan-sim-top`` shifts a pattern through all 24 chains of the
+final netlists.
 
 Every chain stays inside one clock tree and one level. Clock gates are
 enabled by ``scan_en`` during shift. Every scan port register is a top

@@ -247,8 +247,12 @@ Clock trees
      - within 2% of the period or 0.3 ns of their mean arrival
      - signoff timing
 
-The three small top trees (``clk_fe``, ``clk_rp``, ``hclk``) are padded at
-their roots to the depth of the ``clk_dsp`` tree. In shift every top flop then
+Each top tree starts at its scan multiplexer. The tree builder's balancing
+against the banks' own insertion is turned off, since it would delay the
+top's registers by the bank tree (nine buffers, about 1 ns). After the tree is
+built, each tree whose mean arrival at its rising-edge flops is below 2.7 ns,
+or below the deepest tree, gets buffers between its multiplexer and its tree.
+Clock nets are estimated and routed on Metal4 and Metal5. In shift every top flop then
 sees ``scan_clk`` within 0.6 ns of every other, so the crossings timed in shift
 need little hold repair. The banks' clock pins are leaves of the top's
 ``clk_dsp`` tree in the same window as the top flops, so bank flops sit 0 to
@@ -742,8 +746,9 @@ The result of hypothesis h has ``res_valid`` a fixed time after its slot 0:
 In steady state results are FRAME_CYCLES apart. A block can start while the
 last result of the block before is still in the FFT, for example after a swap
 that arrives while the flush frame of the block before runs. A null result
-(COUNT = 0) then waits for that result and follows it by one cycle, so results
-leave in block order. When a block is cut, the
+(COUNT = 0) then waits for that result and follows it eight cycles later, so
+results leave in block order and the merge, which takes one result of a bank
+in eight cycles, never loses one. When a block is cut, the
 FFT tag of the frame in flight was already sent, so the result register keeps
 a mark with its hypothesis number and sets ``res_last`` and ``res_overrun`` on
 that result.
@@ -1073,7 +1078,10 @@ has 4 chains. At the top each bank chain is entered through a lockup latch
 ``clk_dsp`` tree, and its ends are ``scan_in[15:0]`` and ``scan_out[15:0]``
 (bank b on bits 4b to 4b+3). Every register on a scan port path is therefore
 a top register. The top's own flops form 8 chains, at least one per domain, on
-``scan_in[23:16]`` and ``scan_out[23:16]``. Clock gates are ``sg13g2_slgcp``
+``scan_in[23:16]`` and ``scan_out[23:16]``. The chains are shared out by flop
+count: 16 to 20 on ``clk_dsp``, 21 on ``clk_fe``, 22 on ``hclk`` and 23 on
+``clk_rp``. In functional mode the top's SDC times each scan port against the
+clock of its chain. Clock gates are ``sg13g2_slgcp``
 with ``scan_en`` on the test enable. In shift, half a ``scan_clk`` period is
 20 ns, so the falling-edge flops at the head of a bank chain take their data
 from the lockup latch with wide margins.
@@ -1084,8 +1092,10 @@ Floorplan
 Bank
 ~~~~
 
-The bank core is about 1,050 x 1,320 um, an estimate until the placed run at
-N = 128 gives the cell area. Both memories are RM_IHPSG13_2P_256x32
+The bank core is 1,050.24 x 1,315.44 um (2,188 sites by 348 rows). The first
+routed bank (R04) had 580,800 um2 of standard cells, clock tree and hold
+buffers included, beside 192,533 um2 of memories, and this core puts the two
+at 56%. Both memories are RM_IHPSG13_2P_256x32
 (702.83 x 136.97 um), so the floorplan script finds them by instance, not by
 master: the block buffer under ``u_buffer`` and the delay memory under
 ``u_fft``. The block buffer is flush with the north edge, pins facing south.
@@ -1094,8 +1104,9 @@ its pins face north. The bank's pins and clock entry
 sit on the south edge east of the 256x32, which leaves 347 um for them. The
 data flows from the pins north to the buffer, down through the dechirp to the
 first FFT stage beside the 256x32, then east through the later stages to the
-peak unit at the pins. The height is set so that cells and macros fill 56% of
-the core once the first placement gives the cell area.
+peak unit at the pins. The placement adds about 9% to the cell area through the
+clock tree, hold repair and routing repair, so the placed bank stands near
+52%.
 
 Signals route on Metal1 to Metal5. Metal5 straps cross the SRAMs' Metal4
 supply pins, and TopMetal1 stripes are the bank's supply pins.
@@ -1103,14 +1114,17 @@ supply pins, and TopMetal1 stripes are the bank's supply pins.
 Top
 ~~~
 
-The top die is about 4,340 x 1,870 um, which follows the bank estimate. The
-four banks sit in a row along the north edge, each outline about
-1,060 x 1,330 um, with 20 um channels between
-them and 20 um to the west and east edges (4 x 1,060 + 3 x 20 + 2 x 20 =
-4,340). The four 1024x32 (685.49 x 385.37 um) sit along the south edge from
-the west, mirrored so that their pins face north. That leaves a band of about
-115 um between the recorder and the banks, and a south-east region of about
-1,480 x 400 um east of the memories.
+The top die is 4,349.76 x 1,999.62 um with a core of 4,340.16 x 1,984.50 um
+(525 rows): the bank row, the recorder and a band of 269 um between them. The
+band carries about 680 horizontal wires between the central registers and the
+four banks' pins (broadcast, configuration and results). At 166 um it
+overflowed in global routing (R06). The
+four banks sit in a row along the north edge, each outline 1,059.84 x
+1,330.56 um, with 20 um channels between them and 20 um to the west and east
+edges of the core (4 x 1,059.84 + 3 x 20 + 2 x 20 = 4,339.36). The four
+1024x32 (685.49 x 385.37 um) sit along the south edge from the west, mirrored
+so that their pins face north. East of the memories lies a region of about
+1,480 x 400 um.
 
 - broadcast block register: centre of the band
 - launch and capture registers: in the band at each bank's pins
@@ -1167,8 +1181,8 @@ Area and cells
      - two 256x32, 192,533 um2
      - four 1024x32, 1,056,668 um2
    * - core
-     - 1,050 x 1,320 um at 56% (estimate)
-     - 4,340 x 1,870 um die (estimate)
+     - 1,050.24 x 1,315.44 um at 56% (R04 cell area)
+     - 4,349.76 x 1,999.62 um die
    * - hold-buffer budget, 8% of standard-cell area
      - about 47,000 um2
      - about 26,000 um2
@@ -1191,3 +1205,19 @@ about 100 driven inputs at one delay cell each, about 0.3% of the bank's cell
 area. At the top, the recorder inputs take about 1% and the functional
 crossings timed in shift are small with balanced trees. The account of hold
 repair by cause, with the buffer area at each level, is kept with the runs.
+
+Outline and RTL freeze
+----------------------
+
+The routed runs set both outlines. The bank's core of 1,050.24 x 1,315.44 um
+puts its routed cells (584,170 um2 in R07, clock tree, hold and ECO buffers
+included) and its two memories at 56.2%. The top's die of 4,349.76 x
+1,999.62 um holds the bank row (1,330.56 um), the recorder memories
+(385.37 um) and a band of 269 um between them, whose height the top's global
+routing needs (R06).
+
+The RTL of commit f4273fc is ready for freeze: R07 gave SIGNOFF PASS on the
+bank with it, and R09 routed the top. From then on an RTL change needs a
+reason from a report, a review or a failing test. The first such change
+waiting is the swap-spacing assertion of the bank's sequencer, which the
+top's gate-level bench from all ones trips before reset (signoff/pending).

@@ -110,7 +110,7 @@ proc add_root_pad {mux master index} {
   set root_net [[$mux findITerm X] getNet]
   set name "clkpad_${index}_[$root_net getName]"
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_out"]
   $net setSigType CLOCK
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -1,8 +1,9 @@
-# HOLD ECO ON THE ROUTED DATABASE
-# The last hold misses after routing are repaired on 5_route.odb with
-# extracted parasitics, in the mode whose SDC ECO_SDC names, and only the
-# nets that the repair touched are routed again. The result replaces
-# 5_route.odb, so the flow's finish step writes 6_final from it.
+# ECO ON THE ROUTED DATABASE
+# The last capacitance, slew and hold misses after routing are repaired on
+# 5_route.odb with extracted parasitics, in the mode whose SDC ECO_SDC names,
+# and only the nets that the repair touched are routed again. The result
+# replaces 5_route.odb, so the flow's finish step writes 6_final from it.
+
 # PARASITICS
 # Extraction rewrites the router's patches in the database, so it runs in a
 # session of its own and this one reads only its SPEF.
@@ -29,39 +30,42 @@ read_spef $spef
 report_worst_slack -min
 
 # REPAIR
-# Only new cells may move: the routed cells are locked around legalization.
+# Only new and resized cells may move: the other routed cells are locked
+# around legalization.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
-set added {}
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   } else {
-    lappend added $inst
+    lappend changed $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "ECO hold cells: [llength $added]"
+puts "ECO cells, new or resized: [llength $changed]"
 
 # ROUTING
-# The nets on both sides of each new cell lose their old wires and are routed
+# The nets of each new or resized cell lose their old wires and are routed
 # again with the rest of the incremental global route.
 set touched {}
-foreach inst $added {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
@@ -75,11 +79,14 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+# A few markers beside locked cells can stay for dozens of passes; the
+# router stops after 20, and what is left stands in the sign-off's routing
+# check.
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 if {[check_antennas]} {
   repair_antennas
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

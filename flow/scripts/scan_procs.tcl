@@ -97,3 +97,60 @@ proc stitch_chain {block members first_net last_port} {
   move_to_net [$block findBTerm $last_port] $previous
   return [llength $members]
 }
+
+# A buffer between a port and the logic, placed at the port
+proc buffer_port {block bterm master} {
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffers and ties whose outputs reach nothing, repeated until none is left
+proc remove_dangling {block} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} continue
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+          set used 1
+        }
+      }
+      if {$used} continue
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      set removed 1
+    }
+  }
+}

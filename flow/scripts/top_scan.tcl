@@ -63,8 +63,8 @@ foreach bank_name $banks {
     lassign [pin_xy $scan_in] x y
     set latch [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_dllrq_1] "scan_lockup_$index"]
     set tie [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_tiehi] "scan_lockup_tie_$index"]
-    set tie_net [odb::dbNet_create $block "scan_lockup_tie_$index"]
-    set latch_net [odb::dbNet_create $block "scan_lockup_$index"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_high_$index"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_out_$index"]
     foreach inst [list $latch $tie] {
       $inst setLocation [expr {int($x)}] [expr {int($y) - 10000}]
       $inst setPlacementStatus PLACED
@@ -168,3 +168,15 @@ foreach domain $domains {
     incr index
   }
 }
+
+# PORT BUFFERS
+# The chains are stitched after the placer has buffered the ports, so every
+# scan port gets its own buffer here, and the buffers that drove the tied
+# outputs before are removed.
+set buffer_master [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_2]
+for {set index 0} {$index < $own_first + $own_chains} {incr index} {
+  foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    buffer_port $block [$block findBTerm $name] $buffer_master
+  }
+}
+remove_dangling $block

@@ -24,7 +24,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # bank's RTL before it is replaced by the black box.
 SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(BANK_VIEWS)/tsr_bank.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
+  $(BANK_VIEWS)/../results/ihp-sg13g2/tsr_bank/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(BANK_VIEWS)/tsr_bank_slow.lib
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(BANK_VIEWS)/tsr_bank_typ.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(BANK_VIEWS)/tsr_bank_fast.lib
@@ -105,5 +106,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 
 # FINISHING
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_exit.tcl
 # Filler only: the decap cells break Metal1 spacing beside some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
