@@ -487,13 +487,19 @@ models as they are, which is the lost bit described above.
      - 6, chain 1 carries chain 0's pattern
      - fails as required
      - under 1 s
-   * - routed bank, ``6_final.v``
+   * - routed bank of R07, ``6_final.v``
      - 4
-     - 961, 962, 962, 963 (962 to 964 flops)
+     - 962, 963, 962, 964 (963 to 965 flops)
      - pass
-     - 5 s compile, 24 s simulation
+     - 4 s compile, 15 s simulation
+   * - routed top of R09 with the R07 bank
+     - 24
+     - bank chains 964 to 966, own chains 828, 828, 829, 828, 829, 139 and
+       672; chain 21 (``clk_fe``, 457 flops) stuck at 0
+     - fails on chain 21
 
-The top has not been routed yet, so ``make scan-sim-top`` has not run.
+The stuck chain of the top is open: some ``clk_fe`` flop on it is still held
+in reset or gated while ``scan_mode`` is high, which the next run must find.
 
 What is not covered
 -------------------

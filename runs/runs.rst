@@ -1,11 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner after
-placement, with ideal clocks, scan flops, clock gates, 5% derates and the
-specification's uncertainty. Hold before the clock tree is shown for
-reference only. No run has reached global routing, so there is no overflow or
-DRC figure yet.
+One row per run that decided something. R01 to R03 are placed runs, with
+slack at the slow corner from ideal clocks (hold there is for reference only).
+From R04 on, slack and hold are the sign-off command's, worst over modes and
+corners, from the extracted layout, and overflow is that of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +49,63 @@ DRC figure yet.
      - not run
      - 635,807 cells + 6,328,822 macros
      - r02_trial_placement.rst
+   * - R04
+     - tsr_bank, first route
+     - GDS
+     - +0.796
+     - 0
+     - -0.014 (fast)
+     - 0
+     - 0
+     - 580,762 cells + 192,533 SRAMs
+     - r04_bank_routing.rst
+   * - R05
+     - tsr_bank, RTL and tree fixes
+     - GDS
+     - +0.305
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 586,599 cells
+     - r04_bank_routing.rst
+   * - R06
+     - tsr_top, trees and band
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 1,319 tiles (166 um band), 0 (269 um)
+     - not run
+     - not measured
+     - r04_bank_routing.rst
+   * - R07
+     - tsr_bank at 56%, routed ECO
+     - GDS, SIGNOFF PASS
+     - +0.338
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 584,170 cells + 192,533 SRAMs
+     - r04_bank_routing.rst
+   * - R08
+     - tsr_top on R07 views
+     - GDS
+     - 0.000
+     - 0
+     - -0.142 (shift, fast)
+     - 0
+     - LVS clean; DRC not finished
+     - 686,141 cells + 6,697,392 macros
+     - r08_top_routing.rst
+   * - R09
+     - tsr_top, scan and ECO fixes
+     - GDS
+     - -0.054
+     - -0.068
+     - -0.178 (shift, fast)
+     - 0
+     - LVS R09LVS; DRC not run
+     - 686,435 cells + 6,697,392 macros
+     - r08_top_routing.rst
