@@ -106,6 +106,6 @@ corners, from the extracted layout, and overflow is that of global routing.
      - -0.068
      - -0.178 (shift, fast)
      - 0
-     - LVS R09LVS; DRC not run
+     - LVS clean; DRC not run
      - 686,435 cells + 6,697,392 macros
      - r08_top_routing.rst

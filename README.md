@@ -33,7 +33,7 @@ is that of commit f4273fc.
 | bank utilization | 56% | 56.2% | R07 |
 | bank channels | at most 30 um | 20 um | R09 |
 | static IR drop | 1.5% per level | bank 0.050%; top 0.050% (275 mW) | R07, R09 |
-| DRC, LVS, antennas | clean | bank clean; top LVS clean (R08), DRC not finished, antennas clean | R07, R09 |
+| DRC, LVS, antennas | clean | bank clean; top LVS clean (R08, R09), antennas clean, DRC not finished | R07, R09 |
 | cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 30,837 logic cells; top 29,902 logic cells (39,419 with buffers) | R07, R09 |
 
 ## Closed and open
