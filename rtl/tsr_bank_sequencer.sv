@@ -163,9 +163,15 @@ module tsr_bank_sequencer
     end
   end
 
-  // Swaps closer than two frames apart would find a block still waiting.
+  // Swaps closer than two frames apart would find a block still waiting. The
+  // check is armed once the reset has been seen low: before that the state is
+  // whatever the simulator started from.
+  bit assert_armed;
+  initial assert_armed = 1'b0;
   always @(posedge clk_dsp) begin
-    if (rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      assert_armed <= 1'b1;
+    end else if (assert_armed) begin
       assert (!(swap && block_pending));
     end
   end

@@ -257,9 +257,14 @@ module tsr_reset_control (
 
   // RECORDER POINTER, FE TO RP
   // The writer has only a reset pin, so its side of the crossing is cleared
-  // through a registered reset that asserts at a clk_fe edge.
+  // through a registered reset that asserts at a clk_fe edge. Scan mode
+  // bypasses that register, as the synchronizers are bypassed, so that the
+  // writer's flops shift while the register's own scan flop toggles.
   logic [1:0] rec_fe_state;
   logic [1:0] rec_rp_state;
+  logic       rec_fe_clear_rst_n;
+
+  assign rec_fe_rst_n = scan_mode ? rst_fe_n : rec_fe_clear_rst_n;
 
   tsr_crossing_side u_rec_fe (
     .clk(clk_fe),
@@ -269,7 +274,7 @@ module tsr_reset_control (
     .state(rec_fe_state),
     .run(),
     .clear(),
-    .clear_rst_n(rec_fe_rst_n)
+    .clear_rst_n(rec_fe_clear_rst_n)
   );
 
   tsr_crossing_side u_rec_rp (

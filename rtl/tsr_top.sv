@@ -183,7 +183,7 @@ module tsr_top
   );
 
   // BANKS
-  // The bank has no reset synchronizer of its own, so it takes the top's.
+  // Each bank takes rst_dsp_n from the port and synchronizes it itself.
   logic [BANKS-1:0]               res_valid;
   logic [BANKS-1:0]               res_last;
   logic [BANKS-1:0]               res_overrun;
