@@ -309,6 +309,7 @@ flat-timing:
 
 # Each report must fail on its bad case in tests/cases/reports, a scratch
 # copy of a real database edited there, and fail for the case's own reason.
+# The clock report runs its case in both modes, because skew is judged in both.
 # The flat case takes the top's final netlist, or one written from its latest
 # database (3_place before the tree), and must report the slow read path among
 # its worst paths.
@@ -319,11 +320,13 @@ BAD_BANK = $(BANK_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=4_cts run
 reports-bad:
 	mkdir -p $(BAD)
 	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/late_clock.odb $(CASE_EDIT) $(REPORT_CASES)/late_clock.tcl
-	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=late_clock REPORT_MODE=func \
-	    REPORT_ODB=$(BAD)/late_clock.odb LOG_DIR=$(BAD)/late_clock REPORTS_DIR=$(BAD)/late_clock; then \
-	  echo "the clock report passed a bank with one late register"; exit 1; fi
-	grep -q '^FAIL: skew of clk_dsp at slow .*u_peak.bin_2' $(BAD)/late_clock/clock_func.txt || \
-	  { echo "the clock report missed the late register"; exit 1; }
+	for mode in func shift; do \
+	  if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=late_clock_$$mode REPORT_MODE=$$mode \
+	      REPORT_ODB=$(BAD)/late_clock.odb LOG_DIR=$(BAD)/late_clock REPORTS_DIR=$(BAD)/late_clock; then \
+	    echo "the clock report passed a bank with one late register in $$mode"; exit 1; fi; \
+	  grep -q '^FAIL: skew of clk_dsp at slow .*u_peak.bin_2' $(BAD)/late_clock/clock_$$mode.txt || \
+	    { echo "the clock report missed the late register in $$mode"; exit 1; }; \
+	done
 	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/excess_hold.odb $(CASE_EDIT) $(REPORT_CASES)/excess_hold.tcl
 	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=excess_hold \
 	    REPORT_ODB=$(BAD)/excess_hold.odb LOG_DIR=$(BAD)/excess_hold REPORTS_DIR=$(BAD)/excess_hold; then \
@@ -351,6 +354,6 @@ reports-bad:
 	  $(CASE_EDIT) $(REPORT_CASES)/write_netlist.tcl; fi
 	if $(call flat_session,func,slow,$(BAD)/slow_path/tsr_top.v,$(BAD)/slow_path/tsr_bank.v,$(BAD)/slow_path,--no-spef); then \
 	  echo "flat timing passed a bank with a slow read path"; exit 1; fi
-	grep -q '^FAIL: setup WNS' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
+	grep -q '^FAIL: setup WNS .* register to register' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
 	  { echo "flat timing missed the slow read path"; exit 1; }
 	@echo "every report failed on its bad case"

@@ -10,6 +10,13 @@ set skew_limit 0.6
 set top_limit 3.0
 set flat_limit 5.1
 set failures {}
+set notes {}
+
+# Insertion is judged in func only. Its limits match the receiver's other
+# clk_dsp loads, and scan_clk, which reaches the trees from its own port
+# through the root multiplexers, has no insertion target. Skew is judged in
+# both modes.
+set judge_insertion [expr {$mode eq "func"}]
 
 if {$mode ni {func shift}} {
   error "REPORT_MODE must be func or shift, not $mode"
@@ -195,6 +202,10 @@ proc figures {entries} {
 
 set lines {}
 lappend lines "clock arrival of $level, mode $mode, $odb with $parasitics, late arrivals in ns"
+if {$level eq "tsr_top" && !$judge_insertion} {
+  lappend lines "insertion is information only in shift and not judged, because the specification's limits match the receiver's\
+ other clk_dsp loads in functional operation and scan_clk has no insertion target"
+}
 lappend lines [format "%-22s %-9s %-6s %-16s %6s %7s %7s %7s %7s" domain clock corner sinks count min mean max skew]
 set insertion [dict create]
 set roots_found [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
@@ -216,8 +227,13 @@ foreach root $roots_found {
           $root $corner $skew $skew_limit $latest]
       }
       if {$level eq "tsr_top" && $maximum > $top_limit} {
-        lappend failures [format "insertion of %s at %s is %.3f ns, over %.1f ns (%s)" \
+        set message [format "insertion of %s at %s is %.3f ns, over %.1f ns (%s)" \
           $root $corner $maximum $top_limit $latest]
+        if {$judge_insertion} {
+          lappend failures $message
+        } else {
+          lappend notes "$message, not judged in $mode"
+        }
       }
     }
   }
@@ -244,7 +260,8 @@ if {$level eq "tsr_top"} {
     }
     close $file
   }
-  lappend lines "flat insertion to bank flops, bank figures from $bank_report"
+  lappend lines "flat insertion to bank flops[expr {$judge_insertion ? "" : " (information only in $mode)"}],\
+ bank figures from $bank_report"
   lappend lines [format "%-22s %-6s %9s %9s %9s" bank corner "top" "bank" "flat"]
   set banks {}
   foreach inst [$block getInsts] {
@@ -267,8 +284,13 @@ if {$level eq "tsr_top"} {
       set flat [expr {$top + [dict get $bank_insertion $corner]}]
       lappend lines [format "%-22s %-6s %9.3f %9.3f %9.3f" $inst $corner $top [dict get $bank_insertion $corner] $flat]
       if {$flat > $flat_limit} {
-        lappend failures [format "flat insertion to the flops of %s at %s is %.3f ns, over %.1f ns" \
+        set message [format "flat insertion to the flops of %s at %s is %.3f ns, over %.1f ns" \
           $inst $corner $flat $flat_limit]
+        if {$judge_insertion} {
+          lappend failures $message
+        } else {
+          lappend notes "$message, not judged in $mode"
+        }
       }
     }
   }
@@ -288,6 +310,10 @@ if {$level eq "tsr_bank"} {
       puts $report [format "insertion %s %s %.4f" $root $corner $value]
     }
   }
+}
+foreach note $notes {
+  puts "information: $note"
+  puts $report "information: $note"
 }
 foreach failure $failures {
   puts "FAIL: $failure"

@@ -106,36 +106,156 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# REGISTERS
+# Flat timing judges the paths that the hierarchy changes: register to
+# register, within the banks, within the top and across the bank boundary.
+# Clock gates capture like registers, so their enable and test pins count as
+# register data pins.
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
+lappend capture {*}[get_pins -of_objects $gates -filter "direction == input && lib_pin_name != CLK"]
+set latch_names [lmap cell [all_registers -level_sensitive -cells] {get_full_name $cell}]
+set latches [llength $latch_names]
+set sram_count 0
+set flops 0
+set bank_flops 0
+foreach cell [all_registers -cells] {
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    incr sram_count
+  } elseif {[get_full_name $cell] ni $latch_names} {
+    incr flops
+    if {[string match u_bank*/* [get_full_name $cell]]} {
+      incr bank_flops
+    }
+  }
+}
+if {[llength $memories] && !$sram_count} {
+  puts "FAIL: the netlists instantiate SRAMs, but none is a register to the timer"
+  exit 1
+}
+if {!$flops || !$bank_flops} {
+  puts "FAIL: no register found [expr {$flops ? "in the banks" : "at all"}]"
+  exit 1
+}
+set register_line [format "registers: %d flops (%d in %d banks), %d latches, %d SRAMs, %d clock gates" \
+  $flops $bank_flops [llength $banks] $latches $sram_count [llength $gates]]
+
+# PORT PATHS
+# Port budgets follow at_mean_arrival, the mean clock arrival over every
+# register of the clock. In the flat netlist that mean takes in the banks'
+# flops, about 1.9 ns later than the top's own, so every port budget moves.
+# Port paths are therefore counted and reported here but not judged. Each
+# level signs them off at its own ports.
+proc port_paths {check limit launch} {
+  set count 0
+  set failing 0
+  set worst {}
+  foreach selection [list [list -from [all_inputs -no_clocks]] [list -from $launch -to [all_outputs]]] {
+    foreach path_end [find_timing_paths -path_delay $check {*}$selection \
+        -group_path_count $limit -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      incr count
+      if {$slack < 0.0} {
+        incr failing
+      }
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [$path_end pin]] \
+          [get_full_name [sta::path_end_property $path_end startpoint]]]
+      }
+    }
+  }
+  return [list $count $failing $worst]
+}
+
 # TIMING
-# Setup is signed off at the slow corner only, hold at every corner.
+# Setup is signed off at the slow corner only, hold at every corner. The path
+# ends that find_timing_paths returns are freed by the next search, so each
+# list is read out before the next call.
 file mkdir [dict get $options --report-dir]
 set report [dict get $options --report-dir]/flat_$label.rpt
 set checks [expr {$corner eq "slow" ? {max min} : {min}}]
+set limit [sta::endpoint_count]
 set lines {}
+set port_lines {}
 lappend lines "flat timing of tsr_top, mode $mode, corner $corner, parasitics $parasitics"
+lappend lines $register_line
+lappend lines "register to register paths, judged"
 lappend lines [format "%-6s %10s %12s %10s" check "WNS ns" "TNS ns" failing]
-close [open $report w]
+lappend port_lines "port paths, information only: their budgets are signed off at each level's own ports"
+lappend port_lines [format "%-6s %10s %10s %10s  %s" check paths failing "worst ns" "worst path"]
+set file [open $report w]
+puts $file "flat timing of tsr_top, mode $mode, corner $corner, parasitics $parasitics"
+puts $file $register_line
+close $file
 foreach check $checks {
   set name [expr {$check eq "max" ? "setup" : "hold"}]
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
-  set failing [sta::endpoint_violation_count $check]
+
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $check -from $launch -to $capture \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    lappend lines [format "%-6s %10s %12s %10s" $name - - -]
+    lappend failures "no register to register $name path found at $corner in $mode"
+    continue
+  }
+
+  set negative [dict create]
+  foreach path_end [find_timing_paths -path_delay $check -from $launch -to $capture \
+      -group_path_count $limit -endpoint_path_count 1 -slack_max 0.0] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set pin [get_full_name [$path_end pin]]
+    if {$slack < 0.0 && (![dict exists $negative $pin] || $slack < [dict get $negative $pin])} {
+      dict set negative $pin $slack
+    }
+  }
+  set total 0.0
+  foreach slack [dict values $negative] {
+    set total [expr {$total + $slack}]
+  }
+  set failing [dict size $negative]
   lappend lines [format "%-6s %10.3f %12.3f %10d" $name $worst $total $failing]
   if {$worst < 0.0} {
-    lappend failures [format "%s WNS %.3f ns at %s in %s, %d failing endpoints" $name $worst $corner $mode $failing]
+    lappend failures [format "%s WNS %.3f ns register to register at %s in %s, %d failing endpoints" \
+      $name $worst $corner $mode $failing]
   }
-  report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {input_pin slew capacitance fanout} -digits 3 >> $report
+
+  lassign [port_paths $check $limit $launch] count port_failing port_worst
+  if {[llength $port_worst]} {
+    lassign $port_worst slack endpoint startpoint
+    lappend port_lines [format "%-6s %10d %10d %10.3f  %s to %s" $name $count $port_failing $slack $startpoint $endpoint]
+  } else {
+    lappend port_lines [format "%-6s %10d %10d %10s" $name 0 0 -]
+  }
+
+  set file [open $report a]
+  puts $file "\n$name, register to register"
+  close $file
+  report_checks -path_delay $check -from $launch -to $capture -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -fields {input_pin slew capacitance fanout} -digits 3 >> $report
+  set file [open $report a]
+  puts $file "\n$name, worst port paths, not judged"
+  close $file
+  report_checks -path_delay $check -from [all_inputs -no_clocks] -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack -digits 3 >> $report
+  report_checks -path_delay $check -from $launch -to [all_outputs] -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack -digits 3 >> $report
 }
 report_check_types -max_slew -max_capacitance -violators >> $report
 
 # VERDICT
-foreach line $lines {
+foreach line [concat $lines $port_lines] {
   puts $line
 }
 foreach check $checks {
-  puts "worst [expr {$check eq "max" ? "setup" : "hold"}] endpoints:"
-  report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+  puts "worst [expr {$check eq "max" ? "setup" : "hold"}] endpoints, register to register:"
+  report_checks -path_delay $check -from $launch -to $capture -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack -format end
 }
 puts "paths in $report"
 foreach failure $failures {
@@ -148,6 +268,6 @@ if {[llength $failures]} {
 if {[dict get $options --no-spef]} {
   puts "PASS without parasitics: flat timing in $mode at $corner, a development figure only"
 } else {
-  puts "PASS: flat timing in $mode at $corner"
+  puts "PASS: flat timing in $mode at $corner, register to register"
 }
 exit 0
