@@ -1218,6 +1218,21 @@ routing needs (R06).
 
 The RTL of commit f4273fc is ready for freeze: R07 gave SIGNOFF PASS on the
 bank with it, and R09 routed the top. From then on an RTL change needs a
-reason from a report, a review or a failing test. The first such change
-waiting is the swap-spacing assertion of the bank's sequencer, which the
-top's gate-level bench from all ones trips before reset (signoff/pending).
+reason from a report, a review or a failing test. The changes since then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the recorder writer's reset, a register of the crossing sequence,
+       is bypassed by ``rst_fe_n`` in scan mode, as the synchronizers are
+     - the shift simulation of R09 found chain 21 (clk_fe) stuck at 0: the
+       register toggles while it shifts and clears the writer's flops
+   * - the bank sequencer's swap-spacing assertion is armed once
+       ``rst_dsp_n`` has been seen low
+     - the gate-level bench from all ones (R08, R09) tripped it at the first
+       clock edge, before reset had acted
+
+The second change leaves the bank's synthesized netlist unchanged, byte for
+byte, so the routed bank of R07 stands.

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# Each memory clock pin joins the nearest leaf net of its own clock's tree
+# MACRO CLOCK PINS
+# Each memory or bank clock pin joins the nearest leaf net of its own clock's tree
 # that has a load to spare, so that it sees the clock with the flops around
 # it. A leaf net here is one driven by a tree buffer and loading at least one
 # flop, reached from the original clock net through buffers only (never
@@ -66,7 +66,7 @@ foreach entry $::sram_clock_pins {
     error "no leaf net of $net_name for $inst_name/$pin_name"
   }
   $iterm connect $best
-  puts "SRAM clock $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+  puts "Macro clock $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
 }
 
 # TREE BALANCE AT THE TOP
@@ -131,6 +131,70 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
   source $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+
+  # FAR LEAVES
+  # The tree builder splits each level by sink count, so the few registers at
+  # the western banks' pins hang on branch points over a millimetre east of
+  # them, and those unbuffered wires make them the latest sinks. A leaf buffer
+  # more than 0.15 ns later than its tree's median and far from its driver is
+  # fed through repeaters every 600 um along that way.
+  set far_step [ord::microns_to_dbu 600]
+  set repeater_master [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_16]
+  sta::worst_slack_cmd max
+  set leaf_arrivals {}
+  foreach leaf [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree]} continue
+    set vertex [lindex [[sta::find_pin "[$leaf getName]/X"] vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow .*\(clock prop\)} [$path tag]]} {
+        dict lappend leaf_arrivals $tree [list $leaf [expr {[$path arrival] * 1e9}]]
+        break
+      }
+    }
+    $paths finish
+  }
+  set far 0
+  dict for {tree leaves} $leaf_arrivals {
+    set sorted [lsort -real -index 1 $leaves]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    foreach entry $leaves {
+      lassign $entry leaf arrival
+      if {$arrival < $median + 0.15} continue
+      set input [[$leaf findITerm A] getNet]
+      set driver [[$input getFirstOutput] getInst]
+      lassign [$driver getLocation] x0 y0
+      lassign [$leaf getLocation] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance < $far_step} continue
+      set stages [expr {int(ceil(double($distance) / $far_step))}]
+      set net [[$driver findITerm A] getNet]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "clkfar_${far}_$stage"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set output [odb::dbNet_create $block "${name}_out"]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $output
+        set fraction [expr {double($stage) / $stages}]
+        $repeater setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+        $repeater setPlacementStatus PLACED
+        set net $output
+      }
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $net
+      puts "Far leaf [$leaf getName]: [format %.2f [expr {$arrival - $median}]] ns late,\
+        [format %.0f [ord::dbu_to_microns $distance]] um from [$driver getName], $stages repeaters"
+      incr far
+    }
+  }
+  if {$far > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # ROOT PADS
   set pad_master [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_4]
   set muxes {}
   set target $::env(TREE_INSERTION_NS)

@@ -1,12 +1,20 @@
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, which clocks
-# the memories well ahead of the flops that feed them. Their clock pins are
-# taken off the clock net here and joined to the register tree after it is
-# built (see cts_finish.tcl).
+# the memories well ahead of the flops that feed them, and the banks' clock
+# pins up to 0.5 ns after the top's flops. Both kinds are taken off the clock
+# net here and joined to the register tree after it is built (see
+# cts_finish.tcl).
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach pin {A_CLK B_CLK} {
+  set master [$inst getMaster]
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    set pins {A_CLK B_CLK}
+  } elseif {[$master isBlock]} {
+    set pins {clk_dsp}
+  } else {
+    continue
+  }
+  foreach pin $pins {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
@@ -14,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
   }
 }
-puts "SRAM clock pins held back from the tree: [llength $::sram_clock_pins]"
+puts "Macro clock pins held back from the tree: [llength $::sram_clock_pins]"
 
 # CLOCK WIRES
 # Where the level routes its clocks on upper layers (CLOCK_LAYERS), the tree

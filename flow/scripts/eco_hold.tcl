@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
-# The last capacitance, slew and hold misses after routing are repaired on
-# 5_route.odb with extracted parasitics, in the mode whose SDC ECO_SDC names,
-# and only the nets that the repair touched are routed again. The result
+# The last capacitance, slew and hold misses after routing, and in func the
+# last setup misses, are repaired on 5_route.odb with extracted parasitics,
+# in the mode whose SDC ECO_SDC names, and only the nets that the repair
+# touched are routed again. The result
 # replaces 5_route.odb, so the flow's finish step writes 6_final from it.
 
 # PARASITICS
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint -verbose
+if {[string match *.func.sdc $::env(ECO_SDC)]} {
+  repair_timing -setup -match_cell_footprint -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
 set changed {}

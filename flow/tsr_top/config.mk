@@ -86,7 +86,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # The four trees are padded at their roots to one insertion delay at the slow
 # corner, inside the 2.4 to 3.0 ns that the plan gives.
-export TREE_INSERTION_NS = 2.7
+export TREE_INSERTION_NS = 2.2
 # The tree builder would delay the registers' tree by the banks' own
 # insertion from their timing views (nine buffers, 1 ns). The banks' clock
 # pins are meant to see clk_dsp with the top's flops, and their flops about
@@ -101,6 +101,7 @@ export CLOCK_LAYERS = Metal4-Metal5
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_diodes.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
