@@ -90,7 +90,14 @@ top-eco: top-route
 	  for mode in $(TOP_ECO_MODES); do \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	      ECO_SDC=$(CURDIR)/constraints/tsr_top.$$mode.sdc || exit 1; \
-	  done; fi
+	  done; \
+	  $(TOP_ECO_FIX); fi
+# The last pass, in func, makes the edits of eco_fix.tcl before its repair.
+TOP_ECO_FIX = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \
+  ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_fix.tcl
+.PHONY: top-eco-fix
+top-eco-fix:
+	$(TOP_ECO_FIX)
 top-final: top-eco
 	$(TOP_FLOW) finish
 top-report: top-place

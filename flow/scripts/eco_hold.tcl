@@ -40,6 +40,10 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set ::eco_nets {}
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+  source $::env(ECO_EDIT_TCL)
+}
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint -verbose
 if {[string match *.func.sdc $::env(ECO_SDC)]} {
   repair_timing -setup -match_cell_footprint -verbose
@@ -68,7 +72,7 @@ puts "ECO cells, new or resized: [llength $changed]"
 # ROUTING
 # The nets of each new or resized cell lose their old wires and are routed
 # again with the rest of the incremental global route.
-set touched {}
+set touched $::eco_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -1,0 +1,231 @@
+# ROUTED FIXES AT THE TOP
+# Edits that the routed sign-off of R10 called for, made in the functional
+# session of the routed ECO before its repair. Nets whose pins change are
+# listed in ::eco_nets, so that they are routed again.
+set block [ord::get_db_block]
+set ::eco_nets {}
+
+# CLOCK FANOUT
+# Far-leaf repeaters and the hclk tree's root left clock buffers with more
+# loads than the kit's fanout limit of 8. A copy of the buffer beside it, on
+# the same input, takes the eastern half of the loads.
+set split 0
+set crowded 1
+while {$crowded} {
+  set crowded 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    set name "clksplit_$split"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm X] connect $output
+    lassign [$buffer getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set sorted [lsort -integer -index 0 $loads]
+    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend ::eco_nets $net
+    puts "Clock net [$net getName]: [llength $loads] loads, half moved to $name"
+    incr split
+    set crowded 1
+  }
+}
+
+# SCAN CLOCK DRIVERS
+# Repair buffered scan_clk to the four tree multiplexers with sg13g2_buf_1
+# cells, one of them driving 331 fF. Every buffer between the port and the
+# multiplexers becomes an sg13g2_buf_8.
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set pending [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      puts "Scan clock buffer [$inst getName]: [[$inst getMaster] getName] to sg13g2_buf_8"
+      $inst swapMaster $strong
+    }
+    lappend pending [[$inst findITerm X] getNet]
+  }
+}
+
+# PORT HOLD CELLS
+# The shift-mode ECO delayed functional inputs to reach its hold margin in
+# shift, where their hold has more than the margin's room left, and broke
+# functional setup. A delay cell right behind an input port goes where it
+# leaves functional setup negative.
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {[llength [$input getBTerms]] == 0} continue
+  set slack [get_property [get_pins "[$inst getName]/X"] slack_max]
+  if {$slack >= 0.0} continue
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  puts "Port delay cell [$inst getName] on [$input getName]: setup [format %.3f $slack] ns, removed"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  lappend ::eco_nets $input
+}
+
+# LATE CLOCK SINKS
+# Clock arrival of a pin at the slow corner, in ns.
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow .*\(clock prop\)} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e9}]
+      break
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# The registers at the western banks' pins stayed up to 0.7 ns behind the
+# earliest clk_dsp flops, behind their repeaters' leaf buffers. Where a leaf
+# fed by a repeater clocks its sinks more than 0.5 ns after the tree's first
+# flop, the repeater drives the sinks itself and the leaf buffer goes.
+sta::worst_slack_cmd max
+set earliest ""
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {![string match *dsp_clk* [$net getName]]} continue
+  set arrival [clock_arrival "[$inst getName]/CLK"]
+  if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+    set earliest $arrival
+  }
+}
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_*_dsp_clk [$leaf getName]]} continue
+  set input [[$leaf findITerm A] getNet]
+  set repeater [[$input getFirstOutput] getInst]
+  if {![string match clkfar_* [$repeater getName]] || [llength [$input getITerms]] != 2} continue
+  set arrival [clock_arrival "[$leaf getName]/X"]
+  if {$arrival eq "" || $arrival < $earliest + 0.5} continue
+  set output [[$leaf findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  puts "Late leaf [$leaf getName] at [format %.3f $arrival] ns: [llength $loads] sinks on [$repeater getName]"
+  odb::dbInst_destroy $leaf
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  lappend ::eco_nets $input
+}
+
+# The memories' read data leaves at the clock pin's arrival, and a memory
+# hung on a crowded leaf 0.4 ns after the flops that capture its data missed
+# setup. A memory clock pin more than 0.1 ns after its tree's mean flop
+# moves to its leaf's input net.
+sta::worst_slack_cmd max
+set tree_arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+  if {![regexp {_([a-z]+_clk)$} [[[$inst findITerm CLK] getNet] getName] -> tree]} continue
+  set arrival [clock_arrival "[$inst getName]/CLK"]
+  if {$arrival ne ""} {
+    dict lappend tree_arrivals $tree $arrival
+  }
+}
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$sram findITerm $pin]
+    set leaf_net [$iterm getNet]
+    if {![regexp {_([a-z]+_clk)$} [$leaf_net getName] -> tree] || ![dict exists $tree_arrivals $tree]} continue
+    set times [dict get $tree_arrivals $tree]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set arrival [clock_arrival "[$sram getName]/$pin"]
+    if {$arrival eq "" || $arrival < $mean + 0.1} continue
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    set input [[$leaf findITerm A] getNet]
+    if {[llength [$input getITerms]] > 8} continue
+    $iterm disconnect
+    $iterm connect $input
+    lappend ::eco_nets $leaf_net $input
+    puts "Memory clock [$sram getName]/$pin at [format %.3f $arrival] ns, tree mean [format %.3f $mean] ns: moved ahead of [$leaf getName]"
+  }
+}
+
+# MEMORY READ DATA
+# Long read-data nets loaded the memories' outputs with up to 71 fF against
+# their 64 fF limit at sign-off. An sg13g2_buf_4 at the pin drives every
+# net of a memory output longer than 150 um.
+set driver_master [[ord::get_db] findMaster sg13g2_buf_4]
+set read_buffers 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < [ord::microns_to_dbu 150]} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    set name "read_buffer_$read_buffers"
+    set buffer [odb::dbInst_create $block $driver_master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_nets $net
+    incr read_buffers
+  }
+}
+puts "Memory read-data buffers: $read_buffers"
