@@ -5,6 +5,26 @@
 set block [ord::get_db_block]
 set ::eco_nets {}
 
+# A removed buffer's loads join its input net
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  lappend ::eco_nets $input
+  return [llength $loads]
+}
+
 # CLOCK FANOUT
 # Far-leaf repeaters and the hclk tree's root left clock buffers with more
 # loads than the kit's fanout limit of 8. A copy of the buffer beside it, on
@@ -81,21 +101,8 @@ foreach inst [$block getInsts] {
   if {[llength [$input getBTerms]] == 0} continue
   set slack [get_property [get_pins "[$inst getName]/X"] slack_max]
   if {$slack >= 0.0} continue
-  set output [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
   puts "Port delay cell [$inst getName] on [$input getName]: setup [format %.3f $slack] ns, removed"
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  lappend ::eco_nets $input
+  bypass $inst
 }
 
 # LATE CLOCK SINKS
@@ -141,21 +148,9 @@ foreach leaf [$block getInsts] {
   if {![string match clkfar_* [$repeater getName]] || [llength [$input getITerms]] != 2} continue
   set arrival [clock_arrival "[$leaf getName]/X"]
   if {$arrival eq "" || $arrival < $earliest + 0.5} continue
-  set output [[$leaf findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  puts "Late leaf [$leaf getName] at [format %.3f $arrival] ns: [llength $loads] sinks on [$repeater getName]"
-  odb::dbInst_destroy $leaf
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  lappend ::eco_nets $input
+  set name [$leaf getName]
+  set sinks [bypass $leaf]
+  puts "Late leaf $name at [format %.3f $arrival] ns: $sinks sinks on [$repeater getName]"
 }
 
 # The memories' read data leaves at the clock pin's arrival, and a memory
