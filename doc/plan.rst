@@ -249,15 +249,22 @@ Clock trees
 
 Each top tree starts at its scan multiplexer. The tree builder's balancing
 against the banks' own insertion is turned off, since it would delay the
-top's registers by the bank tree (nine buffers, about 1 ns). After the tree is
-built, each tree whose mean arrival at its rising-edge flops is below 2.7 ns,
-or below the deepest tree, gets buffers between its multiplexer and its tree.
-Clock nets are estimated and routed on Metal4 and Metal5. In shift every top flop then
-sees ``scan_clk`` within 0.6 ns of every other, so the crossings timed in shift
-need little hold repair. The banks' clock pins are leaves of the top's
-``clk_dsp`` tree in the same window as the top flops, so bank flops sit 0 to
-2.7 ns behind the top flops that feed them: 2.1 ns of bank tree plus at most
-0.6 ns of top skew.
+top's registers by the bank tree (nine buffers, about 1 ns). The banks'
+clock pins, like the SRAM pins, are held back from the tree builder and hung
+on the nearest register-tree leaf with a spare load. The tree builder splits
+each level by sink count, so the registers at the western banks' pins hang
+on branch points over a millimetre east of them; a leaf more than 0.15 ns
+late and over 600 um from its driver is fed through repeaters. After the tree
+is built, each tree whose mean arrival at its rising-edge flops is below
+2.2 ns, or below the deepest tree, gets buffers between its multiplexer and
+its tree. The routed trees come out 0.25 to 0.5 ns slower than this estimate
+(R09, R10). Clock nets are estimated and routed on Metal4 and Metal5. In
+shift every top flop then sees ``scan_clk`` within 0.7 ns of every other, so
+the crossings timed in shift need little hold repair. A scripted pass on the
+routed database removes the leaf buffers that still lag the tree's first
+flop by 0.5 ns and moves late memory clock pins ahead of their leaf (R10f).
+Bank flops then sit 0 to 2.7 ns behind the top flops that feed them: 2.1 ns
+of bank tree plus at most 0.6 ns of top skew.
 
 Top to bank interface
 ~~~~~~~~~~~~~~~~~~~~~

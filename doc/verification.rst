@@ -497,9 +497,16 @@ models as they are, which is the lost bit described above.
      - bank chains 964 to 966, own chains 828, 828, 829, 828, 829, 139 and
        672; chain 21 (``clk_fe``, 457 flops) stuck at 0
      - fails on chain 21
+   * - routed top of R10f with the R07 bank
+     - 24
+     - bank chains 964 to 966, own chains 828, 828, 829, 828, 829, 457, 139
+       and 672
+     - pass
 
-The stuck chain of the top is open: some ``clk_fe`` flop on it is still held
-in reset or gated while ``scan_mode`` is high, which the next run must find.
+Chain 21 of R09 was stuck because the recorder writer's reset came from a
+register of the crossing sequence, which toggled as it shifted and cleared
+the writer's flops. Scan mode now bypasses that register with ``rst_fe_n``,
+as it bypasses the reset synchronizers.
 
 What is not covered
 -------------------

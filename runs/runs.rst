@@ -109,3 +109,33 @@ corners, from the extracted layout, and overflow is that of global routing.
      - LVS clean; DRC not run
      - 686,435 cells + 6,697,392 macros
      - r08_top_routing.rst
+   * - R10
+     - tsr_top, trees, diodes, ECO in both modes
+     - GDS
+     - -0.285
+     - -15.97
+     - -0.014 (func, fast)
+     - 0
+     - LVS clean; DRC stopped unfinished
+     - 704,462 cells + 6,697,392 macros
+     - r10_top_closure.rst
+   * - R10e
+     - R10 and the routed fix pass
+     - GDS
+     - -0.050
+     - -0.102
+     - met
+     - 0
+     - see R10f
+     - 704,891 cells + 6,697,392 macros
+     - r10_top_closure.rst
+   * - R10f
+     - R10e and the fix pass's clock edits
+     - GDS
+     - +0.041
+     - 0
+     - +0.019 (fast)
+     - 0
+     - see README
+     - 704,800 cells + 6,697,392 macros
+     - r10_top_closure.rst

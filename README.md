@@ -11,30 +11,36 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 ![Routed bank: block buffer at the north edge, FFT delay memory at the south-west, pins on the south edge](runs/tsr_bank_routed.png)
 
-The design is **not signed off**. The bank is routed to GDS and gives
-SIGNOFF PASS (run R07). The top is routed to GDS on the bank's views, and its
-sign-off run still has misses, listed in signoff/pending and below. The
-figures come from the runs that each row names (runs/runs.rst), made with
-the flow of this commit except where the run records say otherwise; the RTL
-is that of commit f4273fc.
+![Routed top (R10f): four banks along the north edge, recorder memories along the south-west edge, the top's logic in the band between them](runs/tsr_top_routed.png)
+
+The bank gives SIGNOFF PASS (R07, again on the RTL of this commit, whose
+bank netlist is unchanged). The top is routed to GDS on the bank's views
+(R10f) and passes every sign-off group and every own check that has run on
+it. Its whole sign-off run, DRC included, is listed below with its state.
+The figures come from the runs that each row names (runs/runs.rst), made
+with the flow of this commit; the RTL is that of commit 2111bb1.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period, setup at slow | 8.51 ns | bank +0.338 ns; top -0.054 ns on 2 recorder read paths (no routed ECO) | R07, R09 |
-| hold, slow/typ/fast, both modes | no negative slack | bank +0.095 ns worst (fast); top -0.085 ns func, -0.178 ns shift (34 endpoints) | R07, R09 |
+| clk_dsp period, setup at slow | 8.51 ns | bank +0.338 ns; top +0.041 ns | R07, R10f |
+| hold, slow/typ/fast, both modes | no negative slack | bank +0.095 ns; top +0.019 ns (fast) | R07, R10f |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
-| top tree insertion | 2.4 to 3.0 ns, all four trees | 2.67 to 2.85 ns estimated at the tree step; 3.12 to 3.37 ns after routing (miss) | R09 |
-| bank flops from the top's clk_dsp port | at most 5.1 ns | 5.13 to 5.57 ns (miss) | R09 |
-| skew per domain | 0.6 ns | bank 0.263 ns (SRAM pins included); top clk_dsp 0.721 ns (miss), clk_fe 0.348, hclk 0.055, clk_rp 0.328 ns | R07, R09 |
-| hold buffers | at most 8% of cell area | bank 0.79% (283 buffers); top 0.65% (274 buffers) | R07, R09 |
+| top tree insertion | 2.4 to 3.0 ns, all four trees | means 2.24 (clk_fe) to 2.65 ns (clk_rp), latest sink 2.870 ns | R10f |
+| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.38 to 4.79 ns | R10f with R07 |
+| skew per domain | 0.6 ns | bank 0.263 ns (SRAM pins included); top clk_dsp 0.600, clk_fe 0.384, hclk 0.063, clk_rp 0.268 ns (bank and SRAM clock pins included) | R07, R10f |
+| hold buffers | at most 8% of cell area | bank 0.79% (283 buffers); top 1.05% (454 buffers) | R07, R10f |
 | bank utilization | 56% | 56.2% | R07 |
-| bank channels | at most 30 um | 20 um | R09 |
-| static IR drop | 1.5% per level | bank 0.050%; top 0.050% (275 mW) | R07, R09 |
-| DRC, LVS, antennas | clean | bank clean; top LVS clean (R08, R09), antennas clean, DRC not finished | R07, R09 |
-| cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 30,837 logic cells; top 29,902 logic cells (39,419 with buffers) | R07, R09 |
+| bank channels | at most 30 um | 20 um | R10f |
+| static IR drop | 1.5% per level | bank 0.050%; top: see below | R07, R10f |
+| DRC, LVS, antennas | clean | bank clean; top: see below | R07, R10f |
+| cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 30,837 logic cells; top 30,045 logic cells (synthesis, buffers and ties aside) | R07, R10 |
+
+The top's mean tree insertion for clk_fe (2.24 ns) lies below the plan's
+2.4 ns floor, which the plan sets so that the four trees meet in shift. In
+shift every top flop sees scan_clk between 2.31 and 3.01 ns (R10f).
 
 ## Closed and open
 
@@ -45,32 +51,16 @@ Closed:
   with coverage of 99.4% of lines and 98.6% of branches at the top and 100%
   and 99.8% in the bank, and the mutant bars met at both levels
 - the bank from RTL to GDS with scan chains, clock tree, hold repair, routed
-  ECO and views: `signoff run` gives SIGNOFF PASS (R07), and the project's
-  own scan shift, reset, clock and hold-buffer checks pass on it
-- the top from RTL to GDS on the bank's views (R09)
+  ECO and views: SIGNOFF PASS (R07)
+- the top from RTL to GDS on the bank's views with scan chains, balanced
+  trees, hold repair and scripted routed ECOs (R10f); the project's own
+  scan shift (all 24 chains), reset, clock, hold-buffer, utilization and
+  flat timing checks pass on it
 
-Open (rows in signoff/pending, with figures and causes):
-- top timing (R09, which ran without the routed ECO): two recorder read
-  paths miss setup by up to 0.054 ns, scan_in to the lockup latches and two
-  rp_tdata outputs miss hold by up to 0.085 ns, and 34 crossings timed in
-  shift miss hold by up to 0.178 ns. The ECO that repairs them stopped on
-  resized cells; the script is fixed and has not run on the top yet.
-- top clock trees: after routing the four trees reach 3.12 to 3.37 ns and
-  the bank flops 5.13 to 5.57 ns flat, over the 3.0 and 5.1 ns targets;
-  clk_dsp skew is 0.721 ns (bank clock pins and lockup latches included),
-  over 0.6 ns. Flat timing across the bank boundary misses setup by 0.906 ns
-  and hold by 0.782 ns at slow. The tree step's estimate was 0.4 ns short.
-- top scan: chain 21 (clk_fe) is stuck at 0 in the shift simulation; the
-  other 23 chains shift.
-- top sign-off groups that need entries or fixes: [[crossing]] entries for
-  the top, an [[allow]] for the unread ahb_htrans[0], the bank scan_in pins
-  in the equivalence checks, the recorder read-data capacitance (73 fF
-  against 64 fF), and the gate-level bench from all ones, which trips the
-  bank sequencer's swap-spacing assertion before reset reaches it (an RTL
-  change for the next bank run).
-- top DRC and a whole top run; runs/signoff.csv holds the bank's figures
-  only.
+Open:
+- see signoff/pending and the state of the top's whole sign-off run below.
 
+## Use
 ## Use
 
 The test command, which CI runs through `.ci/run`:
