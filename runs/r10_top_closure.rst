@@ -100,7 +100,7 @@ longer needs, passed every group before DRC:
    PASS  gatesim      24 of 24 items passed, 584 s
 
 The worst paths left are the recorder's read path, from memory clock to
-the replay's read register, and a scan shift step inside the recorder's
+the replay's read register, and a hold path between two registers of the recorder's
 writer:
 
 ::
