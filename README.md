@@ -34,7 +34,7 @@ with the flow of this commit; the RTL is that of commit 2111bb1.
 | hold buffers | at most 8% of cell area | bank 0.79% (283 buffers); top 1.05% (454 buffers) | R07, R10f |
 | bank utilization | 56% | 56.2% | R07 |
 | bank channels | at most 30 um | 20 um | R10f |
-| static IR drop | 1.5% per level | bank 0.050%; top: see below | R07, R10f |
+| static IR drop | 1.5% per level | bank 0.050%; top 0.086% (276 mW on the workload) | R07, R10f |
 | DRC, LVS, antennas | clean | bank clean; top: see below | R07, R10f |
 | cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 30,837 logic cells; top 30,045 logic cells (synthesis, buffers and ties aside) | R07, R10 |
 
@@ -58,7 +58,20 @@ Closed:
   flat timing checks pass on it
 
 Open:
-- see signoff/pending and the state of the top's whole sign-off run below.
+- the top's whole sign-off run of R10f: every group but DRC passed (LVS,
+  routing, antennas, IR, power, timing in both modes at all three corners,
+  crossings, equivalence, gate-level bench, coverage and mutants); DRC was
+  still running when these figures were taken.
+- the flow's own timing and sign-off's differ on some port paths: the flow
+  read -0.025 ns where sign-off read -0.285 ns on the ``trk_tready`` path of
+  R10. The cause is not known.
+- ``make top`` runs the routed fix pass once with all of its edits, while
+  R10f came from two runs of it (the first with three of the edits); a
+  rebuild from a clean checkout has not been run in this state.
+- flat hold at the fast corner has 0.007 ns left (R10f), and the clk_dsp
+  skew stands at the 0.6 ns limit.
+- the kit's stricter antenna deck, which would show whether the diodes at
+  the bank pins suffice, has not been run on the top's GDS.
 
 ## Use
 ## Use
