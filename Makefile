@@ -108,7 +108,7 @@ top-report: top-place
 # level, then the project's own scripts. It takes hours and runs outside CI;
 # every step runs, and the last line counts the failures.
 SIGNOFF_STEPS = signoff-bank signoff-top reset-sim reset-sim-bad scan-sim-bank scan-sim-top scan-sim-bad \
-  bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad
+  bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad drc-marker-check
 .PHONY: signoff signoff-bank signoff-top $(SIGNOFF_STEPS)
 signoff:
 	$(MAKE) --no-print-directory bank
@@ -364,3 +364,15 @@ reports-bad:
 	grep -q '^FAIL: setup WNS .* register to register' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
 	  { echo "flat timing missed the slow read path"; exit 1; }
 	@echo "every report failed on its bad case"
+
+# DRC MARKER AT THE BANK EDGE
+# The top's sign-off DRC flags one Metal3 patch inside u_bank1 (M3.d, R10f)
+# whose vias, in cells of the bank, are missing from the layout that the
+# check reads. The merged area in the real GDS stands in for the rule, and the
+# check must fail on the patch alone (tests/cases/drc, written by its
+# generator there).
+MARKER = 30/0 2003.51 663.92 2004.08 664.12 0.144
+drc-marker-check:
+	$(PYTHON_EXE) scripts/min_area.py $(TOP_RESULTS)/6_final.gds $(MARKER)
+	if $(PYTHON_EXE) scripts/min_area.py tests/cases/drc/patch_alone.gds $(MARKER); then \
+	  echo "the area check passed the patch without its vias"; exit 1; fi

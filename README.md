@@ -35,7 +35,7 @@ with the flow of this commit; the RTL is that of commit 2111bb1.
 | bank utilization | 56% | 56.2% | R07 |
 | bank channels | at most 30 um | 20 um | R10f |
 | static IR drop | 1.5% per level | bank 0.050%; top 0.086% (276 mW on the workload) | R07, R10f |
-| DRC, LVS, antennas | clean | bank clean; top: see below | R07, R10f |
+| DRC, LVS, antennas | clean | bank clean; top LVS and antennas clean, DRC one marker that the checked layout makes (see below) | R07, R10f |
 | cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 30,837 logic cells; top 30,045 logic cells (synthesis, buffers and ties aside) | R07, R10 |
 
 The top's mean tree insertion for clk_fe (2.24 ns) lies below the plan's
@@ -60,8 +60,12 @@ Closed:
 Open:
 - the top's whole sign-off run of R10f: every group but DRC passed (LVS,
   routing, antennas, IR, power, timing in both modes at all three corners,
-  crossings, equivalence, gate-level bench, coverage and mutants); DRC was
-  still running when these figures were taken.
+  crossings, equivalence, gate-level bench, coverage and mutants). DRC
+  flagged one Metal3 minimum-area marker inside u_bank1, on a patch whose
+  vias the checked layout leaves out (a 'tool:' row in signoff/pending); in
+  the GDS that polygon has 0.1459 um2 against 0.144, which
+  `make drc-marker-check` measures in the project's stead. Two of the nine
+  rule groups were still running when these figures were taken.
 - the flow's own timing and sign-off's differ on some port paths: the flow
   read -0.025 ns where sign-off read -0.285 ns on the ``trk_tready`` path of
   R10. The cause is not known.
