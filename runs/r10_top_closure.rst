@@ -158,5 +158,20 @@ whole script once.
      - 24 of 24
      - 24 of 24
 
+DRC flagged one marker in a rule group that had finished, in R10e and
+R10f alike:
+
+::
+
+   'M3.d' tsr_top polygon: (2003.51,663.92;2003.51,664.12;2004.08,664.12;2004.08,663.92)
+
+The patch lies inside u_bank1, 2.4 um above its south edge, and in the GDS
+it merges with the Metal3 of a Via2 and a Via3 cell of the bank into a
+polygon of 0.1459 um2, over the rule's 0.144 um2. The layout that the check
+reads keeps the bank's own polygons near its edge but not its via cells:
+over 200 um of that edge it holds none of the 2,154 Via2 cuts of the GDS.
+scripts/min_area.py measures the merged polygon in the GDS instead
+(make drc-marker-check), and fails on the patch alone.
+
 Left unchecked: the stricter antenna deck of the kit on the top's GDS, which
 would show whether the bank-pin diodes suffice, was not run.

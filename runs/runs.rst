@@ -126,7 +126,7 @@ corners, from the extracted layout, and overflow is that of global routing.
      - -0.102
      - met
      - 0
-     - see R10f
+     - LVS clean; DRC as R10f
      - 704,891 cells + 6,697,392 macros
      - r10_top_closure.rst
    * - R10f
@@ -136,6 +136,6 @@ corners, from the extracted layout, and overflow is that of global routing.
      - 0
      - +0.019 (fast)
      - 0
-     - see README
+     - LVS clean; DRC 1 marker from the checked layout
      - 704,800 cells + 6,697,392 macros
      - r10_top_closure.rst

@@ -15,8 +15,9 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 The bank gives SIGNOFF PASS (R07, again on the RTL of this commit, whose
 bank netlist is unchanged). The top is routed to GDS on the bank's views
-(R10f) and passes every sign-off group and every own check that has run on
-it. Its whole sign-off run, DRC included, is listed below with its state.
+(R10f) and passes every sign-off group but DRC, and every own check. DRC
+flags one marker that comes from the layout the check reads, not from the
+GDS (a 'tool:' row in signoff/pending), so the top is **not signed off**.
 The figures come from the runs that each row names (runs/runs.rst), made
 with the flow of this commit; the RTL is that of commit 2111bb1.
 
