@@ -20,3 +20,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Bank outline at 56% utilization, fixed at RTL freeze: 1,059.84 x 1,330.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 1410500
