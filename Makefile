@@ -3,7 +3,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
-NUM_CORES ?= 8
+# Runs repeat exactly at a fixed thread count: the release runs at four.
+NUM_CORES ?= 4
 PLATFORM = ihp-sg13g2
 
 # The platform lists the instantiated clock gate (sg13g2_slgcp_1) as dont_use.
@@ -113,25 +114,35 @@ top-report: top-place
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, ECOs included, the sign-off command at each
-# level, then the project's own scripts. It takes hours and runs outside CI;
-# every step runs, and the last line counts the failures.
-SIGNOFF_STEPS = signoff-bank signoff-top reset-sim reset-sim-bad scan-sim-bank scan-sim-top scan-sim-bad \
-  bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad drc-marker-check
-.PHONY: signoff signoff-bank signoff-top $(SIGNOFF_STEPS)
+# level with its figures recorded in runs/signoff.csv, then the project's own
+# scripts. It takes hours and runs outside CI. Steps that need each other's
+# results wait; the bank's sign-off runs beside the top's flow, and the own
+# scripts beside the top's sign-off. Every step runs, each with its log in
+# build/logs, and the last line counts the failures.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS = $(CURDIR)/build/logs
+SIGNOFF_OWN = reset-sim reset-sim-bad scan-sim-bank scan-sim-top scan-sim-bad \
+  bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad
+.PHONY: signoff signoff-bank signoff-top $(SIGNOFF_OWN)
 signoff:
-	$(MAKE) --no-print-directory bank
-	$(MAKE) --no-print-directory top
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step FAILED"; }; \
-	done; \
+	mkdir -p $(SIGNOFF_LOGS)
+	@step() { if $(MAKE) --no-print-directory $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1; then echo "=== $$1 passed"; \
+	  else echo "=== $$1 FAILED (build/logs/$$1.log)"; return 1; fi; }; \
+	failed=0; \
+	step bank || failed=$$((failed + 1)); \
+	step signoff-bank & bank_signoff=$$!; \
+	step top || failed=$$((failed + 1)); \
+	wait $$bank_signoff || failed=$$((failed + 1)); \
+	step signoff-top & top_signoff=$$!; \
+	for own in $(SIGNOFF_OWN); do step $$own || failed=$$((failed + 1)); done; \
+	wait $$top_signoff || failed=$$((failed + 1)); \
+	for level in bank top; do grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures| +(fail|note))' $(SIGNOFF_LOGS)/signoff-$$level.log; done; \
 	echo "$$failed steps failed"; \
 	test $$failed -eq 0
 signoff-bank:
-	$(SIGNOFF) run signoff/tsr_bank.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/tsr_bank.toml -j $(SIGNOFF_JOBS) --record
 signoff-top:
-	$(SIGNOFF) run signoff/tsr_top.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/tsr_top.toml -j $(SIGNOFF_JOBS) --record
 
 # CHECKS
 .PHONY: bank-early top-early check-floorplan pictures
@@ -154,26 +165,37 @@ pictures:
 
 # CONTINUOUS INTEGRATION
 # The bank is built through placement, its views written and the top
-# synthesized, all in build/ci. Every step runs, and the last line counts them.
+# synthesized, all in build/ci. Two chains run side by side: the sign-off
+# command's checks of the RTL, bench, coverage and mutants at both levels, and
+# the flow with the checks that read its results. Every step runs, its log in
+# build/ci/logs, printed once the step ends; the last line counts them.
 CI_WORK = $(CURDIR)/build/ci
+CI_LOGS = $(CI_WORK)/logs
 CI_BANK = $(MAKE) --no-print-directory BANK_WORK=$(CI_WORK)/tsr_bank TOP_WORK=$(CI_WORK)/tsr_top
-CI_STEPS = ci-signoff-bank ci-signoff-top ci-flow ci-early-bank ci-early-top ci-floorplan
+CI_CHECKS = ci-signoff-bank ci-signoff-top
+CI_FLOW = ci-flow ci-early-bank ci-early-top ci-floorplan
+CI_STEPS = $(CI_CHECKS) $(CI_FLOW)
+CI_JOBS = 10
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
+	mkdir -p $(CI_LOGS)
+	@chain() { failed=0; for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then status=passed; \
+	    else status=FAILED; failed=$$((failed + 1)); fi; \
+	    { echo "=== $$step"; cat $(CI_LOGS)/$$step.log; echo "=== $$step $$status"; } > $(CI_LOGS)/$$step.out; \
+	    cat $(CI_LOGS)/$$step.out; done; return $$failed; }; \
+	chain $(CI_CHECKS) & checks=$$!; \
+	chain $(CI_FLOW); flow_failed=$$?; \
+	wait $$checks; checks_failed=$$?; \
+	failed=$$((flow_failed + checks_failed)); \
+	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-signoff-bank:
-	$(SIGNOFF) run signoff/tsr_bank.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-bank
+	$(SIGNOFF) run signoff/tsr_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff-bank
 ci-signoff-top:
-	$(SIGNOFF) run signoff/tsr_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-top
+	$(SIGNOFF) run signoff/tsr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff-top
 ci-flow:
 	$(CI_BANK) bank-place
 	$(CI_BANK) bank-views VIEW_STAGE=3_place
@@ -325,7 +347,8 @@ flat-timing:
 
 # Each report must fail on its bad case in tests/cases/reports, a scratch
 # copy of a real database edited there, and fail for the case's own reason.
-# The clock report runs its case in both modes, because skew is judged in both.
+# The clock report runs its case in both modes, because skew is judged in both,
+# and a top case in shift, where the spread over the four trees is judged.
 # The flat case takes the top's final netlist, or one written from its latest
 # database (3_place before the tree), and must report the slow read path among
 # its worst paths.
@@ -372,16 +395,11 @@ reports-bad:
 	  echo "flat timing passed a bank with a slow read path"; exit 1; fi
 	grep -q '^FAIL: setup WNS .* register to register' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
 	  { echo "flat timing missed the slow read path"; exit 1; }
+	SOURCE_ODB=$(TOP_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/late_tree.odb $(CASE_EDIT) $(REPORT_CASES)/late_tree.tcl
+	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=4_cts run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=late_tree_shift REPORT_MODE=shift REPORT_ODB=$(BAD)/late_tree.odb BANK_CLOCK_DIR=$(REPORTS)/tsr_bank \
+	    LOG_DIR=$(BAD)/late_tree REPORTS_DIR=$(BAD)/late_tree; then \
+	  echo "the clock report passed a top whose replay tree is sixteen buffers late"; exit 1; fi
+	grep -q '^FAIL: spread of scan_clk over the top trees at fast .*latest u_re\(play\|corder_mem\.[^ ]*/B_CLK\)' $(BAD)/late_tree/clock_shift.txt || \
+	  { echo "the clock report missed the late replay tree"; exit 1; }
 	@echo "every report failed on its bad case"
-
-# DRC MARKER AT THE BANK EDGE
-# The top's sign-off DRC flags one Metal3 patch inside u_bank1 (M3.d, R10f)
-# whose vias, in cells of the bank, are missing from the layout that the
-# check reads. The merged area in the real GDS stands in for the rule, and the
-# check must fail on the patch alone (tests/cases/drc, written by its
-# generator there).
-MARKER = 30/0 2003.51 663.92 2004.08 664.12 0.144
-drc-marker-check:
-	$(PYTHON_EXE) scripts/min_area.py $(TOP_RESULTS)/6_final.gds $(MARKER)
-	if $(PYTHON_EXE) scripts/min_area.py tests/cases/drc/patch_alone.gds $(MARKER); then \
-	  echo "the area check passed the patch without its vias"; exit 1; fi

@@ -229,8 +229,12 @@ Clock trees
      - figure
      - measured by
    * - insertion to top flops, every functional tree
-     - 2.4 to 3.0 ns at slow
+     - at most 3.0 ns at slow
      - own script, per domain
+   * - spread of ``scan_clk`` in shift over every top flop, lockup latch,
+       SRAM and bank clock pin
+     - at most 0.55 ns at fast and 1.3 ns at slow
+     - own script
    * - insertion to bank flops, flat
      - at most 5.1 ns at slow
      - own script, flat
@@ -264,9 +268,35 @@ within half a buffer. A leaf that is still more than 0.15 ns late and over
 is built, each tree whose mean arrival at its rising-edge flops is below
 2.2 ns, or below the deepest tree, gets buffers between its multiplexer and
 its tree. The routed trees come out 0.25 to 0.5 ns slower than this estimate
-(R09, R10). Clock nets are estimated and routed on Metal4 and Metal5. In
-shift every top flop then sees ``scan_clk`` within 0.7 ns of every other, so
-the crossings timed in shift need little hold repair. A scripted pass on the
+(R09, R10). Clock nets are estimated and routed on Metal4 and Metal5.
+
+The trees have no insertion floor of their own. The plan first asked 2.4 ns
+of each tree at slow, so that the four would meet in shift; what shift needs
+is the spread between them, derived here. In shift ``scan_clk`` reaches the
+four top trees through their multiplexers, so every path between two trees
+becomes a path of one clock, skewed by the difference of their arrivals:
+
+- no chain changes trees at the top: each of the top's own chains stays
+  inside one tree, and a bank's chain enters the bank through a lockup latch
+  open while ``clk_dsp`` is low, which gives that hop half a ``scan_clk``
+  period (20 ns) of hold margin against the bank's tree;
+- inside a tree, the hops see at most the domain's skew, 0.6 ns;
+- the functional crossings are timed in shift like any path of one clock.
+  The top has 370 capture registers whose launch lies in another synchronous
+  domain (sign-off's crossings report of R10f2). A launch tree that is S
+  later than the capture tree asks S plus the hold time and 50 ps of
+  uncertainty, less clock to output and wire, of delay cells.
+
+The budget allows two ``sg13g2_dlygate4sd3_1`` to each crossing endpoint:
+about 0.29 ns each at the fast corner and 0.66 ns at slow at a light load,
+16.3 um2 each. Two cells a crossing cover a spread of 0.58 ns at fast and
+1.32 ns at slow, and all 370 take 12,100 um2, 1.7% of the top's standard-cell
+area against the 8% hold budget. In functional operation the two cells add
+about 1.3 ns at slow to a crossing, whose bound is at least the shorter of
+its two periods, 8.51 ns. The own clock report therefore holds the spread of
+``scan_clk`` over every top flop, lockup latch, SRAM and bank clock pin to
+0.55 ns at fast and 1.3 ns at slow; R12 read 0.245 and 0.721 ns, with tree
+means of 2.27 to 2.65 ns at slow. A scripted pass on the
 routed database removes the leaf buffers that still lag the tree's first
 flop by 0.5 ns and moves late memory clock pins ahead of their leaf (R10f).
 Bank flops then sit 0 to 2.7 ns behind the top flops that feed them: 2.1 ns

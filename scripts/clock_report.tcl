@@ -246,6 +246,41 @@ foreach root $roots_found {
     }
   }
 }
+
+# SPREAD IN SHIFT
+# In shift, scan_clk reaches all four top trees through their multiplexers,
+# so a functional crossing becomes a path of one clock, skewed by the trees'
+# difference, whose hold is repaired with delay cells. The plan (Clock trees)
+# allows two sg13g2_dlygate4sd3_1 a crossing endpoint, which bounds scan_clk's
+# spread over every top flop, lockup latch, SRAM and bank clock pin.
+set spread_limits {slow 1.3 fast 0.55}
+if {$level eq "tsr_top" && $mode eq "shift"} {
+  lappend lines "spread of scan_clk over all top sinks"
+  foreach corner $corners {
+    set entries {}
+    foreach root $roots_found {
+      if {[dict exists $groups [list $root $corner all]]} {
+        lappend entries {*}[dict get $groups [list $root $corner all]]
+      }
+    }
+    if {![llength $entries]} {
+      lappend failures "no top sink for the spread at $corner"
+      continue
+    }
+    lassign [figures $entries] count minimum mean maximum earliest latest
+    set spread [expr {$maximum - $minimum}]
+    lappend lines [format "%-22s %-9s %-6s %-16s %6d %7.3f %7.3f %7.3f %7.3f" \
+      "all trees" scan_clk $corner all $count $minimum $mean $maximum $spread]
+    lappend lines "  earliest $earliest, latest $latest"
+    if {![dict exists $spread_limits $corner]} {
+      lappend notes "no spread limit at $corner, not judged"
+    } elseif {$spread > [dict get $spread_limits $corner]} {
+      lappend failures [format "spread of scan_clk over the top trees at %s is %.3f ns, over %.2f ns (earliest %s, latest %s)" \
+        $corner $spread [dict get $spread_limits $corner] $earliest $latest]
+    }
+  }
+}
+
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] clock sinks see no clock, first [lindex $unclocked 0]"
 }

@@ -84,8 +84,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The four trees are padded at their roots to one insertion delay at the slow
-# corner, inside the 2.4 to 3.0 ns that the plan gives.
+# The four trees are padded at their roots toward one insertion delay at the
+# slow corner, so that scan_clk's spread over them in shift stays inside the
+# plan's 0.55 ns at fast and 1.3 ns at slow; the routed trees come out 0.25 to
+# 0.5 ns later, under the specification's 3.0 ns.
 export TREE_INSERTION_NS = 2.2
 # The tree builder would delay the registers' tree by the banks' own
 # insertion from their timing views (nine buffers, 1 ns). The banks' clock
