@@ -90,20 +90,28 @@ top-cts:
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold; fi
 top-route: top-cts
 	$(TOP_FLOW) route
-TOP_ECO_MODES = func shift
+# The first pass makes the edits of eco_fix.tcl and repairs nothing; the
+# shift and func passes then repair on a fresh extraction, func last, setup
+# to ECO_SETUP_MARGIN (flow/tsr_top/config.mk). A last pass repairs only
+# capacitance, slew and fanout, on the nets that the repairs created.
+TOP_ECO_MODES = shift func
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(TOP_ECO_FIX) || exit 1; \
 	  for mode in $(TOP_ECO_MODES); do \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	      ECO_SDC=$(CURDIR)/constraints/tsr_top.$$mode.sdc || exit 1; \
 	  done; \
-	  $(TOP_ECO_FIX); fi
-# The last pass, in func, makes the edits of eco_fix.tcl before its repair.
+	  $(TOP_ECO_CLEAN) || exit 1; fi
+TOP_ECO_CLEAN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_clean \
+  ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_DESIGN_ONLY=1
 TOP_ECO_FIX = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \
-  ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_fix.tcl
-.PHONY: top-eco-fix
+  ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_fix.tcl ECO_EDIT_ONLY=1
+.PHONY: top-eco-fix top-eco-clean
 top-eco-fix:
 	$(TOP_ECO_FIX)
+top-eco-clean:
+	$(TOP_ECO_CLEAN)
 top-final: top-eco
 	$(TOP_FLOW) finish
 top-spef:
@@ -348,7 +356,9 @@ flat-timing:
 # Each report must fail on its bad case in tests/cases/reports, a scratch
 # copy of a real database edited there, and fail for the case's own reason.
 # The clock report runs its case in both modes, because skew is judged in both,
-# and a top case in shift, where the spread over the four trees is judged.
+# and a top case in shift, where the spread over the four trees is judged. That
+# case edits the top's final database, whose own report passes: on the tree
+# step's placement estimates a far clk_fe flop alone broke the spread (R13).
 # The flat case takes the top's final netlist, or one written from its latest
 # database (3_place before the tree), and must report the slow read path among
 # its worst paths.
@@ -395,8 +405,8 @@ reports-bad:
 	  echo "flat timing passed a bank with a slow read path"; exit 1; fi
 	grep -q '^FAIL: setup WNS .* register to register' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
 	  { echo "flat timing missed the slow read path"; exit 1; }
-	SOURCE_ODB=$(TOP_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/late_tree.odb $(CASE_EDIT) $(REPORT_CASES)/late_tree.tcl
-	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=4_cts run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	SOURCE_ODB=$(TOP_RESULTS)/6_final.odb BAD_ODB=$(BAD)/late_tree.odb $(CASE_EDIT) $(REPORT_CASES)/late_tree.tcl
+	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=6_final run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=late_tree_shift REPORT_MODE=shift REPORT_ODB=$(BAD)/late_tree.odb BANK_CLOCK_DIR=$(REPORTS)/tsr_bank \
 	    LOG_DIR=$(BAD)/late_tree REPORTS_DIR=$(BAD)/late_tree; then \
 	  echo "the clock report passed a top whose replay tree is sixteen buffers late"; exit 1; fi

@@ -298,7 +298,11 @@ its two periods, 8.51 ns. The own clock report therefore holds the spread of
 0.55 ns at fast and 1.3 ns at slow; R12 read 0.245 and 0.721 ns, with tree
 means of 2.27 to 2.65 ns at slow. A scripted pass on the
 routed database removes the leaf buffers that still lag the tree's first
-flop by 0.5 ns and moves late memory clock pins ahead of their leaf (R10f).
+flop by 0.5 ns, and gives a memory clock pin more than 0.1 ns behind its
+tree's mean a buffer of its own from its leaf's input net (R13; moved onto
+that net itself, the pin took its long wire and broke the memory's slew
+limit). The routed ECO runs that edit pass first, then repairs shift and
+func on a fresh extraction, and ends with a pass for capacitance and slew.
 Bank flops then sit 0 to 2.7 ns behind the top flops that feed them: 2.1 ns
 of bank tree plus at most 0.6 ns of top skew.
 
@@ -1279,3 +1283,8 @@ reason from a report, a review or a failing test. The changes since then:
 
 The second change leaves the bank's synthesized netlist unchanged, byte for
 byte, so the routed bank of R07 stands.
+
+The RTL is frozen as it stands at commit e416442, with the bank's outline
+held at 56% utilization (die of 1,059.84 x 1,330.56 um, at most
+1,410,500 um2). No RTL change has been made since; any later one is listed
+here with the report, review or failing test that asks for it.

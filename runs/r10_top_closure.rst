@@ -170,8 +170,11 @@ it merges with the Metal3 of a Via2 and a Via3 cell of the bank into a
 polygon of 0.1459 um2, over the rule's 0.144 um2. The layout that the check
 reads keeps the bank's own polygons near its edge but not its via cells:
 over 200 um of that edge it holds none of the 2,154 Via2 cuts of the GDS.
-scripts/min_area.py measures the merged polygon in the GDS instead
-(make drc-marker-check), and fails on the patch alone.
+scripts/min_area.py measured the merged polygon in the GDS instead
+(make drc-marker-check), and failed on the patch alone. Since R10f2 the
+sign-off command's DRC passes with the extra rules' report no longer counted,
+so both were removed from the repository; this analysis is what remains of
+them.
 
 Left unchecked: the stricter antenna deck of the kit on the top's GDS, which
 would show whether the bank-pin diodes suffice, was not run.

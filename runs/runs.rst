@@ -172,10 +172,50 @@ corners, from the extracted layout, and overflow is that of global routing.
    * - R12
      - R11's placement, clk_dsp split into two trees
      - GDS
+     - +0.116
+     - 0
+     - +0.102 (sign-off's slack, electrical and clocks only)
+     - not read
+     - not run
+     - not measured
+     - r11_views_parasitics.rst, r13_clean_run.rst
+   * - R13
+     - both levels by ``make signoff`` in a fresh clone of 3c96c00
+     - GDS, sign-off
+     - bank +0.338; top -0.012 (func, slow)
+     - top -0.012
+     - bank +0.102; top passed
+     - not read
+     - bank clean; top see record
+     - bank 584,217; top 704,800 (R10f2's record row unchanged)
+     - r13_clean_run.rst
+   * - R13b
+     - R13's route, routed ECO with own memory clock buffers, edits first, setup margin
+     - GDS, sign-off ``--only`` (DRC aside); capacitance fails (305.8 fF)
+     - +0.060
+     - 0
+     - +0.076
+     - not read
+     - not run
+     - 713,860
+     - r13_clean_run.rst
+   * - R13c
+     - R13b with placement estimates behind the SPEF
+     - stopped in the ECO (EST-0104)
      - not run
      - not run
      - not run
      - not read
      - not run
      - not measured
-     - r11_views_parasitics.rst
+     - r13_clean_run.rst
+   * - R13d
+     - R13b plus a last pass for capacitance and slew
+     - GDS, sign-off ``--only`` (DRC aside)
+     - +0.060
+     - 0
+     - +0.076
+     - not read
+     - not run
+     - 713,970
+     - r13_clean_run.rst

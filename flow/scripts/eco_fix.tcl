@@ -1,6 +1,8 @@
 # ROUTED FIXES AT THE TOP
-# Edits that the routed sign-off of R10 called for, made in the functional
-# session of the routed ECO before its repair. Nets whose pins change are
+# Edits that the routed sign-off of R10 called for, made in the first session
+# of the routed ECO, which repairs nothing: the nets that the edits change
+# have no extracted parasitics until they are routed, so the shift and func
+# passes after it repair on a fresh extraction. Nets whose pins change are
 # listed in ::eco_nets, so that they are routed again.
 set block [ord::get_db_block]
 set ::eco_nets {}
@@ -176,8 +178,11 @@ foreach bank [$block getInsts] {
 
 # The memories' read data leaves at the clock pin's arrival, and a memory
 # hung on a crowded leaf 0.4 ns after the flops that capture its data missed
-# setup. A memory clock pin more than 0.1 ns after its tree's mean flop
-# moves to its leaf's input net.
+# setup. A memory clock pin more than 0.1 ns after its tree's mean flop gets
+# a buffer of its own, fed from its leaf's input net and placed at the pin.
+# Moved onto that net itself (R10f to R13), the pin took the net's long wire
+# and its other loads: 0.54 ns of slew at slow and 0.405 at fast in R13,
+# against the memory's 0.38 ns.
 sta::worst_slack_cmd max
 set tree_arrivals {}
 foreach inst [$block getInsts] {
@@ -188,6 +193,8 @@ foreach inst [$block getInsts] {
     dict lappend tree_arrivals $tree $arrival
   }
 }
+set memory_driver [[ord::get_db] findMaster sg13g2_buf_16]
+set memory_drivers 0
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
   foreach pin {A_CLK B_CLK} {
@@ -201,10 +208,21 @@ foreach sram [$block getInsts] {
     set leaf [[$leaf_net getFirstOutput] getInst]
     set input [[$leaf findITerm A] getNet]
     if {[llength [$input getITerms]] > 8} continue
+    set name "memclk_$memory_drivers"
+    set buffer [odb::dbInst_create $block $memory_driver $name]
+    set output [odb::dbNet_create $block "${name}_$tree"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
     $iterm disconnect
-    $iterm connect $input
-    lappend ::eco_nets $leaf_net $input
-    puts "Memory clock [$sram getName]/$pin at [format %.3f $arrival] ns, tree mean [format %.3f $mean] ns: moved ahead of [$leaf getName]"
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_nets $leaf_net $input $output
+    incr memory_drivers
+    puts "Memory clock [$sram getName]/$pin at [format %.3f $arrival] ns, tree mean [format %.3f $mean] ns:\
+ $name from the input of [$leaf getName]"
   }
 }
 

@@ -41,11 +41,25 @@ set ::eco_nets {}
 if {[info exists ::env(ECO_EDIT_TCL)]} {
   source $::env(ECO_EDIT_TCL)
 }
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint -verbose
-if {[string match *.func.sdc $::env(ECO_SDC)]} {
-  repair_timing -setup -match_cell_footprint -verbose
+# An edit session (ECO_EDIT_ONLY) repairs nothing, since its edited nets
+# have no parasitics yet. Setup is repaired in func to ECO_SETUP_MARGIN.
+# Nets that a repair creates have no parasitics either: the repairer takes
+# wire load models for them (EST-0027), and in R13b left an sg13g2_buf_1 on
+# 1.2 mm of wire (306 fF against 300 at sign-off's slow corner). A last
+# session (ECO_DESIGN_ONLY) therefore repairs only capacitance, slew and
+# fanout on a fresh extraction, mostly by resizing the drivers in place.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set edit_only [expr {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)}]
+set design_only [expr {[info exists ::env(ECO_DESIGN_ONLY)] && $::env(ECO_DESIGN_ONLY)}]
+if {!$edit_only} {
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -match_cell_footprint -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+if {!$edit_only && !$design_only} {
+  if {[string match *.func.sdc $::env(ECO_SDC)]} {
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+}
 
 set changed {}
 set locked {}

@@ -101,6 +101,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # of the platform's clock wire estimate, so the trees stay near 2.7 ns.
 export CLOCK_LAYERS = Metal4-Metal5
 export HOLD_SLACK_MARGIN = 0.1
+# The routed ECO's func pass repairs setup to 0.05 ns, twice the 25 ps by which
+# its extraction and sign-off's may differ: R13 missed by 0.012 ns on a
+# memory read path that the pass had seen as met.
+export ECO_SETUP_MARGIN = 0.05
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_diodes.tcl

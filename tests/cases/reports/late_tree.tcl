@@ -1,6 +1,6 @@
-# The top with sixteen extra buffers between the replay clock's multiplexer
-# and its tree, so that in shift scan_clk reaches the replay registers more
-# than a nanosecond after the other trees at the fast corner
+# The top's final database with sixteen extra buffers between the replay
+# clock's multiplexer and its tree, so that in shift scan_clk reaches the
+# replay registers 0.5 ns or more after the other trees at the fast corner
 read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set mux [$block findInst u_clock_mux_rp.u_cell]

@@ -11,70 +11,65 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 ![Routed bank: block buffer at the north edge, FFT delay memory at the south-west, pins on the south edge](runs/tsr_bank_routed.png)
 
-![Routed top (R10f): four banks along the north edge, recorder memories along the south-west edge, the top's logic in the band between them](runs/tsr_top_routed.png)
+![Routed top (R13): four banks along the north edge, recorder memories along the south-west edge, the top's logic in the band between them](runs/tsr_top_routed.png)
 
-Both levels give SIGNOFF PASS: the bank (R07, again as R07c on commit
-73fe213) and the top (R10f2, R10f on the bank's R07 views, commit 73fe213,
-figures in runs/signoff.csv). The top is still **not signed off** as a whole,
-because one of the project's own checks fails on R10f: with sign-off's slow
-parasitics the clk_dsp skew reads 0.629 ns against 0.6 (signoff/pending).
-R12, with clk_dsp split into two trees, passes that check (0.433 ns) but has
-not been signed off. The figures come from the runs that each row names
-(runs/runs.rst), made with the flow of this commit unless the row says
-otherwise.
+Status at this commit: the bank is signed off from a clean run; the top is
+**not signed off**. R13, `make signoff` in a fresh clone of commit 3c96c00
+with an empty `build/`, gave SIGNOFF PASS for the bank and failed the top on
+two items, both at the recorder memories: setup -0.012 ns on one memory read
+path (func, slow) and one memory clock pin at 0.405 ns of slew against 0.38
+(fast). Both came from one edit of the routed ECO; the ECO stage was
+corrected and, run again on R13's routed database (R13d), passes every
+check that the ECO can move (23 checks, DRC aside): setup +0.060 ns, hold
++0.076 ns, electrical and clocks clean; the own clock, hold-buffer, flat
+timing and scan shift checks pass on it too. No clean run of the corrected flow has been made yet, and the top's DRC of
+R13 had not finished when this was written. The last whole top run that passed is R10f2 (commit
+73fe213, figures still in runs/signoff.csv for the top). Figures below name
+their run (runs/runs.rst, records in runs/).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period, setup at slow | 8.51 ns | bank +0.338 ns; top +0.041 ns | R07, R10f |
-| hold, slow/typ/fast, both modes | no negative slack | bank +0.095 ns; top +0.019 ns (fast) | R07, R10f |
+| clk_dsp period, setup at slow | 8.51 ns | bank +0.338 ns; top -0.012 ns (R13), +0.060 ns (R13d) | R13, R13d |
+| hold, slow/typ/fast, both modes | no negative slack | bank +0.102 ns; top +0.076 ns (R13d) | R13, R13d |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
-| top tree insertion | 2.4 to 3.0 ns, all four trees | means 2.24 (clk_fe) to 2.65 ns (clk_rp), latest sink 2.870 ns | R10f |
-| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.38 to 4.79 ns | R10f with R07 |
-| skew per domain | 0.6 ns | bank 0.256 ns (SRAM pins included); top clk_dsp 0.629 (fails), clk_fe 0.414 ns on R10f; clk_dsp 0.433, clk_fe 0.399, clk_rp 0.245 ns on R12 (bank and SRAM clock pins included, sign-off's corner parasitics) | R07, R10f, R12 |
-| hold buffers | at most 8% of cell area | bank 0.79% (283 buffers); top 1.05% (454 buffers) | R07, R10f |
-| bank utilization | 56% | 56.2% | R07 |
-| bank channels | at most 30 um | 20 um | R10f |
-| static IR drop | 1.5% per level | bank 0.050%; top 0.086% (276 mW on the workload) | R07, R10f |
-| DRC, LVS, antennas | clean | bank and top clean (sign-off) | R07c, R10f2 |
-| cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 30,837 logic cells; top 30,045 logic cells (synthesis, buffers and ties aside) | R07, R10 |
-
-The top's mean tree insertion for clk_fe (2.24 ns) lies below the plan's
-2.4 ns floor, which the plan sets so that the four trees meet in shift. In
-shift every top flop sees scan_clk between 2.31 and 3.01 ns (R10f).
+| top tree insertion | at most 3.0 ns at slow | latest sink 2.934 ns (clk_fe); means 2.33 (clk_dsp) to 2.57 ns (clk_fe) | R13d |
+| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.384 / 0.739 ns | R13d |
+| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.21 to 4.45 ns | R13d |
+| skew per domain | 0.6 ns | bank 0.257 ns; top clk_dsp 0.466, clk_fe 0.430, clk_rp 0.355, hclk 0.074 ns (bank and SRAM clock pins included, sign-off's corner parasitics) | R13, R13d |
+| hold buffers | at most 8% of cell area | top 2.29% (1,003 buffers, 800 on port outputs held 0.3 ns) | R13d |
+| bank utilization | 56% | 56.22% | R13 |
+| static IR drop, power | 1.5% per level | passed at both levels (sign-off's ir); top 274 mW on the workload | R13, R13d |
+| DRC, LVS, antennas | clean | bank clean; top LVS and antennas clean, DRC of R13 not finished | R13 |
+| cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 38,304, top 39,661 synthesized cells (sign-off's size check passes) | R13 |
 
 ## Closed and open
 
 Closed:
 - specification, interface, design review, integration and verification
-  notes (doc/)
+  notes (doc/); the RTL is frozen at commit e416442 (doc/plan.rst lists any
+  later change with its reason: none so far)
 - bit-exact model and full RTL; the top-level bench passes at both levels,
   with coverage of 99.4% of lines and 98.6% of branches at the top and 100%
   and 99.8% in the bank, and the mutant bars met at both levels
-- the bank from RTL to GDS with scan chains, clock tree, hold repair, routed
-  ECO and views: SIGNOFF PASS (R07)
-- the top from RTL to GDS on the bank's views with scan chains, balanced
-  trees, hold repair and scripted routed ECOs (R10f), SIGNOFF PASS as R10f2;
-  the project's own scan shift (all 24 chains), reset, hold-buffer,
-  utilization and flat timing checks pass on it, the clock report does not
+- the bank from RTL to GDS in one clean `make signoff`: SIGNOFF PASS (R13)
+- the top's trees: own clock report passes in both modes on R12 and R13;
+  the insertion floor is derived again from shift-mode hold (plan, Clock
+  trees) and the clock report holds the spread it derives
+- CI: 471 s in a fresh clone (two chains side by side)
 
 Open:
-- the top's clk_dsp skew on R10f, 0.629 ns with sign-off's slow parasitics
-  (0.600 on nominal ones); R12 passes the clock report but has no sign-off
-  run or other own checks yet
-- the bank's views used for R08 to R10f were written before the bank's routed
-  ECO; R10f2 was signed off on views from R07's final database
-- R11, the first clean ``make top``, missed clk_dsp skew and insertion and one
-  hold path by 0.003 ns; the two-tree clk_dsp of R12 came after it
-- the top's means of clk_fe (2.27 ns) and clk_dsp (2.43 ns) in R12 sit at or
-  under the plan's 2.4 ns floor
-- the kit's stricter antenna deck stopped twice at its rule Ant.i without a
-  report on the top's GDS, so it gives no result yet
-- a marker of the kit's extra M3.d rule inside u_bank1 still stands in the
-  extra rules' report of R10f2, which the command no longer counts; in the
-  GDS that polygon has 0.1459 um2 against 0.144 (``make drc-marker-check``)
+- the top: R13 failed setup (-0.012 ns) and one memory clock slew; the routed
+  ECO was corrected (a buffer of its own for a late memory clock pin, edits
+  in a pass of their own ahead of the repairs, setup repaired to 0.05 ns, a
+  last pass that repairs only capacitance and slew on a fresh extraction);
+  R13d, the corrected ECO on R13's routed database, passes those 23 checks and the own ones; its DRC was not run (three hours)
+- one clean `make signoff` of this commit, recorded with `--record`, is still
+  to be run; it takes about five hours (the top's DRC alone about three)
+- the sign-off command's `lock` check had nothing to compare with in the
+  clean clone (N/A); `signoff lock` passes in this checkout and in CI
 
 ## Use
 
@@ -88,7 +83,9 @@ synthesis, `signoff run --early` on both, and the floorplan check (which must
 also fail on two bad cases in tests/cases/floorplan).
 
 `make signoff` builds both levels to GDS, ECOs included, runs `signoff` on
-each and then the project's own checks; it takes about three hours. The stages
+each with `--record` (figures into runs/signoff.csv) and the project's own
+checks beside the top's sign-off, each step's log in build/logs; it takes
+about five hours at four threads (R13). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
