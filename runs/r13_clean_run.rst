@@ -137,6 +137,17 @@ recorder memories:
            u_recorder_mem.g_mem[0].u_sram.g_1024.u_macro/B_DOUT[8] to
            u_replay.read_words[8]$_DFF_PN0_/D; 1 of 11424 endpoints miss
    PASS  clocks       19 of 19 items passed, 153 s
+   PASS  lvs          11 of 11 items passed, 1090 s
+   PASS  drc          3 of 3 items passed, 10101 s
+   figures: ... cell_area_um2=7.1329e+05 wire_length_um=3.256e+06 power_mw=274.32
+            setup_slack_ns=-0.011813 hold_slack_ns=0.017088
+   SIGNOFF FAIL tsr_top (not signed off): 27 passed; failed: slack, electrical;
+     not applicable: lock, frozen, rebuilt, faults, record
+
+``make signoff`` took 4 h 50 min (15:06 to 19:56) and ended "3 steps
+failed": signoff-top, flat-timing and reports-bad. The top's hold of
++0.017 ns is that of R13's ECO order (func, shift, then the fix pass in
+func); R13d's is +0.076 ns.
 
 The own checks that ran beside it: reset and scan shift simulations (all 24
 chains) and their bad cases, clock reports (func and shift), hold buffers

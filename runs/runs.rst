@@ -184,10 +184,10 @@ corners, from the extracted layout, and overflow is that of global routing.
      - GDS, sign-off
      - bank +0.338; top -0.012 (func, slow)
      - top -0.012
-     - bank +0.102; top passed
+     - bank +0.102; top +0.017
      - not read
-     - bank clean; top see record
-     - bank 584,217; top 704,800 (R10f2's record row unchanged)
+     - clean at both levels
+     - bank 584,217; top 713,290
      - r13_clean_run.rst
    * - R13b
      - R13's route, routed ECO with own memory clock buffers, edits first, setup margin

@@ -15,17 +15,19 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 Status at this commit: the bank is signed off from a clean run; the top is
 **not signed off**. R13, `make signoff` in a fresh clone of commit 3c96c00
-with an empty `build/`, gave SIGNOFF PASS for the bank and failed the top on
-two items, both at the recorder memories: setup -0.012 ns on one memory read
-path (func, slow) and one memory clock pin at 0.405 ns of slew against 0.38
-(fast). Both came from one edit of the routed ECO; the ECO stage was
+with an empty `build/` (4 h 50 min), gave SIGNOFF PASS for the bank and
+failed the top on two items, both at the recorder memories: setup -0.012 ns
+on one memory read path (func, slow) and one memory clock pin at 0.405 ns
+of slew against 0.38 (fast); the top's other 27 checks passed, DRC among
+them. Both misses came from one edit of the routed ECO. The ECO stage was
 corrected and, run again on R13's routed database (R13d), passes every
 check that the ECO can move (23 checks, DRC aside): setup +0.060 ns, hold
 +0.076 ns, electrical and clocks clean; the own clock, hold-buffer, flat
-timing and scan shift checks pass on it too. No clean run of the corrected flow has been made yet, and the top's DRC of
-R13 had not finished when this was written. The last whole top run that passed is R10f2 (commit
-73fe213, figures still in runs/signoff.csv for the top). Figures below name
-their run (runs/runs.rst, records in runs/).
+timing and scan shift checks pass on it too. No clean run of the corrected
+flow has been made yet. The last whole top run that passed is R10f2 (commit
+73fe213); runs/signoff.csv holds R13's bank figures and R10f2's top
+figures. Figures below name their run (runs/runs.rst, records in runs/),
+made with the flow of this commit unless the record says otherwise.
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ their run (runs/runs.rst, records in runs/).
 | hold buffers | at most 8% of cell area | top 2.29% (1,003 buffers, 800 on port outputs held 0.3 ns) | R13d |
 | bank utilization | 56% | 56.22% | R13 |
 | static IR drop, power | 1.5% per level | passed at both levels (sign-off's ir); top 274 mW on the workload | R13, R13d |
-| DRC, LVS, antennas | clean | bank clean; top LVS and antennas clean, DRC of R13 not finished | R13 |
+| DRC, LVS, antennas | clean | bank and top clean (top DRC on R13's GDS, before the corrected ECO; LVS also on R13d) | R13, R13d |
 | cells | bank 36,000, top 26,000 planned (1.5 times allowed) | bank 38,304, top 39,661 synthesized cells (sign-off's size check passes) | R13 |
 
 ## Closed and open
