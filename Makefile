@@ -413,3 +413,51 @@ reports-bad:
 	grep -q '^FAIL: spread of scan_clk over the top trees at fast .*latest u_re\(play\|corder_mem\.[^ ]*/B_CLK\)' $(BAD)/late_tree/clock_shift.txt || \
 	  { echo "the clock report missed the late replay tree"; exit 1; }
 	@echo "every report failed on its bad case"
+
+# HAND-OFF VIEWS
+# The views of both levels from their final databases, a folder for each level
+# in HANDOFF_DIR. Each timing model is written in a session of its own with
+# only its corner's libraries and SPEF, and a last session writes the netlists
+# and reads the abstract and the models back. The SPEF, and the bank's views
+# that the top's flow reads, are written again only where they are older than
+# the final database, because new bank views would rebuild the top. The target
+# fails when an abstract has an obstruction or a signal pin on TopMetal2,
+# the receiver's grid layer.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_THREADS = 2
+HANDOFF_LEVELS = tsr_bank tsr_top
+# Only supply pins may stand on TopMetal2: the check fails on an obstruction
+# or a signal pin there, and on an abstract that can't be read.
+grid_layer_free = awk '/^ *PIN /{pin = $$2; use = ""} /^ *USE /{use = $$2} /^ *OBS/{pin = "OBS"} \
+  /LAYER TopMetal2 /{if (pin == "OBS" || use !~ /^(POWER|GROUND)/) {print FILENAME ": " pin " on TopMetal2"; bad = 1}} \
+  END {if (NR == 0) print FILENAME ": empty"; exit bad || NR == 0}' $(1)
+spef_current = (for corner in slow typ fast; do [ $(1)/6_final_$$corner.spef -nt $(1)/6_final.odb ] || exit 1; done)
+
+.PHONY: handoff $(HANDOFF_LEVELS:%=handoff-%)
+handoff:
+	$(MAKE) --no-print-directory bank-final
+	$(call spef_current,$(BANK_RESULTS)) || $(MAKE) --no-print-directory bank-spef
+	[ $(BANK_WORK)/views/tsr_bank_fast.lib -nt $(BANK_RESULTS)/6_final.odb ] || $(MAKE) --no-print-directory bank-views
+	$(MAKE) --no-print-directory top-final
+	$(call spef_current,$(TOP_RESULTS)) || $(MAKE) --no-print-directory top-spef
+	$(MAKE) --no-print-directory $(HANDOFF_LEVELS:%=handoff-%)
+	for level in $(HANDOFF_LEVELS); do $(call grid_layer_free,$(HANDOFF_DIR)/$$level/$$level.lef) || exit 1; done
+	ls -l $(HANDOFF_LEVELS:%=$(HANDOFF_DIR)/%)
+
+handoff-tsr_bank: LEVEL_FLOW = $(BANK_FLOW)
+handoff-tsr_bank: LEVEL_RESULTS = $(BANK_RESULTS)
+handoff-tsr_top: LEVEL_FLOW = $(TOP_FLOW)
+handoff-tsr_top: LEVEL_RESULTS = $(TOP_RESULTS)
+$(HANDOFF_LEVELS:%=handoff-%): handoff-%:
+	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
+	cp $(LEVEL_RESULTS)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	for corner in slow typ fast; do cp $(LEVEL_RESULTS)/6_final_$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; done
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $$(sed -n 's/^source //p' constraints/$*.*.sdc | sort -u) $(HANDOFF_DIR)/$*/
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(LEVEL_FLOW) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_DIR)/logs/$* run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=model_$${mode}_$$corner VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STAGE=6_final \
+	    VIEW_DIR=$(HANDOFF_DIR)/$* || exit 1; \
+	done; done
+	$(LEVEL_FLOW) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_DIR)/logs/$* run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff.tcl \
+	  RUN_LOG_NAME_STEM=read_back VIEW_DIR=$(HANDOFF_DIR)/$*

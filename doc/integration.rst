@@ -10,42 +10,221 @@ sizes and budgets behind them in the Keighley-TSR plan.
 Views
 -----
 
-The Makefile builds every view from a clean checkout. For each level:
+``make handoff`` builds the views of both levels into ``build/handoff``, one
+folder for each level, from the level's final database (``6_final``, after the
+routed ECO). It first runs the flows of both levels, which stop at once where
+they are up to date apart from the GDS merge that the finish step repeats
+every time, and writes the corner SPEF again only where it is older than the
+final database. The corners are slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``tsr_top``
-     - ``tsr_bank``
+     - files
+     - made by
+     - checked by ``make handoff``
    * - GDS
-     - full layout, banks included
-     - full layout
+     - ``<level>.gds``
+     - copy of the flow's ``6_final.gds``; the top's contains the four banks
+       and the memories
+     - nothing; sign-off's DRC and LVS read the same file
    * - LEF abstract
-     - for placement in the receiver
-     - used inside ``tsr_top``
-   * - Liberty timing model
-     - slow, typical and fast
-     - slow, typical and fast
-   * - netlist
-     - Verilog, banks as instances of ``tsr_bank``
-     - Verilog
+     - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: the pins with their
+       shapes, and an obstruction over the whole die on every layer the level
+       uses except TopMetal2, where the top has only its supply pins
+     - read back beside the database: every port with its direction and
+       shapes, no other pin, size equal to the die; the target fails on an
+       obstruction or a signal pin on TopMetal2
+   * - timing models
+     - ``<level>_<corner>.lib``, ``<level>_shift_<corner>.lib``
+     - ``write_timing_model``, one session for each mode and corner
+     - read back with ``read_liberty`` in a fresh session: every signal port
+       present, a minimum and a maximum clock tree path on every clock port
+       that has one
+   * - netlists
+     - ``<level>.v``, ``<level>_power.v``
+     - ``write_verilog`` from the final database, without and with supply
+       pins
+     - nothing
    * - parasitics
-     - SPEF per corner
-     - SPEF per corner
+     - ``<level>_<corner>.spef``
+     - copies of the flow's corner SPEF
+     - nothing
    * - constraints
-     - SDC for ``func`` and ``shift``
-     - SDC for ``func`` and ``shift``
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``, ``sdc.tcl``
+     - copies of the committed SDC and of the sign-off installation's
+       ``sdc.tcl``, which they source
+     - nothing beyond sign-off's timing in both modes
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The kit's extraction rules are nominal, so the slow SPEF
-carries 1.12 times the extracted capacitance and the fast one 0.88 times, as
-sign-off times them (``make bank-spef`` and ``top-spef``). The Liberty views
-are written from the final database and its SPEF of the same corner, from an
-SDC without the clock port's driving cell, one corner per session. Figures that rest on a
-typical-only or abstract SRAM model are marked as estimates in the run
-records. A one-page account of hold repair by cause, with the buffer area at
-each level, goes with the views.
+The abstract writer obstructs every occupied layer whole, TopMetal2 as well,
+where the top's only shapes are the supply stripes that the receiver's grid
+joins. The obstruction on TopMetal2 is taken out of the top's abstract once
+the database shows no other shape there (no signal wire or via, no other
+special wire, and no cell, memory or bank with geometry on that layer), so
+the receiver sees the stripes as pins and the rest of the layer as free.
+
+The kit's extraction rules are nominal, so the slow SPEF carries 1.12 times
+the extracted capacitance and the fast one 0.88 times, as sign-off times them.
+The SDC sources ``sdc.tcl`` by its path in the sign-off installation, so the
+receiver points that line at the copy.
+
+Each model is written in an OpenROAD session of its own, with only that
+corner's libraries and SPEF loaded. With several corners in one session the
+fast model gets the slow clock to output, which would hide hold misses. The
+top's session reads the bank's own model of the same corner. The level's SDC
+is read without driving cells and with the test pins free, as in the flow,
+so the functional models also carry setup arcs of ``scan_mode`` and
+``scan_en``.
+The tool sets OCV derating aside while it writes a model, and the arcs are
+scalars except the output delays, which follow the load. The bank's
+functional models and abstract come from the same script and database as
+those that the top's flow and sign-off read.
+
+The clock to output, setup and hold arcs count from the clock port, so they
+already include the tree inside the block. Each clock port also carries
+``min_clock_tree_path`` and ``max_clock_tree_path`` groups, the insertion to
+the earliest and the latest sink, for balancing the receiver's tree. They are
+not to be added to the other arcs. The installed OpenSTA ends these paths at
+the banks' clock pins and leaves out the banks' own trees, so the session
+measures the latency with them (``report_clock_latency
+-include_internal_latency``, without derating) and writes that instead, after
+checking that the tool's figure equals it less the bank's tree. At the top,
+the minimum of ``clk_dsp`` is therefore set by a top flop and the maximum by
+a bank flop. ``clk_fe``, ``clk_rp`` and ``hclk`` reach only top flops and memories.
+``scan_clk`` has its groups in the shift models, where it drives all four
+trees. The figures from the recorded sign-off run are listed, port by port
+and corner by corner, in the read-back log of ``make handoff``.
+
+The target does not compare the models with flat timing of the netlists,
+the abstract with the GDS, or the SPEF with sign-off's own extraction, and it
+reads neither netlist back. A one-page account of hold repair by cause, with
+the buffer area at each level, goes with the views.
+
+Outline and pins
+----------------
+
+``tsr_top`` is 4,349.76 x 1,999.62 um (8.70 mm2), with its core inset by
+4.80 um at the west and east edges and 7.56 um at the south and north. The
+four banks stand in a row along the north edge of the core and the four
+recorder memories along the south edge. Each bank is 1,059.84 x 1,330.56 um
+(1,410,181 um2, within the specification's 1,410,500 um2). Both outlines are
+read from the final databases, the top's of R13d and the bank's of R13.
+
+The signal pins lie on three edges. The spans below are those of the pin
+centres in R13d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span
+     - ports
+   * - west
+     - Metal3
+     - y = 459.9 to 600.2 um
+     - ``fe_valid``, ``fe_i``, ``fe_q``, ``clk_fe``, ``rst_fe_n``, next to
+       the front end
+   * - east
+     - Metal3
+     - y = 146.6 to 620.3 um
+     - ``trk_`` stream, towards the carrier loop
+   * - south
+     - Metal2
+     - x = 2,817.1 to 3,220.3 um
+     - ``rp_`` stream and ``ahb_`` slave towards the decoder fabric,
+       ``clk_dsp``, ``clk_rp``, ``hclk``, ``scan_clk``, ``rst_dsp_n``,
+       ``rst_rp_n``, ``hresetn``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+   * - north
+     - 
+     - 
+     - none, the banks sit along this edge
+
+``clk_dsp``, ``clk_rp`` and ``hclk`` go straight to the multiplexer at the
+root of their tree. ``ahb_htrans[0]`` is not connected, because the slave
+serves NONSEQ and SEQ alike and decodes only ``ahb_htrans[1]``. Every other
+port has a single buffer or delay cell inside the block. Inputs are
+characterized for a driver no weaker than ``sg13g2_buf_2`` and outputs for a
+load of 10 fF.
+
+Signals route on Metal2 to TopMetal1 at the top and on Metal2 to Metal5 in
+the banks. Metal1 carries only the cell rails, and no signal of the block
+uses TopMetal2.
+
+Supply
+------
+
+The block has one supply, VDD at 1.2 V, and its ground VSS. The supply pins
+are horizontal TopMetal2 stripes, 33 for VDD and 33 for VSS, each 6 um wide
+and running the whole core width (x = 4.80 to 4,344.96 um). They repeat every
+60 um with each VSS stripe 12 um below its VDD stripe, from the lowest (VSS)
+at y = 14.56 um to the highest (VDD) ending at y = 1,952.56 um. These stripes
+are the receiver's TopMetal2 grid over the block's area, drawn with the
+block, and the receiver's grid must join every one of them. Under them the
+top's own cells hang on vertical TopMetal1 stripes (4 um wide, 50.4 um pitch)
+over Metal1 rails, and each bank brings its supply up as 21 VDD and 21 VSS
+vertical TopMetal1 stripes, which the TopMetal2 stripes cross with vias.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add. The bank has 1.5% (18 mV), counted from its
+TopMetal1 pins, and the top has 1.5%, counted from the TopMetal2 stripes. The
+drop in the receiver's own grid, along these stripes included, comes on top
+of the block's 3%. Sign-off's static analysis holds every pin shape at the
+ideal supply and draws the power of the sustained workload at the typical
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the limit
+     - run
+     - VDD
+     - VSS
+   * - ``tsr_bank``
+     - 1.5%
+     - R13
+     - 0.598 mV (0.050%)
+     - 0.550 mV (0.046%)
+   * - ``tsr_top``
+     - 1.5%
+     - R13d
+     - 0.785 mV (0.065%)
+     - 0.594 mV (0.050%)
+
+The top's analysis takes each bank as one block drawing its whole power, so
+the sum of the two levels, 1.38 mV (0.12%) on VDD, is an estimate.
+
+Power
+-----
+
+Sign-off's power check takes the activity of the testbench's sustained
+workload (111.2 us, every clock at its own period) at the typical corner. The
+top's total adds the bank's own figure, four times, to that of its own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - run
+     - power
+     - of which clock trees
+   * - ``tsr_bank``, one copy
+     - R13
+     - 56.46 mW
+     - 20.47 mW
+   * - ``tsr_top``, own cells and the four recorder memories
+     - R13d
+     - 48.52 mW
+     - 24.61 mW
+   * - ``tsr_top`` with its four banks
+     - R13d
+     - 274.35 mW
+     - 
 
 Clocks and modes
 ----------------
@@ -56,107 +235,169 @@ Clocks and modes
    * - port
      - frequency
      - edge
-     - insertion inside the block at slow
+     - drives
    * - ``clk_dsp``
      - 117.5 MHz
      - south
-     - 2.4 to 3.0 ns to top flops, at most 5.1 ns to bank flops
+     - banks, broadcast, merge, tracker and report
    * - ``clk_fe``
      - 40 MHz
      - west
-     - 2.4 to 3.0 ns
+     - sample input and recorder writes
    * - ``clk_rp``
      - 100 MHz
      - south
-     - 2.4 to 3.0 ns
+     - replay reads
    * - ``hclk``
      - 50 MHz
      - south
-     - 2.4 to 3.0 ns
+     - AHB-Lite slave
    * - ``scan_clk``
      - 25 MHz
      - south
-     - through the functional trees, 2.4 to 3.0 ns to top flops
+     - every flop, shift mode only
 
 The five clocks are asynchronous to each other and none is divided or
-generated inside the block. The receiver balances its ``clk_dsp`` tree against
-the block's insertion above, which matches its other ``clk_dsp`` loads. The
-port budgets of each interface count from the mean clock arrival at the port
-registers, as listed in the interface specification.
+generated inside the block.
 
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and ``scan_clk`` drives every flop through a clock
 multiplexer at the root of each functional tree. Capture with scan is not a
 signed-off mode, so ``scan_mode`` must stay 0 in function.
 
-Pins
-----
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The receiver balances its ``clk_dsp`` tree against the block's insertion.
+The specification bounds that insertion at the slow corner, to match the
+receiver's other ``clk_dsp`` loads: at most 3.0 ns from a clock port to the
+top's flops in every functional tree, and at most 5.1 ns from ``clk_dsp`` to
+the bank flops. Each domain keeps its skew within 0.6 ns in each level, SRAM
+clock pins included. ``scan_clk`` has no insertion bound. In shift its spread
+over every top sink is held to 1.3 ns at slow and 0.55 ns at fast, as the
+Keighley-TSR plan derives in section Clock trees.
+
+We measured the late arrival of the active edge at every sink, in ns, on
+R13d with the banks of R13:
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west
-     - ``fe_valid``, ``fe_i``, ``fe_q``, ``clk_fe``, ``rst_fe_n``, next to the
-       front end
-   * - east
-     - ``trk_`` stream, towards the carrier loop
-   * - south
-     - ``rp_`` stream and ``ahb_`` slave towards the decoder fabric;
-       ``clk_dsp``, ``clk_rp``, ``hclk``, ``scan_clk``; ``rst_dsp_n``,
-       ``rst_rp_n``, ``hresetn``; ``scan_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-   * - north
-     - none; the banks sit along this edge
+   * - clock
+     - sinks
+     - slow, min / mean / max
+     - typical
+     - fast
+     - bound
+   * - ``clk_dsp``
+     - top flops and lockup latches (4,174)
+     - 2.154 / 2.328 / 2.621
+     - 1.360 / 1.482 / 1.668
+     - 0.923 / 1.014 / 1.141
+     - at most 3.0 ns at slow
+   * - ``clk_dsp``
+     - bank flops (15,420)
+     - 3.527 / 3.857 / 4.128
+     - 2.277 / 2.501 / 2.725
+     - 1.577 / 1.743 / 1.898
+     - at most 5.1 ns at slow
+   * - ``clk_dsp``
+     - bank SRAM clock pins (16)
+     - 3.711 / 3.875 / 4.051
+     - 2.403 / 2.513 / 2.638
+     - 1.680 / 1.759 / 1.850
+     - bank skew
+   * - ``clk_fe``
+     - top flops (457)
+     - 2.504 / 2.573 / 2.934
+     - 1.561 / 1.613 / 1.859
+     - 1.031 / 1.074 / 1.254
+     - at most 3.0 ns at slow
+   * - ``clk_fe``
+     - recorder SRAM ``A_CLK`` (4)
+     - 2.554 / 2.647 / 2.818
+     - 1.594 / 1.671 / 1.819
+     - 1.049 / 1.121 / 1.248
+     - top skew
+   * - ``clk_rp``
+     - top flops (672)
+     - 2.354 / 2.401 / 2.617
+     - 1.456 / 1.490 / 1.657
+     - 0.961 / 0.988 / 1.125
+     - at most 3.0 ns at slow
+   * - ``clk_rp``
+     - recorder SRAM ``B_CLK`` (4)
+     - 2.400 / 2.497 / 2.709
+     - 1.488 / 1.564 / 1.738
+     - 0.986 / 1.047 / 1.192
+     - top skew
+   * - ``hclk``
+     - top flops (139)
+     - 2.452 / 2.475 / 2.526
+     - 1.528 / 1.544 / 1.581
+     - 1.022 / 1.034 / 1.062
+     - at most 3.0 ns at slow
+   * - ``scan_clk``, shift
+     - every top sink (5,454)
+     - 2.264 / 2.580 / 3.002
+     - 1.424 / 1.623 / 1.940
+     - 0.973 / 1.101 / 1.357
+     - spread 1.3 ns at slow, 0.55 ns at fast
+   * - ``scan_clk``, shift
+     - bank flops (15,420)
+     - 3.815 / 4.145 / 4.390
+     - 2.437 / 2.660 / 2.876
+     - 1.672 / 1.838 / 1.989
+     - none
 
-Every port has a buffer inside the block. Inputs are characterized for a
-driver no weaker than ``sg13g2_buf_2`` and outputs for a load of 10 fF.
+Each corner was read in a session of its own, with sign-off's parasitics of
+that corner. The arrivals count from the clock edge at the port, which a
+``sg13g2_buf_2`` drives, and carry the 5% late derate. The top's sinks come
+from the project's clock report on the R13d database. The bank flops and
+bank SRAM pins come from a flat session of the R13d top netlist and the R13
+bank netlist, each with its own sign-off parasitics. The clock report's own
+flat figure adds the bank's insertion timed from the bank's port behind a
+``sg13g2_buf_2``, so it reads up to 0.32 ns later (4.445 ns at slow).
 
-Supply
-------
+Port timing
+-----------
 
-The block's supply pins are its TopMetal1 stripes, VDD and VSS. It uses no
-TopMetal2, which belongs to the receiver's grid. The receiver's TopMetal2
-straps must cross the block's TopMetal1 stripes and be joined to them with
-vias at every crossing, over the banks as well as the rest of the top. The
-block's static IR drop is 3% per rail counted from those vias, 1.5% of it in
-the bank and 1.5% at the top; the drop in the receiver's own grid comes on
-top of that.
-
-Routing inside the block uses Metal1 to TopMetal1. The receiver may route
-TopMetal2 over the whole block.
-
-Scan
-----
+The budgets of ``fe_``, ``trk_``, ``rp_`` and ``ahb_`` are given in the
+Keighley-TSR interface, section Top ports. They count from the mean clock
+arrival at the block's port registers, and so do the budgets of the other
+timed inputs and outputs:
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - chains
-   * - ``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``, b = 0 to 3
-     - the four chains of bank b, entered through a lockup latch and left
-       through a top flop
-   * - ``scan_in[20:16]``, ``scan_out[20:16]``
-     - five chains of the top's ``clk_dsp`` flops
-   * - ``scan_in[21]``, ``scan_out[21]``
-     - the top's ``clk_fe`` flops
-   * - ``scan_in[22]``, ``scan_out[22]``
-     - the top's ``hclk`` flops
-   * - ``scan_in[23]``, ``scan_out[23]``
-     - the top's ``clk_rp`` flops
+     - mode
+     - clock
+     - input delay max, min
+     - output delay max, min
+   * - ``hresetn``
+     - ``func``
+     - ``hclk``
+     - 11.0, 1.0 ns
+     - 
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - ``func``
+     - the clock of chain k (see Scan)
+     - 2.0, 0 ns
+     - 2.0, 0 ns
+   * - ``scan_in``, ``scan_en``
+     - ``shift``
+     - ``scan_clk``
+     - 10.0, 1.0 ns
+     - 
+   * - ``scan_out``
+     - ``shift``
+     - ``scan_clk``
+     - 
+     - 10.0, -0.3 ns
 
-A bank chain measures its bank's chain plus the lockup latch and the exit
-flop; the bank's four chains hold 962 to 964 flops each. Shift at the top
-runs on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high and every reset
-released. ``make scan-sim-top`` shifts a pattern through all 24 chains of the
-final netlists.
-
-Every chain stays inside one clock tree and one level. Clock gates are
-enabled by ``scan_en`` during shift. Every scan port register is a top
-register, and the balanced top trees keep them within the port skew check in
-shift.
+In shift the functional ports keep their budgets, timed against
+``scan_clk``. ``scan_mode`` is held for a whole test and is not timed.
 
 Resets
 ------
@@ -164,14 +405,107 @@ Resets
 - Each reset is active low and may be asserted asynchronously at any time,
   alone or together with others.
 - ``rst_dsp_n``, ``rst_fe_n`` and ``rst_rp_n`` may also be released
-  asynchronously; the block releases them through its own synchronizers.
+  asynchronously. The block releases them through its own synchronizers, and
+  their assertion is timed to reach every flop within one period of the
+  domain's clock.
 - ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
   requires. It resets the slave directly and is timed as an ``hclk`` input
   with the ``ahb_`` budget.
 - Every clock must run while its reset is asserted, and each reset must be
-  held for the minimum length in the plan.
+  held for at least the length below.
 - When all four resets are asserted together, as at power-up, the crossings
   are cleared at once and only the synchronizers need clock edges after
   release.
 - In ``scan_mode`` the synchronizers are bypassed, so the tester drives every
   reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum assertion
+   * - ``rst_dsp_n``
+     - ``clk_dsp``
+     - 40 cycles (340 ns)
+   * - ``rst_fe_n``
+     - ``clk_fe``
+     - 20 cycles (500 ns)
+   * - ``rst_rp_n``
+     - ``clk_rp``
+     - 35 cycles (350 ns)
+   * - ``hresetn``
+     - ``hclk``
+     - 24 cycles (480 ns)
+
+Each length covers the restart of every crossing that the reset clears, as
+the Keighley-TSR plan derives in section Resets. A shorter reset lets the
+restart finish after the release, and the crossing is not used until then.
+
+Scan
+----
+
+Shift is the only test mode that is signed off. The tester holds
+``scan_mode`` at 1 for the whole test, which selects ``scan_clk`` at the root
+multiplexer of every top tree and bypasses the reset synchronizers. It keeps
+every reset released and raises ``scan_en`` to shift, which also enables
+every clock gate. ``scan_clk`` runs at 25 MHz (40 ns) and reaches the banks
+through the top's ``clk_dsp`` tree.
+
+We counted the 24 chains on the R13d netlist with the R13 banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - tree
+     - chains
+     - length
+   * - 4b to 4b+3, b = 0 to 3
+     - ``clk_dsp``
+     - chains 0 to 3 of bank b, each entered through a lockup latch and left
+       through a top flop
+     - 964, 965, 964, 966
+   * - 16 to 20
+     - ``clk_dsp``
+     - the top's own ``clk_dsp`` flops
+     - 828, 828, 829, 828, 829
+   * - 21
+     - ``clk_fe``
+     - the top's ``clk_fe`` flops
+     - 457
+   * - 22
+     - ``hclk``
+     - the top's ``hclk`` flops
+     - 139
+   * - 23
+     - ``clk_rp``
+     - the top's ``clk_rp`` flops
+     - 672
+
+A chain's length is the number of ``scan_clk`` cycles from ``scan_in`` to
+``scan_out`` and equals its flop count. The 20,846 scan flops (15,420 of them
+in the banks) and 16 lockup latches load in 966 cycles, 38.64 us at 25 MHz.
+A shift simulation of the R13d netlist passed through all 24 chains with
+these lengths (``make scan-sim-top``).
+
+Every chain stays inside one clock tree and one level. Each bank chain enters
+its bank through a lockup latch (``sg13g2_dllrq``) on the top's ``clk_dsp``
+tree, open while the clock is low. That gives the hop into the bank half a
+``scan_clk`` period (20 ns) of hold margin against the bank's later tree. The
+bank's falling-edge flops stand first in its chains. Every register on a scan port path
+is a top register, and the balanced top trees keep them within the port skew
+check in shift.
+
+Open items
+----------
+
+- The top has no clean sign-off run of the current flow yet. The last clean
+  run, R13, gave SIGNOFF PASS on the bank but failed at the top on a recorder
+  read path (setup -0.012 ns) and on the slew at one recorder memory clock
+  pin (0.405 ns against 0.38 ns).
+- The top's figures in these notes come from R13d, the corrected routed ECO
+  on R13's route. R13d passes every sign-off check that the ECO can move, but
+  its DRC was not run. R13's DRC, on the route before the ECO, passed.
+- R13d keeps a hold margin of +0.076 ns at the fast corner, below the 0.1 ns
+  that the repairs aim at.
