@@ -30,7 +30,9 @@ proc bypass {inst} {
 # CLOCK FANOUT
 # Far-leaf repeaters and the hclk tree's root left clock buffers with more
 # loads than the kit's fanout limit of 8. A copy of the buffer beside it, on
-# the same input, takes the eastern half of the loads.
+# the same input, takes the eastern half of the loads. Its net keeps the
+# tree's name, so that the memory clock pins on it are found below (R14 lost
+# three clk_fe memory pins that way).
 set split 0
 set crowded 1
 while {$crowded} {
@@ -50,7 +52,9 @@ while {$crowded} {
     if {[llength $loads] <= 8} continue
     set name "clksplit_$split"
     set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-    set output [odb::dbNet_create $block "${name}_out"]
+    set suffix out
+    regexp {_([a-z]+_clk)$} [$net getName] -> suffix
+    set output [odb::dbNet_create $block "${name}_$suffix"]
     $output setSigType CLOCK
     [$copy findITerm A] connect [[$buffer findITerm A] getNet]
     [$copy findITerm X] connect $output
@@ -182,7 +186,14 @@ foreach bank [$block getInsts] {
 # a buffer of its own, fed from its leaf's input net and placed at the pin.
 # Moved onto that net itself (R10f to R13), the pin took the net's long wire
 # and its other loads: 0.54 ns of slew at slow and 0.405 at fast in R13,
-# against the memory's 0.38 ns.
+# against the memory's 0.38 ns. A pin more than 400 um from its leaf buffer
+# gets one too, whatever its arrival: the tree step hangs each memory pin on
+# the nearest leaf of its tree, and R14's clk_fe tree had none within 2 mm
+# of the eastern memories (0.626 ns of slew at slow). Where the leaf's input
+# net is already at the fanout limit, a far pin joins the nearest of these
+# buffers in its tree instead. Hung on the leaf's own net behind a buffer of
+# its own (R14b), g_mem[3]'s write clock came 0.99 ns after the first clk_fe
+# flop, over the 0.6 ns skew limit.
 sta::worst_slack_cmd max
 set tree_arrivals {}
 foreach inst [$block getInsts] {
@@ -195,6 +206,8 @@ foreach inst [$block getInsts] {
 }
 set memory_driver [[ord::get_db] findMaster sg13g2_buf_16]
 set memory_drivers 0
+set tree_drivers {}
+set crowded_pins {}
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
   foreach pin {A_CLK B_CLK} {
@@ -204,10 +217,21 @@ foreach sram [$block getInsts] {
     set times [dict get $tree_arrivals $tree]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set arrival [clock_arrival "[$sram getName]/$pin"]
-    if {$arrival eq "" || $arrival < $mean + 0.1} continue
+    if {$arrival eq ""} continue
     set leaf [[$leaf_net getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+    set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+    if {$arrival < $mean + 0.1 && $distance <= 400} continue
     set input [[$leaf findITerm A] getNet]
-    if {[llength [$input getITerms]] > 8} continue
+    if {[llength [$input getITerms]] > 8} {
+      if {$distance > 400} {
+        lappend crowded_pins [list $iterm $tree $x $y $distance]
+      } else {
+        puts "Memory clock [$sram getName]/$pin left on [$leaf_net getName]: [$input getName] is full"
+      }
+      continue
+    }
     set name "memclk_$memory_drivers"
     set buffer [odb::dbInst_create $block $memory_driver $name]
     set output [odb::dbNet_create $block "${name}_$tree"]
@@ -216,14 +240,38 @@ foreach sram [$block getInsts] {
     $iterm disconnect
     [$buffer findITerm X] connect $output
     $iterm connect $output
-    lassign [$iterm getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend ::eco_nets $leaf_net $input $output
+    dict lappend tree_drivers $tree [list $output $x $y]
     incr memory_drivers
-    puts "Memory clock [$sram getName]/$pin at [format %.3f $arrival] ns, tree mean [format %.3f $mean] ns:\
- $name from the input of [$leaf getName]"
+    puts "Memory clock [$sram getName]/$pin at [format %.3f $arrival] ns, tree mean [format %.3f $mean] ns,\
+ [format %.0f $distance] um from [$leaf getName]: $name from its input"
   }
+}
+foreach entry $crowded_pins {
+  lassign $entry iterm tree x y distance
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set nearest ""
+  if {[dict exists $tree_drivers $tree]} {
+    foreach driver [dict get $tree_drivers $tree] {
+      lassign $driver output driver_x driver_y
+      set span [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      if {$span < $distance} {
+        set nearest $output
+        set distance $span
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    puts "Memory clock $pin_name left on [[$iterm getNet] getName]: its leaf's input net is full"
+    continue
+  }
+  set leaf_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $nearest
+  lappend ::eco_nets $leaf_net $nearest
+  puts "Memory clock $pin_name joins [$nearest getName], [format %.0f $distance] um away"
 }
 
 # MEMORY READ DATA
