@@ -219,3 +219,33 @@ corners, from the extracted layout, and overflow is that of global routing.
      - not run
      - 713,970
      - r13_clean_run.rst
+   * - R14
+     - both levels by ``make signoff`` in a fresh clone of 7363b40
+     - GDS, sign-off; top slew fails at two memory clock pins
+     - bank +0.335; top +0.051 (func, slow)
+     - 0
+     - bank +0.102; top +0.105
+     - not read
+     - bank clean; top not finished at landing
+     - bank 584,210; top 706,894
+     - r14_clean_run.rst
+   * - R14b
+     - R14's route, routed ECO with far memory clock pins on buffers of their own
+     - GDS, sign-off ``--only`` (DRC aside); own clock report fails (clk_fe skew 0.990 ns)
+     - +0.046
+     - 0
+     - +0.107
+     - not read
+     - not run
+     - 707,010
+     - r14_clean_run.rst
+   * - R14c
+     - R14b with the far pin on the nearest memory clock buffer of its tree
+     - GDS, sign-off ``--only`` (DRC aside); own checks pass
+     - +0.059
+     - 0
+     - +0.106
+     - not read
+     - not run
+     - 707,060
+     - r14_clean_run.rst

@@ -1,18 +1,18 @@
 name,figure,value
 tsr_bank,bench_transform_cycles,144
-tsr_bank,cell_area_um2,584217
+tsr_bank,cell_area_um2,584210
 tsr_bank,core_area_um2,1.38153e+06
 tsr_bank,die_area_um2,1.41018e+06
 tsr_bank,excepted_endpoints,3094
 tsr_bank,exceptions,6
-tsr_bank,hold_slack_ns,0.101989
+tsr_bank,hold_slack_ns,0.101768
 tsr_bank,max_delays_ns,8.51
 tsr_bank,period_ns,8.51
-tsr_bank,power_mw,56.4569
-tsr_bank,setup_slack_ns,0.337905
+tsr_bank,power_mw,56.4567
+tsr_bank,setup_slack_ns,0.334741
 tsr_bank,synth_cells,38304
 tsr_bank,timed_endpoints,22736
-tsr_bank,wire_length_um,1.18856e+06
+tsr_bank,wire_length_um,1.18857e+06
 tsr_top,bench_transform_cycles,144
 tsr_top,cell_area_um2,704800
 tsr_top,core_area_um2,8.61305e+06
