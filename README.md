@@ -63,6 +63,9 @@ Closed:
 Open:
 - the top is not signed off. R14 failed only on slew at two memory clock
   pins; R14c, the corrected routed ECO on R14's routed database, passes every sign-off check that the ECO can move and the own checks; its DRC was not run (about three hours)
+- signoff/pending is empty at this commit: R14's slew miss is cleared by
+  the corrected ECO (R14c), and a stale pending row would itself fail
+  sign-off; the clean run of this commit decides
 - one clean `make signoff` of the corrected flow, recorded with `--record`
   (about five and a half hours); the top's rows in runs/signoff.csv are
   still R10f2's
