@@ -111,10 +111,10 @@ Outline and pins
 four banks stand in a row along the north edge of the core and the four
 recorder memories along the south edge. Each bank is 1,059.84 x 1,330.56 um
 (1,410,181 um2, within the specification's 1,410,500 um2). Both outlines are
-read from the final databases, the top's of R13d and the bank's of R13.
+read from the final databases of R15.
 
 The signal pins lie on three edges. The spans below are those of the pin
-centres in R13d:
+centres in R15:
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +187,18 @@ corner:
      - VSS
    * - ``tsr_bank``
      - 1.5%
-     - R13
-     - 0.598 mV (0.050%)
-     - 0.550 mV (0.046%)
+     - R15
+     - 0.597 mV (0.050%)
+     - 0.549 mV (0.046%)
    * - ``tsr_top``
      - 1.5%
-     - R13d
-     - 0.785 mV (0.065%)
-     - 0.594 mV (0.050%)
+     - R15
+     - 0.494 mV (0.041%)
+     - 0.629 mV (0.052%)
 
 The top's analysis takes each bank as one block drawing its whole power, so
-the sum of the two levels, 1.38 mV (0.12%) on VDD, is an estimate.
+the sum of the two levels, 1.09 mV (0.09%) on VDD and 1.18 mV (0.10%) on
+VSS, is an estimate.
 
 Power
 -----
@@ -214,16 +215,16 @@ top's total adds the bank's own figure, four times, to that of its own cells:
      - power
      - of which clock trees
    * - ``tsr_bank``, one copy
-     - R13
+     - R15
      - 56.46 mW
      - 20.47 mW
    * - ``tsr_top``, own cells and the four recorder memories
-     - R13d
-     - 48.52 mW
-     - 24.61 mW
+     - R15
+     - 48.56 mW
+     - 24.67 mW
    * - ``tsr_top`` with its four banks
-     - R13d
-     - 274.35 mW
+     - R15
+     - 274.39 mW
      - 
 
 Clocks and modes
@@ -278,7 +279,7 @@ over every top sink is held to 1.3 ns at slow and 0.55 ns at fast, as the
 Keighley-TSR plan derives in section Clock trees.
 
 We measured the late arrival of the active edge at every sink, in ns, on
-R13d with the banks of R13:
+R15, both levels:
 
 .. list-table::
    :header-rows: 1
@@ -291,73 +292,73 @@ R13d with the banks of R13:
      - bound
    * - ``clk_dsp``
      - top flops and lockup latches (4,174)
-     - 2.154 / 2.328 / 2.621
-     - 1.360 / 1.482 / 1.668
-     - 0.923 / 1.014 / 1.141
+     - 2.281 / 2.459 / 2.672
+     - 1.458 / 1.554 / 1.700
+     - 0.983 / 1.052 / 1.157
      - at most 3.0 ns at slow
    * - ``clk_dsp``
      - bank flops (15,420)
-     - 3.527 / 3.857 / 4.128
-     - 2.277 / 2.501 / 2.725
-     - 1.577 / 1.743 / 1.898
+     - 3.674 / 4.021 / 4.235
+     - 2.362 / 2.596 / 2.782
+     - 1.625 / 1.798 / 1.927
      - at most 5.1 ns at slow
    * - ``clk_dsp``
      - bank SRAM clock pins (16)
-     - 3.711 / 3.875 / 4.051
-     - 2.403 / 2.513 / 2.638
-     - 1.680 / 1.759 / 1.850
+     - 3.858 / 4.040 / 4.197
+     - 2.487 / 2.609 / 2.718
+     - 1.728 / 1.814 / 1.894
      - bank skew
    * - ``clk_fe``
      - top flops (457)
-     - 2.504 / 2.573 / 2.934
-     - 1.561 / 1.613 / 1.859
-     - 1.031 / 1.074 / 1.254
+     - 2.218 / 2.288 / 2.505
+     - 1.395 / 1.444 / 1.603
+     - 0.938 / 0.977 / 1.102
      - at most 3.0 ns at slow
    * - ``clk_fe``
      - recorder SRAM ``A_CLK`` (4)
-     - 2.554 / 2.647 / 2.818
-     - 1.594 / 1.671 / 1.819
-     - 1.049 / 1.121 / 1.248
+     - 2.363 / 2.454 / 2.537
+     - 1.490 / 1.565 / 1.632
+     - 1.011 / 1.073 / 1.128
      - top skew
    * - ``clk_rp``
      - top flops (672)
-     - 2.354 / 2.401 / 2.617
-     - 1.456 / 1.490 / 1.657
-     - 0.961 / 0.988 / 1.125
+     - 2.506 / 2.669 / 2.802
+     - 1.542 / 1.648 / 1.756
+     - 1.007 / 1.082 / 1.171
      - at most 3.0 ns at slow
    * - ``clk_rp``
      - recorder SRAM ``B_CLK`` (4)
-     - 2.400 / 2.497 / 2.709
-     - 1.488 / 1.564 / 1.738
-     - 0.986 / 1.047 / 1.192
+     - 2.686 / 2.834 / 2.955
+     - 1.661 / 1.765 / 1.863
+     - 1.091 / 1.169 / 1.247
      - top skew
    * - ``hclk``
      - top flops (139)
-     - 2.452 / 2.475 / 2.526
-     - 1.528 / 1.544 / 1.581
-     - 1.022 / 1.034 / 1.062
+     - 2.633 / 2.679 / 2.739
+     - 1.619 / 1.664 / 1.722
+     - 1.061 / 1.104 / 1.159
      - at most 3.0 ns at slow
    * - ``scan_clk``, shift
      - every top sink (5,454)
-     - 2.264 / 2.580 / 3.002
-     - 1.424 / 1.623 / 1.940
-     - 0.973 / 1.101 / 1.357
+     - 2.321 / 2.925 / 3.238
+     - 1.440 / 1.811 / 2.017
+     - 0.975 / 1.210 / 1.351
      - spread 1.3 ns at slow, 0.55 ns at fast
    * - ``scan_clk``, shift
      - bank flops (15,420)
-     - 3.815 / 4.145 / 4.390
-     - 2.437 / 2.660 / 2.876
-     - 1.672 / 1.838 / 1.989
+     - 4.188 / 4.563 / 4.761
+     - 2.657 / 2.890 / 3.060
+     - 1.798 / 1.972 / 2.096
      - none
 
 Each corner was read in a session of its own, with sign-off's parasitics of
 that corner. The arrivals count from the clock edge at the port, which a
 ``sg13g2_buf_2`` drives, and carry the 5% late derate. The top's sinks come
-from the project's clock report on the R13d database. The bank flops and
-bank SRAM pins come from a flat session of the R13d top netlist and the R13
-bank netlist, each with its own sign-off parasitics. The clock report's own
+from the project's clock report on the R15 database. The bank flops and
+bank SRAM pins come from a flat session of R15's top and bank netlists, each
+with its own sign-off parasitics. The clock report's own
 flat figure adds the bank's insertion timed from the bank's port behind a
-``sg13g2_buf_2``, so it reads up to 0.32 ns later (4.445 ns at slow).
+``sg13g2_buf_2``, so it reads up to 0.43 ns later (4.669 ns at slow).
 
 Port timing
 -----------
@@ -452,7 +453,7 @@ every reset released and raises ``scan_en`` to shift, which also enables
 every clock gate. ``scan_clk`` runs at 25 MHz (40 ns) and reaches the banks
 through the top's ``clk_dsp`` tree.
 
-We counted the 24 chains on the R13d netlist with the R13 banks:
+We counted the 24 chains on R15's netlists of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +487,8 @@ We counted the 24 chains on the R13d netlist with the R13 banks:
 A chain's length is the number of ``scan_clk`` cycles from ``scan_in`` to
 ``scan_out`` and equals its flop count. The 20,846 scan flops (15,420 of them
 in the banks) and 16 lockup latches load in 966 cycles, 38.64 us at 25 MHz.
-A shift simulation of the R13d netlist passed through all 24 chains with
-these lengths (``make scan-sim-top``).
+A shift simulation of R15's top netlist with its banks passed through all
+24 chains with these lengths (``make scan-sim-top``).
 
 Every chain stays inside one clock tree and one level. Each bank chain enters
 its bank through a lockup latch (``sg13g2_dllrq``) on the top's ``clk_dsp``
@@ -500,12 +501,11 @@ check in shift.
 Open items
 ----------
 
-- The top has no clean sign-off run of the current flow yet. The last clean
-  run, R13, gave SIGNOFF PASS on the bank but failed at the top on a recorder
-  read path (setup -0.012 ns) and on the slew at one recorder memory clock
-  pin (0.405 ns against 0.38 ns).
-- The top's figures in these notes come from R13d, the corrected routed ECO
-  on R13's route. R13d passes every sign-off check that the ECO can move, but
-  its DRC was not run. R13's DRC, on the route before the ECO, passed.
-- R13d keeps a hold margin of +0.076 ns at the fast corner, below the 0.1 ns
-  that the repairs aim at.
+- The figures in these notes come from R15, the clean ``make signoff`` of
+  commit 4539df4. It gave SIGNOFF PASS on the bank; at the top every check
+  but DRC passed, and the DRC had not finished when these notes were written.
+- ``signoff run --release`` has passed on R15's bank. On the top it passed
+  every check but the record, run before R15 had recorded the top.
+- The functional SDC sets no exception between ``clk_fe`` and ``clk_rp``:
+  the recorder's Gray pointer into ``clk_rp`` is timed as a synchronous path
+  (eleven hold buffers in R15), which is stricter than the crossing needs.

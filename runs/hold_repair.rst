@@ -45,7 +45,7 @@ tree, hold and antenna cells included, fill and macros left out. The report
 fails over 8%, when a mode's session fails, and when a buffer lies on no hold
 path in either mode.
 
-Bank (R13)
+Bank (R15)
 ----------
 
 The bank has 584,217 um2 of standard cells and 284 hold buffers: 273 from the
@@ -97,12 +97,15 @@ bank from the shallower top tree, counted with the scan paths. The broadcast
 and configuration inputs need no buffer, because the bank captures them on the
 falling edge.
 
-Top (R13d)
-----------
+Top (R15)
+---------
 
-The top has 713,972 um2 of standard cells and 1,003 hold buffers: 160 from the
-tree step, 792 from the shift session, 18 from global routing and 33 from the
-routed ECO's shift pass. They take 16,349.6 um2, 2.29% against the 8% budget.
+R15 is the clean ``make signoff`` of commit 4539df4 (runs/r15_clean_run.rst);
+its bank's DEF is identical to R14's. The top has
+707,055 um2 of standard cells and 606 hold buffers: 289 from the tree step,
+112 from the shift session, 52 from global routing, and 139 and 14 from the
+routed ECO's shift and functional passes. They take 9,895.7 um2, 1.40%
+against the 8% budget.
 
 .. list-table::
    :header-rows: 1
@@ -113,73 +116,79 @@ routed ECO's shift pass. They take 16,349.6 um2, 2.29% against the 8% budget.
      - area (um2)
    * - SRAM inputs
      - both
-     - 84
-     - 1,371.7
+     - 207
+     - 3,380.2
    * - scan shift paths
      - func
-     - 8
-     - 130.6
+     - 9
+     - 147.0
    * - scan shift paths
      - shift
-     - 73
-     - 1,192.1
+     - 19
+     - 310.3
    * - scan shift paths
      - both
-     - 6
-     - 98.0
+     - 7
+     - 114.3
    * - port outputs held 0.3 ns
      - shift
-     - 447
-     - 7,270.3
+     - 184
+     - 3,004.6
    * - broadcast and configuration into the banks
      -
      - 0
      - 0
    * - crossings of trees of unequal depth
      - func
-     - 3
-     - 49.0
+     - 11
+     - 179.6
    * - crossings of trees of unequal depth
      - shift
-     - 85
-     - 1,388.0
+     - 89
+     - 1,453.3
    * - port outputs without hold time
      - func
-     - 280
-     - 4,572.3
+     - 51
+     - 832.8
    * - register to register
      - both
-     - 17
-     - 277.6
+     - 29
+     - 473.6
 
-800 buffers (13,034.7 um2, 1.83%) sit on output paths: the AHB-Lite and replay
-outputs (447), the tracker stream (280) and ``scan_out`` (73). They come from
-the shift session, where the shift SDC places its output budgets at the
-register nearest the mean arrival of ``scan_clk``. The session reads the SDC
-before it estimates parasitics, and on R13's tree-step database that picks
-``u_control.u_reset_control.u_live_fe.q`` on the ``clk_fe`` tree, which
-``scan_clk`` reached through two ``sg13g2_buf_1`` about 2 ns after the
-``clk_dsp`` tree at slow. Every output then needed up to 1.4 ns of delay
-(``trk_tdata[57]`` at -1.409 ns). We read that database in a session of our
-own with the shift SDC in both orders: as the session reads it, 189 of the
-190 outputs fall below the margin; read after the estimates, the SDC takes a
-``clk_dsp`` register and 4 do. The routed edit pass makes the ``scan_clk``
-drivers ``sg13g2_buf_8``, and on R13d these outputs keep 0.70 to 1.36 ns of
-hold slack in both modes. The mode they count in is decided by 10 to 90 ps
-between the two modes' reference registers, and for ``scan_out`` by the
-0.3 ns that shift holds it.
+The SRAM buffers sit on the recorder memories' write data (94), write
+addresses (73), write enables (17), read addresses (21) and read enables
+(2). 123 of them keep more than 0.5 ns of hold slack, 64 of those at
+``g_mem[3]``. In this placement the tree step hung all four ``clk_fe`` write
+clocks on one leaf up to 2 mm away (runs/r14_clean_run.rst), so the write
+clocks were late when the tree step and global routing repaired hold, and the
+routed edit pass then gave the far pins buffers of their own, which brought
+them earlier. The register-to-register buffers are mostly on the same
+recorder write registers, whose outputs also feed the memories (28 of 29 keep
+over 0.5 ns).
+
+The 184 held-output buffers are on the replay stream (``rp_tdata`` 99,
+``rp_tlast``, ``rp_tvalid``) and the AHB-Lite read data (``ahb_hrdata`` 78,
+``ahb_hresp``, ``ahb_hreadyout``), which shift holds 0.3 ns after
+``scan_clk``; their least slack lies between 0.148 and 0.526 ns. The
+tracker stream (``trk_tdata`` 49, ``trk_tlast``, ``trk_tvalid``) has no hold
+time of its own and takes 51 buffers in func, none with more than 0.5 ns.
 
 The crossings are shift-mode paths between the four trees, as the plan
-expects: mainly the AHB-Lite writes into ``clk_dsp`` and ``clk_fe``, and the
-sample FIFO's read pointers and the reset handshakes into ``clk_fe``. 55 of
-them keep more than 0.5 ns, 53 of those into the same late ``clk_fe`` tree. The three in func carry the
-recorder's Gray write pointer from ``clk_fe`` into ``clk_rp``, a pair for
-which the functional SDC sets no hold exception. The SRAM buffers sit on the
-recorder memories' write data (58), addresses (24) and enables (2). No
-broadcast or configuration path into a bank needs a buffer, since the banks
-capture on the falling edge.
+expects: mainly AHB-Lite writes into the configuration sequencer and the
+register ports of the other domains (about 45), the sample FIFO's pointers
+between ``clk_fe`` and ``clk_dsp``, and the reset handshakes. The eleven in
+func carry the recorder's Gray write pointer and its active flag from
+``clk_fe`` into ``clk_rp``, a pair for which the functional SDC sets no hold
+exception. 25 crossing buffers keep more than 0.5 ns. No broadcast or
+configuration path into a bank needs a buffer, since the banks capture on the
+falling edge.
 
-Across the top, 876 buffers (14,276 um2) lie on hold paths with more than
-0.5 ns of slack in every mode that times them. Hold at the typical corner is
-left to sign-off. The per-buffer paths are in
+Across the top, 182 buffers (2,972.0 um2) lie on hold paths with more than
+0.5 ns of slack in every mode that times them. In R13 the shift session
+picked its output reference register before the placement estimates, on the
+late ``clk_fe`` tree, and added 792 buffers, about 800 of them on output
+paths that kept 0.70 to 1.36 ns in the end; in R15 the same session added
+112. The session still reads the SDC before the estimates, so the count
+depends on which register it picks. Hold at the typical corner is left to
+sign-off. The per-buffer paths are in
 ``build/reports/<level>/hold_buffers_by_instance.txt``.

@@ -9,38 +9,40 @@ reports over AXI4-Stream, records the last 8,192 samples and replays them over
 a second stream. Registers sit behind an AHB-Lite slave. The bank (`tsr_bank`)
 is hardened once and placed four times in the top (`tsr_top`).
 
-![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R14c)](runs/tsr_top_routed.png)
+![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R15)](runs/tsr_top_routed.png)
 
-Status at this commit: **not signed off**. The bank is signed off; the top
-misses one item. R14, `make signoff` in a fresh clone of commit 7363b40 with
-an empty `build/`, gave SIGNOFF PASS for the bank (recorded in
-runs/signoff.csv), and `signoff run --release` passed on the same bank. The
-top failed on slew at the write clock pins of two recorder memories
-(0.626 ns at slow against 0.595), which the tree step had hung at the end of
-a 2 mm leaf net. Setup, hold and every other check that had finished passed
-(setup +0.051 ns, hold +0.105 ns), and every own check passed. The routed ECO was corrected, and
-R14b, the corrected ECO on R14's routed database, cleared the slew but put one memory clock 0.99 ns late; R14c, the ECO corrected again on the same route, passes every sign-off check that the ECO can move (DRC aside) and every own check. No clean run of
-the corrected flow has been made, so the top's rows in runs/signoff.csv are
-still those of R10f2. Figures below name their run (runs/runs.rst, records
-in runs/); the flow is that of this commit, with the routed ECO of R14c.
+Status at this commit: **bank signed off; the top's verdict pending on its
+DRC**. R15, `make signoff SIGNOFF_JOBS=12` in a fresh clone of commit 4539df4
+with an empty `build/` and an empty home folder, gave SIGNOFF PASS for the bank
+(recorded in runs/signoff.csv), and `signoff run --release` passed on it. At
+the top every sign-off check but DRC passed (27 checks: setup +0.059 ns, hold
++0.106 ns, electrical, LVS, IR, power, mutants among them), and every own check
+passed; the top's DRC was still running its last deck when this commit was
+made, so the top has no verdict, and its rows in runs/signoff.csv are still
+R10f2's. A release run of the top on R15's build, made before any top figures
+of R15 were recorded, passed 30 checks, DRC without the kit's extra rules
+among them, and failed only the record, against R10f2's row. The figures
+below are R15's (runs/r15_clean_run.rst, runs/runs.rst); this commit adds
+only records and notes to 4539df4, whose flow made them. R15's top is the
+same database as R14c's, byte for byte.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period, setup at slow | 8.51 ns | bank +0.335 ns; top +0.051 ns (R14), +0.059 (R14c) | R14, R14c |
-| hold, slow/typ/fast, both modes | no negative slack | bank +0.102 ns; top +0.105 ns (R14), +0.106 (R14c) | R14, R14c |
+| clk_dsp period, setup at slow | 8.51 ns | bank +0.335 ns; top +0.059 ns | R15 |
+| hold, slow/typ/fast, both modes | no negative slack | bank +0.102 ns; top +0.106 ns | R15 |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
-| top tree insertion | at most 3.0 ns at slow | latest sink 2.955 ns (clk_rp); means 2.29 (clk_fe) to 2.68 ns (hclk) | R14c |
-| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.376 / 0.917 ns | R14c |
-| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.35 to 4.67 ns | R14c |
-| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.257 ns; top clk_dsp 0.416, clk_fe 0.319, clk_rp 0.449, hclk 0.106 ns | R14, R14c |
-| hold buffers | at most 8% of cell area | bank 0.79% (284); top 1.40% (606 buffers) | R14, R14c |
-| bank outline | 56% utilization, die at most 1,410,500 um2 | 56.22%, 1,410,181 um2 | R14 |
-| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 274.4 mW (R14c) | R14, R14c |
-| DRC, LVS, antennas | clean | bank clean; top LVS and antennas clean, DRC not run on R14c (R13's top DRC passed) | R14, R14c |
-| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,671 a bank and 40,255 at the top, 190,939 (four banks and the top) in all (logic, clock, hold and repair cells, without fill) | R14, R14c |
+| top tree insertion | at most 3.0 ns at slow | latest sink 2.955 ns (clk_rp); means 2.29 (clk_fe) to 2.68 ns (hclk) | R15 |
+| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.376 / 0.917 ns | R15 |
+| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.35 to 4.67 ns | R15 |
+| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.257 ns; top clk_dsp 0.416, clk_fe 0.319, clk_rp 0.449, hclk 0.106 ns | R15 |
+| hold buffers | at most 8% of cell area | bank 0.79% (284); top 1.40% (606 buffers) | R15 |
+| bank outline | 56% utilization, die at most 1,410,500 um2 | 56.22%, 1,410,181 um2 | R15 |
+| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 274.4 mW at the top, 56.5 mW a bank | R15 |
+| DRC, LVS, antennas | clean | bank clean; top LVS and antennas clean, DRC without the kit's extra rules clean (release run), full DRC unfinished at this commit | R15 |
+| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,671 a bank and 40,255 at the top, 190,939 (four banks and the top) in all (logic, clock, hold and repair cells, without fill) | R15 |
 | SRAMs | 12 | per bank two RM_IHPSG13_2P_256x32 (the block buffer, 2N x 32 since the block follows the FFT length, and the first FFT stage's delay); at the top four RM_IHPSG13_2P_1024x32 (the recorder, 8,192 samples of 8-bit I and Q) | design |
 
 ## Closed and open
@@ -52,34 +54,30 @@ Closed:
 - bit-exact model and full RTL; the top-level bench passes at both levels,
   with coverage of 99.4% of lines and 98.6% of branches at the top and 100%
   and 99.8% in the bank, and the mutant bars met at both levels
-- the bank from RTL to GDS in one clean `make signoff`: SIGNOFF PASS (R14),
-  and `signoff run --release` passes on it
-- every own check passes on R14: reset and scan simulations, clock and
+- the bank from RTL to GDS in one clean `make signoff`: SIGNOFF PASS (R15,
+  as R14), and `signoff run --release` passes on it
+- every own check passes on R15: reset and scan simulations, clock and
   hold-buffer reports, utilization, flat timing at all corners, bad cases
-- hand-off views (`make handoff`), tested on R13's bank and R13d's top;
-  hold repair account (runs/hold_repair.rst)
+- hand-off views (`make handoff`), written from R15's databases; the
+  integration notes and the hold repair account (runs/hold_repair.rst) give
+  R15's figures
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
-- the top is not signed off. R14 failed only on slew at two memory clock
-  pins; R14c, the corrected routed ECO on R14's routed database, passes every sign-off check that the ECO can move and the own checks; its DRC was not run (about three hours)
-- signoff/pending is empty at this commit: R14's slew miss is cleared by
-  the corrected ECO (R14c), and a stale pending row would itself fail
-  sign-off; the clean run of this commit decides
-- one clean `make signoff` of the corrected flow, recorded with `--record`
-  (about five and a half hours); the top's rows in runs/signoff.csv are
-  still R10f2's
-- the top's DRC on R14 had not finished at this commit (the top's DRC takes
-  about three hours); the last top DRC that passed is R13's
-- release 1.0 (`signoff run --release` on the top, tag v1.0) waits for the
-  top's sign-off
-- the integration notes and the hold account give R13d's top figures
+- the top's verdict: R15's top DRC (the kit's extra-rule deck, one thread,
+  over three hours) had not finished at this commit. signoff/pending is
+  empty, since nothing has failed. Next: the top's sign-off on R15's build
+  with `--record`, then `signoff run --release` on the top (45 min)
+- release 1.0 and the tag v1.0 wait for those two runs
 - weaknesses found: the shift-hold session picks its port reference before
-  the placement estimates, which cost R13 about 800 needless hold buffers
-  (runs/hold_repair.rst); the functional SDC sets no exception between
-  `clk_fe` and `clk_rp`, so that crossing is timed as synchronous (three
-  hold buffers, setup held to 5 ns instead of 10); the tree step hangs a
-  memory clock pin on the nearest leaf of its tree however far away
+  the placement estimates, so the number of buffers it adds depends on the
+  register it picks (792 in R13, 112 in R15; runs/hold_repair.rst); the
+  functional SDC sets no exception between `clk_fe` and `clk_rp`, so that
+  crossing is timed as synchronous (eleven hold buffers in R15, setup held
+  to 5 ns instead of 10); the tree step hangs a memory clock pin on the
+  nearest leaf of its tree however far away (up to 2 mm in R14 and R15),
+  which the routed ECO mends; 182 top hold buffers keep more than 0.5 ns of
+  slack in every mode
 
 ## Use
 
@@ -95,7 +93,8 @@ also fail on two bad cases in tests/cases/floorplan).
 `make signoff` builds both levels to GDS, ECOs included, runs `signoff` on
 each with `--record` (figures into runs/signoff.csv) and the project's own
 checks beside the top's sign-off, each step's log in build/logs; it takes
-about five hours at four threads (R13). The stages
+about five and a half hours, the flows at four threads
+(R13; R15 ran sign-off at 12 jobs with `make signoff SIGNOFF_JOBS=12`). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
