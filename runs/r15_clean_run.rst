@@ -38,7 +38,7 @@ At a fixed thread count the flow repeats exactly. R15's bank has the same
 netlist, DEF and views as R14's (compared byte for byte), and R15's top has
 the same routed database, DEF and netlist as R14c, the routed ECO of this
 flow on R14's route. The bank's sign-off figures equal R14's to the last
-digit, and the top's equal R14c's.
+digit, and the figures of the top's release run (below) equal R14c's.
 
 Margins
 -------
