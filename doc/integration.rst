@@ -278,8 +278,8 @@ clock pins included. ``scan_clk`` has no insertion bound. In shift its spread
 over every top sink is held to 1.3 ns at slow and 0.55 ns at fast, as the
 Keighley-TSR plan derives in section Clock trees.
 
-We measured the late arrival of the active edge at every sink, in ns, on
-R15, both levels:
+The late arrival of the active edge at every sink, in ns, measured on R15,
+both levels:
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +453,7 @@ every reset released and raises ``scan_en`` to shift, which also enables
 every clock gate. ``scan_clk`` runs at 25 MHz (40 ns) and reaches the banks
 through the top's ``clk_dsp`` tree.
 
-We counted the 24 chains on R15's netlists of both levels:
+The 24 chains, counted on R15's netlists of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -502,10 +502,14 @@ Open items
 ----------
 
 - The figures in these notes come from R15, the clean ``make signoff`` of
-  commit 4539df4. It gave SIGNOFF PASS on the bank; at the top every check
-  but DRC passed, and the DRC had not finished when these notes were written.
-- ``signoff run --release`` has passed on R15's bank. On the top it passed
-  every check but the record, run before R15 had recorded the top.
+  commit 4539df4, which gave SIGNOFF PASS at both levels (the top's
+  sign-off run a second time on the same build, the first having stopped in
+  its DRC). ``signoff run --release`` passed on both levels; this is
+  release 1.0.
+- Neither level draws metal fill: the flow's fill stage copies the routed
+  database, and the rows hold filler cells only. Sign-off did not run the
+  kit's density rules, which apply after fill, so metal density is left to
+  the receiver's fill and its density check over the whole chip.
 - The functional SDC sets no exception between ``clk_fe`` and ``clk_rp``:
   the recorder's Gray pointer into ``clk_rp`` is timed as a synchronous path
   (eleven hold buffers in R15), which is stricter than the crossing needs.

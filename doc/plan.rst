@@ -14,7 +14,7 @@ the search, the top keeps the last 8,192 samples as 8-bit I and Q and replays
 them on request over a second AXI4-Stream. Registers sit behind a 32-bit
 AHB-Lite slave.
 
-We build it in IHP SG13G2 in two levels:
+The block is built in IHP SG13G2 in two levels:
 
 - ``tsr_bank``, hardened once and placed four times (``u_bank0`` to
   ``u_bank3``)
@@ -33,8 +33,8 @@ Sizes
 
 The FFT length sets the size of almost everything in a bank. It is
 N = 2^FFT_LOG2 in ``rtl/tsr_pkg.sv``, and the specification let it move from
-the planned 256 to anywhere from 128 to 512 after the first synthesis. We set
-N = 128 (FFT_LOG2 = 7) after that synthesis, because it came nearest the
+the planned 256 to anywhere from 128 to 512 after the first synthesis. N is set to
+128 (FFT_LOG2 = 7) after that synthesis, because it came nearest the
 planned bank size. The counts at both lengths are in the run record of the
 first synthesis. The block length equals N, the block buffer is 2N deep and
 the first FFT stage delays N/2 samples in a memory at least twice that deep. A

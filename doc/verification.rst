@@ -341,7 +341,7 @@ The ``config`` run catches the bank mutant that copies the pending RATE_BASE
 into the staged set in every cycle, because RATE_BASE is written again after
 COMMIT and bank 2's candidates show the committed value.
 
-We argue that the survivors change no output:
+The argument that the survivors change no output:
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ R01: first synthesis and the FFT length
 
 The specification plans 18,000 cells per bank and 13,000 at the top, and lets
 the FFT length move from 128 to 512 after the first synthesis to come nearest
-those figures. We synthesized the bank at the planned length of 256 and again
+those figures. The bank was synthesized at the planned length of 256 and again
 at 128 with only ``FFT_LOG2`` changed in the package.
 
 Counts
@@ -33,7 +33,7 @@ banks came to 25,768 generic cells.
 Decision
 --------
 
-We set ``FFT_LOG2`` to 7, a 128-point transform, since it comes nearest the
+``FFT_LOG2`` is set to 7, a 128-point transform, since it comes nearest the
 planned bank size. Both lengths are well above the estimate: the three twiddle
 rotators, the dechirp rotator and the 17-bit power squares dominate, and the
 FFT's delay flops are fixed by the architecture. The memories follow the

@@ -27,9 +27,12 @@ emptied pending list.
    * - own checks, beside the top's sign-off
      - 31 min
      - all passed
-   * - top sign-off
-     - over 3 h 35 min; DRC still running at landing
-     - every other check passed
+   * - top sign-off, first try
+     - over 3 h 35 min; DRC still running when the session stopped
+     - every other check passed; no verdict
+   * - top sign-off, ``make signoff-top SIGNOFF_JOBS=12`` on the same build
+     - 2 h 58 min (DRC 10,665 s)
+     - SIGNOFF PASS, recorded
 
 Repeatability
 -------------
@@ -78,7 +81,8 @@ out the kit's extra rules at a release of over 10,000 cells, took 394 s.
 Top
 ---
 
-Every check but DRC passed, from the tool's log of the run:
+The first sign-off of the top, started by ``make signoff`` once the top's
+flow had ended, passed every check but DRC:
 
 ::
 
@@ -92,14 +96,40 @@ Every check but DRC passed, from the tool's log of the run:
    PASS  rtl          6 of 6 items passed, 933 s
    PASS  lvs          11 of 11 items passed, 1241 s
 
-27 checks passed and two were not applicable (frozen, rebuilt). The DRC
-started at 05:19 with six decks side by side; five had ended by 08:04, and
-the sixth (the kit's extra rules, one thread) was still running at 08:40,
-when these records were written, so the top has no verdict and its figures
-were not recorded. The top's rows in runs/signoff.csv are still R10f2's; the
-bank's rows equal R14's, which R15 wrote again. The release run of the top
-(below) ran the same layout's DRC without the kit's extra rules, and it
-passed.
+Its DRC started at 05:19 with six decks side by side; five had ended by
+08:04, and the sixth (the kit's extra rules, one thread) was still running
+at 08:40, when the session stopped and ended it. So that run gave no
+verdict and recorded nothing.
+
+The top's sign-off then ran again, whole, on the same build in the same
+clone, with nothing rebuilt in between (``make signoff-top
+SIGNOFF_JOBS=12``, the target that ``make signoff`` calls, which has no
+prerequisites). It gave SIGNOFF PASS and recorded the top's figures into
+runs/signoff.csv, replacing R10f2's rows:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 90 s
+   PASS  slack        42 of 42 items passed, 92 s
+   PASS  clocks       19 of 19 items passed, 176 s
+   PASS  power        6 of 6 items passed, 379 s
+   PASS  ir           2 of 2 items passed, 665 s
+   PASS  routing      5 of 5 items passed, 751 s
+   PASS  rtl          6 of 6 items passed, 754 s
+   PASS  mutants      2 of 2 items passed, 757 s
+   PASS  lvs          11 of 11 items passed, 989 s
+   PASS  drc          3 of 3 items passed, 10665 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7.0706e+05 power_mw=274.39 period_ns=8.51
+            setup_slack_ns=0.058833 hold_slack_ns=0.10554 timed_endpoints=38174
+            exceptions=31 excepted_endpoints=11174
+   SIGNOFF PASS tsr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The DRC ran the kit's main and extra rules; the extra rules' longest deck
+took most of its 10,665 s on one thread. The extra rules' report keeps the
+one M3.d marker inside ``u_bank1`` that sign-off does not count (R10f2's
+record); every other deck reported no marker.
 
 Own checks on R15, all passed: reset simulation and its bad case, scan shift
 on both levels (24 chains at the top, 966 cycles) and its bad case, the
@@ -129,7 +159,34 @@ only the record, which compared its figures with R10f2's rows:
    SIGNOFF FAIL tsr_top (not signed off): 30 passed; failed: record;
      not applicable: frozen, rebuilt, faults
 
-It took 45 minutes. The release run after the record is open.
+It took 45 minutes.
+
+Release of the top, after the record
+------------------------------------
+
+``signoff run signoff/tsr_top.toml --release -j 12`` on the same build, into
+a folder of its own, after the top's sign-off had recorded its figures, gave
+SIGNOFF PASS in 21 minutes, the record compared with R15's rows:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 856 s
+   PASS  lvs          11 of 11 items passed, 1196 s
+   PASS  drc          3 of 3 items passed, 1281 s
+     note: the kit's extra rules were not run: this is a release of over 10,000 cells
+     note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tsr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the bank's release run above, both levels pass ``--release``; this is
+release 1.0. The release's DRC leaves the kit's extra rules out, as the
+command does at any release of over 10,000 cells; the recorded sign-off run
+above ran them and passed. Density was not checked at either level: the
+configuration does not enable the kit's density rules, which apply after
+metal fill, and the flow draws no metal fill (its fill stage copies the
+routed database; the rows hold filler cells only).
 
 Hand-off views
 --------------
@@ -143,7 +200,4 @@ with sign-off's parasitics of each corner, one corner a session.
 Left open
 ---------
 
-- The top's verdict: R15's DRC did not finish before landing. A sign-off run
-  of the top on R15's build (about four hours, most of it the extra-rule
-  deck) with ``--record``, then the release run of the top.
 - The weaknesses listed in the README.

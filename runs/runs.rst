@@ -251,11 +251,11 @@ corners, from the extracted layout, and overflow is that of global routing.
      - r14_clean_run.rst
    * - R15
      - both levels by ``make signoff`` in a fresh clone of 4539df4
-     - GDS; bank SIGNOFF PASS, recorded; top: every check but DRC passed, DRC unfinished at landing
+     - GDS; SIGNOFF PASS at both levels, recorded (the top's sign-off run a second time on the same build, the first stopped in its DRC)
      - bank +0.335; top +0.059 (func, slow)
      - 0
      - bank +0.102; top +0.106
      - not read
-     - bank clean; top not finished at landing
+     - clean at both levels
      - bank 584,210; top 707,055
      - r15_clean_run.rst

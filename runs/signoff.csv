@@ -14,16 +14,16 @@ tsr_bank,synth_cells,38304
 tsr_bank,timed_endpoints,22736
 tsr_bank,wire_length_um,1.18857e+06
 tsr_top,bench_transform_cycles,144
-tsr_top,cell_area_um2,704800
+tsr_top,cell_area_um2,707055
 tsr_top,core_area_um2,8.61305e+06
 tsr_top,die_area_um2,8.69787e+06
-tsr_top,excepted_endpoints,11158
+tsr_top,excepted_endpoints,11174
 tsr_top,exceptions,31
-tsr_top,hold_slack_ns,0.018544
+tsr_top,hold_slack_ns,0.105544
 tsr_top,max_delays_ns,63.51
 tsr_top,period_ns,8.51
-tsr_top,power_mw,276.458
-tsr_top,setup_slack_ns,0.040719
+tsr_top,power_mw,274.39
+tsr_top,setup_slack_ns,0.058833
 tsr_top,synth_cells,39661
-tsr_top,timed_endpoints,38166
-tsr_top,wire_length_um,3.23618e+06
+tsr_top,timed_endpoints,38174
+tsr_top,wire_length_um,3.2692e+06

@@ -11,20 +11,18 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 ![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R15)](runs/tsr_top_routed.png)
 
-Status at this commit: **bank signed off; the top's verdict pending on its
-DRC**. R15, `make signoff SIGNOFF_JOBS=12` in a fresh clone of commit 4539df4
-with an empty `build/` and an empty home folder, gave SIGNOFF PASS for the bank
-(recorded in runs/signoff.csv), and `signoff run --release` passed on it. At
-the top every sign-off check but DRC passed (27 checks: setup +0.059 ns, hold
-+0.106 ns, electrical, LVS, IR, power, mutants among them), and every own check
-passed; the top's DRC was still running its last deck when this commit was
-made, so the top has no verdict, and its rows in runs/signoff.csv are still
-R10f2's. A release run of the top on R15's build, made before any top figures
-of R15 were recorded, passed 30 checks, DRC without the kit's extra rules
-among them, and failed only the record, against R10f2's row. The figures
-below are R15's (runs/r15_clean_run.rst, runs/runs.rst); this commit adds
-only records and notes to 4539df4, whose flow made them. R15's top is the
-same database as R14c's, byte for byte.
+Status at this commit: **release 1.0, signed off at both levels** (tag
+v1.0). R15, `make signoff SIGNOFF_JOBS=12` in a fresh clone of commit 4539df4
+with an empty `build/` and an empty home folder, gave SIGNOFF PASS for
+`tsr_bank` and for `tsr_top`, in both modes and at all three corners, and
+every own check passed; both levels' figures are recorded in
+runs/signoff.csv. The top's sign-off ran twice on R15's build: the first run
+stopped with the session while its DRC was still running, and the second,
+`make signoff-top SIGNOFF_JOBS=12` on the same build with nothing rebuilt,
+passed and recorded. `signoff run --release` then passed on both levels. The
+figures below are R15's (runs/r15_clean_run.rst, runs/runs.rst); the commits
+after 4539df4 add only records, notes and the recorded figures, so 4539df4's
+flow made every figure here.
 
 ## Targets and results
 
@@ -41,7 +39,7 @@ same database as R14c's, byte for byte.
 | hold buffers | at most 8% of cell area | bank 0.79% (284); top 1.40% (606 buffers) | R15 |
 | bank outline | 56% utilization, die at most 1,410,500 um2 | 56.22%, 1,410,181 um2 | R15 |
 | static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 274.4 mW at the top, 56.5 mW a bank | R15 |
-| DRC, LVS, antennas | clean | bank clean; top LVS and antennas clean, DRC without the kit's extra rules clean (release run), full DRC unfinished at this commit | R15 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 10,665 s) | R15 |
 | cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,671 a bank and 40,255 at the top, 190,939 (four banks and the top) in all (logic, clock, hold and repair cells, without fill) | R15 |
 | SRAMs | 12 | per bank two RM_IHPSG13_2P_256x32 (the block buffer, 2N x 32 since the block follows the FFT length, and the first FFT stage's delay); at the top four RM_IHPSG13_2P_1024x32 (the recorder, 8,192 samples of 8-bit I and Q) | design |
 
@@ -54,8 +52,11 @@ Closed:
 - bit-exact model and full RTL; the top-level bench passes at both levels,
   with coverage of 99.4% of lines and 98.6% of branches at the top and 100%
   and 99.8% in the bank, and the mutant bars met at both levels
-- the bank from RTL to GDS in one clean `make signoff`: SIGNOFF PASS (R15,
-  as R14), and `signoff run --release` passes on it
+- both levels from RTL to GDS in one clean `make signoff` of one commit:
+  SIGNOFF PASS on `tsr_bank` and `tsr_top` (R15, the top's sign-off run a
+  second time on the same build), recorded in runs/signoff.csv; signoff/pending is empty
+- `signoff run --release` passes on both levels (R15's build); release 1.0
+  is the commit tagged v1.0
 - every own check passes on R15: reset and scan simulations, clock and
   hold-buffer reports, utilization, flat timing at all corners, bad cases
 - hand-off views (`make handoff`), written from R15's databases; the
@@ -64,11 +65,6 @@ Closed:
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
-- the top's verdict: R15's top DRC (the kit's extra-rule deck, one thread,
-  over three hours) had not finished at this commit. signoff/pending is
-  empty, since nothing has failed. Next: the top's sign-off on R15's build
-  with `--record`, then `signoff run --release` on the top (45 min)
-- release 1.0 and the tag v1.0 wait for those two runs
 - weaknesses found: the shift-hold session picks its port reference before
   the placement estimates, so the number of buffers it adds depends on the
   register it picks (792 in R13, 112 in R15; runs/hold_repair.rst); the
@@ -78,6 +74,12 @@ Open:
   nearest leaf of its tree however far away (up to 2 mm in R14 and R15),
   which the routed ECO mends; 182 top hold buffers keep more than 0.5 ns of
   slack in every mode
+- no metal fill is drawn at either level and the kit's density rules were
+  not run (they apply after fill); density is left to the receiver's fill
+  (doc/integration.rst)
+- the top's full sign-off takes about three hours, nearly all of it one
+  single-threaded deck of the kit's extra DRC rules, so a whole
+  `make signoff` runs about five and a half hours
 
 ## Use
 
@@ -93,8 +95,9 @@ also fail on two bad cases in tests/cases/floorplan).
 `make signoff` builds both levels to GDS, ECOs included, runs `signoff` on
 each with `--record` (figures into runs/signoff.csv) and the project's own
 checks beside the top's sign-off, each step's log in build/logs; it takes
-about five and a half hours, the flows at four threads
-(R13; R15 ran sign-off at 12 jobs with `make signoff SIGNOFF_JOBS=12`). The stages
+about five and a half hours, the flows at four threads and sign-off at 12
+jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow 1 h 53 min,
+top sign-off 2 h 58 min, of which 10,665 s DRC). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
