@@ -90,14 +90,17 @@ top-cts:
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold; fi
 top-route: top-cts
 	$(TOP_FLOW) route
-# The first pass makes the edits of eco_fix.tcl and repairs nothing; the
-# shift and func passes then repair on a fresh extraction, func last, setup
-# to ECO_SETUP_MARGIN (flow/tsr_top/config.mk). A last pass repairs only
-# capacitance, slew and fanout, on the nets that the repairs created.
+# The first pass makes the edits of eco_fix.tcl and repairs nothing, and the
+# second removes the hold buffers whose paths keep far more slack than the
+# margin (eco_trim.tcl). The shift and func passes then repair on a fresh
+# extraction, func last, setup to ECO_SETUP_MARGIN (flow/tsr_top/config.mk).
+# A last pass repairs only capacitance, slew and fanout, on the nets that the
+# repairs created.
 TOP_ECO_MODES = shift func
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
 	  $(TOP_ECO_FIX) || exit 1; \
+	  $(TOP_ECO_TRIM) || exit 1; \
 	  for mode in $(TOP_ECO_MODES); do \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	      ECO_SDC=$(CURDIR)/constraints/tsr_top.$$mode.sdc || exit 1; \
@@ -107,9 +110,13 @@ TOP_ECO_CLEAN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl R
   ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_DESIGN_ONLY=1
 TOP_ECO_FIX = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \
   ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_fix.tcl ECO_EDIT_ONLY=1
-.PHONY: top-eco-fix top-eco-clean
+TOP_ECO_TRIM = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_trim \
+  ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_trim.tcl ECO_EDIT_ONLY=1
+.PHONY: top-eco-fix top-eco-trim top-eco-clean
 top-eco-fix:
 	$(TOP_ECO_FIX)
+top-eco-trim:
+	$(TOP_ECO_TRIM)
 top-eco-clean:
 	$(TOP_ECO_CLEAN)
 top-final: top-eco

@@ -121,6 +121,10 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_rp]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_rp] -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_rp]
+set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_rp]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_rp] -to [get_clocks clk_fe]
+set_false_path -hold -from [get_clocks clk_rp] -to [get_clocks clk_fe]
 
 # hresetn is timed as an hclk input, so its paths into the other domains start
 # 11 ns into an hclk cycle. They are bounded to that cycle's end, one hclk

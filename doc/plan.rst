@@ -270,6 +270,22 @@ is built, each tree whose mean arrival at its rising-edge flops is below
 its tree. The routed trees come out 0.25 to 0.5 ns slower than this estimate
 (R09, R10). Clock nets are estimated and routed on Metal4 and Metal5.
 
+No clock sink of either level may lie more than 400 um from the cell that
+drives its net. An unbuffered wire of length L has an Elmore delay of
+r c L^2 / 2 at its far end and slows the edge there by about twice that.
+Metal2 is the most resistive layer a leaf can take, at 2.54 ohm/um and
+0.189 fF/um with the slow corner's capacitance scaling, so 0.05 ns of wire
+delay, a twelfth of the 0.6 ns skew, allows 457 um. The limit is rounded
+down to 400 um (0.038 ns), which leaves most of the edge to the leaf buffer,
+since the SRAM clock pins accept only 0.38 ns at fast and 0.595 ns at slow.
+The tree step hangs each memory and bank clock pin on the nearest leaf with a load to spare.
+Where no leaf with room lies within 400 um, the pin gets an
+``sg13g2_buf_16`` of its own beside it, fed from that leaf's input net one
+level up the tree, as the routed ECO did before (R13 to R15). An SRAM pin
+more than 0.05 ns behind its tree's mean flop gets such a driver as well.
+The own clock report prints the farthest sink of each tree and fails over
+400 um.
+
 The trees have no insertion floor of their own. The plan first asked 2.4 ns
 of each tree at slow, so that the four would meet in shift; what shift needs
 is the spread between them, derived here. In shift ``scan_clk`` reaches the

@@ -1,11 +1,13 @@
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# Each memory or bank clock pin joins the nearest leaf net of its own clock's tree
-# that has a load to spare, so that it sees the clock with the flops around
-# it. A leaf net here is one driven by a tree buffer and loading at least one
-# flop, reached from the original clock net through buffers only (never
-# through a gate or inverter).
+# Each memory or bank clock pin joins the nearest leaf net of its own clock's
+# tree that has a load to spare, so that it sees the clock with the flops
+# around it. A leaf net here is one driven by a tree buffer and loading at
+# least one flop, reached from the original clock net through buffers only
+# (never through a gate or inverter).
+source [file join [file dirname [info script]] edit_procs.tcl]
+
 proc tree_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -43,6 +45,20 @@ proc net_driver_xy {net} {
   return {}
 }
 
+proc leaf_input {leaf_net} {
+  return [[[[$leaf_net getFirstOutput] getInst] findITerm A] getNet]
+}
+
+# A pin farther than the leaf-wire limit from every leaf with room gets a
+# buffer of its own at the pin, fed from the nearest leaf's input net, one
+# level up the tree. Hung on a leaf up to 2 mm away (R14, R15), the clk_fe
+# write clocks were late through the whole hold repair, and the routed ECO
+# gave them these drivers only after it. Where that input net is full, the
+# pin shares the nearest such buffer of its tree within the limit, or else
+# takes the next leaf's input net.
+set leaf_wire_limit [ord::microns_to_dbu 400]
+set pin_drivers 0
+set own_drivers {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -50,24 +66,62 @@ foreach entry $::sram_clock_pins {
   if {!$found} {
     lassign [[$block findInst $inst_name] getLocation] pin_x pin_y
   }
-  set best ""
-  set best_distance 0
+  set leaves {}
   foreach net [tree_leaf_nets [$block findNet $net_name]] {
     # The kit's fanout limit of 8 holds for clock buffers too
     if {[llength [$net getITerms]] > 8} continue
     lassign [net_driver_xy $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
-  if {$best eq ""} {
+  if {![llength $leaves]} {
     error "no leaf net of $net_name for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts "Macro clock $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+  set leaves [lsort -integer -index 0 $leaves]
+  lassign [lindex $leaves 0] distance best
+  if {$distance <= $leaf_wire_limit} {
+    $iterm connect $best
+    puts "Macro clock $inst_name/$pin_name on [$best getName], [format %.1f [ord::dbu_to_microns $distance]] um from its buffer"
+    continue
+  }
+
+  set tree clk
+  regexp {_([a-z]+_clk)$} [$best getName] -> tree
+  set shared ""
+  if {[llength [[leaf_input $best] getITerms]] > 8 && [dict exists $own_drivers $tree]} {
+    set nearest $leaf_wire_limit
+    foreach driver [dict get $own_drivers $tree] {
+      lassign [net_driver_xy $driver] x y
+      set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$span <= $nearest && [llength [$driver getITerms]] <= 8} {
+        set shared $driver
+        set nearest $span
+      }
+    }
+  }
+  if {$shared ne ""} {
+    $iterm connect $shared
+    puts "Macro clock $inst_name/$pin_name shares [$shared getName], [format %.1f [ord::dbu_to_microns $nearest]] um away"
+    continue
+  }
+  set input ""
+  foreach leaf $leaves {
+    set candidate [leaf_input [lindex $leaf 1]]
+    if {[llength [$candidate getITerms]] <= 8} {
+      set input $candidate
+      set distance [lindex $leaf 0]
+      break
+    }
+  }
+  if {$input eq ""} {
+    error "no leaf of $net_name with room above it for $inst_name/$pin_name"
+  }
+  set output [memory_driver $iterm $input clkpin_$pin_drivers $tree]
+  dict lappend own_drivers $tree $output
+  incr pin_drivers
+  puts "Macro clock $inst_name/$pin_name [format %.1f [ord::dbu_to_microns $distance]] um from its nearest leaf:\
+    [$output getName] from [$input getName]"
 }
+puts "Macro clock pins on drivers of their own: $pin_drivers"
 
 # TREE BALANCE AT THE TOP
 # The top's four trees start at their scan multiplexers. A tree whose mean
@@ -300,6 +354,36 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
       set step [expr {max(0.1, ($latency - $previous) / $count)}]
     }
     puts "Tree at [$mux getName]: [format %.3f $latency] ns after $pads root buffers"
+  }
+
+  # LATE MEMORY CLOCK PINS
+  # A memory's read data leaves at its clock pin's arrival, and a pin on a
+  # crowded leaf clocked it 0.4 ns after the flops that capture the data
+  # (R10f). A pin more than 0.05 ns after its tree's mean flop gets a driver
+  # of its own from its leaf's input net, as a far pin does. The routed ECO
+  # checks the same at 0.1 ns on extracted wires.
+  estimate_parasitics -placement
+  set means [tree_means]
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm $pin_name]
+    set leaf_net [$iterm getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    if {[string match clkpin_* [$leaf getName]]} continue
+    if {![regexp {_([a-z]+_clk)$} [$leaf_net getName] -> tree] || ![dict exists $means $tree]} continue
+    set arrival [clock_arrival "$inst_name/$pin_name"]
+    if {$arrival eq "" || $arrival <= [dict get $means $tree] + 0.05} continue
+    set input [leaf_input $leaf_net]
+    if {[llength [$input getITerms]] > 8} {
+      puts "Memory clock $inst_name/$pin_name left on [$leaf_net getName]: [$input getName] is full"
+      continue
+    }
+    set output [memory_driver $iterm $input clkpin_$pin_drivers $tree]
+    incr pin_drivers
+    puts [format "Memory clock %s/%s at %.3f ns, tree mean %.3f ns: %s from %s" $inst_name $pin_name \
+      $arrival [dict get $means $tree] [$output getName] [$input getName]]
   }
   detailed_placement
 }

@@ -6,26 +6,7 @@
 # listed in ::eco_nets, so that they are routed again.
 set block [ord::get_db_block]
 set ::eco_nets {}
-
-# A removed buffer's loads join its input net
-proc bypass {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  lappend ::eco_nets $input
-  return [llength $loads]
-}
+source [file join [file dirname [info script]] edit_procs.tcl]
 
 # CLOCK FANOUT
 # Far-leaf repeaters and the hclk tree's root left clock buffers with more
@@ -112,26 +93,6 @@ foreach inst [$block getInsts] {
 }
 
 # LATE CLOCK SINKS
-# Clock arrival of a pin at the slow corner, in ns.
-proc clock_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    return ""
-  }
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ slow .*\(clock prop\)} [$path tag]]} {
-      set arrival [expr {[$path arrival] * 1e9}]
-      break
-    }
-  }
-  $paths finish
-  return $arrival
-}
-
 # The registers at the western banks' pins stayed up to 0.7 ns behind the
 # earliest clk_dsp flops, behind their repeaters' leaf buffers. Where a leaf
 # fed by a repeater clocks its sinks more than 0.5 ns after the tree's first
@@ -193,18 +154,9 @@ foreach bank [$block getInsts] {
 # net is already at the fanout limit, a far pin joins the nearest of these
 # buffers in its tree instead. Hung on the leaf's own net behind a buffer of
 # its own (R14b), g_mem[3]'s write clock came 0.99 ns after the first clk_fe
-# flop, over the 0.6 ns skew limit.
-sta::worst_slack_cmd max
-set tree_arrivals {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
-  if {![regexp {_([a-z]+_clk)$} [[[$inst findITerm CLK] getNet] getName] -> tree]} continue
-  set arrival [clock_arrival "[$inst getName]/CLK"]
-  if {$arrival ne ""} {
-    dict lappend tree_arrivals $tree $arrival
-  }
-}
-set memory_driver [[ord::get_db] findMaster sg13g2_buf_16]
+# flop, over the 0.6 ns skew limit. The tree step now gives far and late
+# pins their drivers, so this pass stands as a guard and counts what it moves.
+set means [tree_means]
 set memory_drivers 0
 set tree_drivers {}
 set crowded_pins {}
@@ -213,9 +165,8 @@ foreach sram [$block getInsts] {
   foreach pin {A_CLK B_CLK} {
     set iterm [$sram findITerm $pin]
     set leaf_net [$iterm getNet]
-    if {![regexp {_([a-z]+_clk)$} [$leaf_net getName] -> tree] || ![dict exists $tree_arrivals $tree]} continue
-    set times [dict get $tree_arrivals $tree]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {![regexp {_([a-z]+_clk)$} [$leaf_net getName] -> tree] || ![dict exists $means $tree]} continue
+    set mean [dict get $means $tree]
     set arrival [clock_arrival "[$sram getName]/$pin"]
     if {$arrival eq ""} continue
     set leaf [[$leaf_net getFirstOutput] getInst]
@@ -233,15 +184,7 @@ foreach sram [$block getInsts] {
       continue
     }
     set name "memclk_$memory_drivers"
-    set buffer [odb::dbInst_create $block $memory_driver $name]
-    set output [odb::dbNet_create $block "${name}_$tree"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    $iterm disconnect
-    [$buffer findITerm X] connect $output
-    $iterm connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set output [memory_driver $iterm $input $name $tree]
     lappend ::eco_nets $leaf_net $input $output
     dict lappend tree_drivers $tree [list $output $x $y]
     incr memory_drivers
@@ -249,6 +192,7 @@ foreach sram [$block getInsts] {
  [format %.0f $distance] um from [$leaf getName]: $name from its input"
   }
 }
+set joined 0
 foreach entry $crowded_pins {
   lassign $entry iterm tree x y distance
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -272,7 +216,9 @@ foreach entry $crowded_pins {
   $iterm connect $nearest
   lappend ::eco_nets $leaf_net $nearest
   puts "Memory clock $pin_name joins [$nearest getName], [format %.0f $distance] um away"
+  incr joined
 }
+puts "Memory clock pins moved: [expr {$memory_drivers + $joined}] ($memory_drivers on drivers of their own, $joined joining one)"
 
 # MEMORY READ DATA
 # Long read-data nets loaded the memories' outputs with up to 71 fF against

@@ -16,15 +16,18 @@ exec [info nameofexecutable] -no_init -no_splash -exit [file join [file dirname 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner ${spef_stem}_$corner.spef
 }
+
+# The SDC picks its port reference registers by their clock arrival, as
+# sign-off does, so it is read after the extracted parasitics.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 
 # REPAIR
