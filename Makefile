@@ -137,7 +137,7 @@ top-report: top-place
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS = $(CURDIR)/build/logs
 SIGNOFF_OWN = reset-sim reset-sim-bad scan-sim-bank scan-sim-top scan-sim-bad \
-  bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad
+  bank-clock-report top-clock-report bank-hold-report top-hold-report top-clock-pairs utilization-report flat-timing reports-bad
 .PHONY: signoff signoff-bank signoff-top $(SIGNOFF_OWN)
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -311,7 +311,7 @@ BANK_REPORT = $(BANK_FLOW) NUM_CORES=$(REPORT_THREADS) LOG_DIR=$(REPORTS)/tsr_ba
 TOP_REPORT = $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) LOG_DIR=$(REPORTS)/tsr_top REPORTS_DIR=$(REPORTS)/tsr_top \
   FLOW_LOG_DIR=$(TOP_LOGS) REPORT_STAGE=$(call latest_stage,$(TOP_RESULTS),$(TOP_LOGS)) run
 
-.PHONY: bank-clock-report top-clock-report bank-hold-report top-hold-report utilization-report flat-timing reports-bad
+.PHONY: bank-clock-report top-clock-report bank-hold-report top-hold-report top-clock-pairs utilization-report flat-timing reports-bad
 bank-clock-report:
 	rm -f $(REPORTS)/tsr_bank/clock_func.txt $(REPORTS)/tsr_bank/clock_shift.txt
 	status=0; for mode in func shift; do \
@@ -331,6 +331,12 @@ bank-hold-report:
 	$(BANK_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
 top-hold-report:
 	$(TOP_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+
+# Timed endpoints of every pair of the functional clocks, in the SDC that
+# CLOCK_PAIRS_SDC names or else the top's own
+top-clock-pairs:
+	$(TOP_REPORT) RUN_SCRIPT=$(CURDIR)/scripts/clock_pairs.tcl RUN_LOG_NAME_STEM=clock_pairs \
+	  $(if $(CLOCK_PAIRS_SDC),CLOCK_PAIRS_SDC=$(abspath $(CLOCK_PAIRS_SDC)))
 
 utilization-report:
 	status=0; \
@@ -383,6 +389,12 @@ reports-bad:
 	  grep -q '^FAIL: skew of clk_dsp at slow .*u_peak.bin_2' $(BAD)/late_clock/clock_$$mode.txt || \
 	    { echo "the clock report missed the late register in $$mode"; exit 1; }; \
 	done
+	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/far_sink.odb $(CASE_EDIT) $(REPORT_CASES)/far_sink.tcl
+	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=far_sink_func REPORT_MODE=func \
+	    REPORT_ODB=$(BAD)/far_sink.odb LOG_DIR=$(BAD)/far_sink REPORTS_DIR=$(BAD)/far_sink; then \
+	  echo "the clock report passed a bank with a register 600 um from its leaf buffer"; exit 1; fi
+	grep -q '^FAIL: leaf wire of clk_dsp .*u_sequencer.block_count' $(BAD)/far_sink/clock_func.txt || \
+	  { echo "the clock report missed the far register"; exit 1; }
 	SOURCE_ODB=$(BANK_RESULTS)/4_cts.odb BAD_ODB=$(BAD)/excess_hold.odb $(CASE_EDIT) $(REPORT_CASES)/excess_hold.tcl
 	if $(BAD_BANK) RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=excess_hold \
 	    REPORT_ODB=$(BAD)/excess_hold.odb LOG_DIR=$(BAD)/excess_hold REPORTS_DIR=$(BAD)/excess_hold; then \
@@ -419,6 +431,16 @@ reports-bad:
 	  echo "the clock report passed a top whose replay tree is sixteen buffers late"; exit 1; fi
 	grep -q '^FAIL: spread of scan_clk over the top trees at fast .*latest u_re\(play\|corder_mem\.[^ ]*/B_CLK\)' $(BAD)/late_tree/clock_shift.txt || \
 	  { echo "the clock report missed the late replay tree"; exit 1; }
+	mkdir -p $(BAD)/clock_pairs
+	grep -v -F -e '[get_clocks clk_fe] -to [get_clocks clk_rp]' -e '[get_clocks clk_rp] -to [get_clocks clk_fe]' \
+	  $(CURDIR)/constraints/tsr_top.func.sdc > $(BAD)/clock_pairs/tsr_top.func.sdc
+	top_stage=$(call latest_stage,$(TOP_RESULTS),$(TOP_LOGS)); top_stage=$${top_stage:-3_place}; \
+	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=$$top_stage run RUN_SCRIPT=$(CURDIR)/scripts/clock_pairs.tcl \
+	    RUN_LOG_NAME_STEM=clock_pairs CLOCK_PAIRS_SDC=$(BAD)/clock_pairs/tsr_top.func.sdc REPORT_ODB=$(TOP_RESULTS)/$$top_stage.odb \
+	    LOG_DIR=$(BAD)/clock_pairs REPORTS_DIR=$(BAD)/clock_pairs; then \
+	  echo "the clock pair report passed a top without bounds between clk_fe and clk_rp"; exit 1; fi
+	grep -q '^FAIL: clk_fe to clk_rp: .* timed by clock edges' $(BAD)/clock_pairs/clock_pairs.txt || \
+	  { echo "the clock pair report missed the crossing from clk_fe to clk_rp"; exit 1; }
 	@echo "every report failed on its bad case"
 
 # HAND-OFF VIEWS

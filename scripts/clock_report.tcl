@@ -9,6 +9,7 @@ set odb [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "$::env(RE
 set skew_limit 0.6
 set top_limit 3.0
 set flat_limit 5.1
+set leaf_wire_limit 400.0
 set failures {}
 set notes {}
 
@@ -143,6 +144,32 @@ proc tree_root {net} {
   return $root
 }
 
+# LEAF DRIVERS
+# The output pin of the cell that drives a sink's clock net, or the port where
+# no cell drives it
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [[$iterm getInst] getName] {*}[pin_xy $iterm]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list [$bterm getName] $x $y]
+    }
+  }
+  return {}
+}
+
 # ARRIVALS
 # The late arrival of the active edge at each sink, less the time of the clock
 # edge that launched it, so a falling-edge register counts with its arrival of
@@ -180,9 +207,22 @@ proc sink_arrivals {pin} {
 set corners $::env(CORNERS)
 set groups [dict create]
 set unclocked {}
+set leaf_wires [dict create]
 dict for {name entry} $sinks {
   lassign $entry pin iterm kind
-  set root [tree_root [$iterm getNet]]
+  set net [$iterm getNet]
+  set root [tree_root $net]
+  set driver [leaf_driver $net]
+  if {![llength $driver]} {
+    lappend failures "no driver of [$net getName], the clock net of $name"
+  } else {
+    lassign $driver driver_name driver_x driver_y
+    lassign [pin_xy $iterm] pin_x pin_y
+    set distance [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+    if {![dict exists $leaf_wires $root] || $distance > [lindex [dict get $leaf_wires $root] 0]} {
+      dict set leaf_wires $root [list $distance $name $driver_name]
+    }
+  }
   set arrivals [sink_arrivals $pin]
   foreach corner $corners {
     if {![dict exists $arrivals $corner]} {
@@ -244,6 +284,18 @@ foreach root $roots_found {
         }
       }
     }
+  }
+}
+
+# LEAF WIRES
+# Geometry alone, so each tree is judged once and not per corner
+lappend lines "farthest clock sink from its leaf driver, Manhattan distance in um"
+foreach root [lsort [dict keys $leaf_wires]] {
+  lassign [dict get $leaf_wires $root] distance name driver_name
+  lappend lines [format "%-22s %8.1f  %s from %s" $root $distance $name $driver_name]
+  if {$distance > $leaf_wire_limit} {
+    lappend failures [format "leaf wire of %s is %.1f um, over %.0f um (%s from %s)" \
+      $root $distance $leaf_wire_limit $name $driver_name]
   }
 }
 

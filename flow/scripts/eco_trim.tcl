@@ -82,6 +82,7 @@ if {[info exists ::env(TRIM_SHIFT_OUT)]} {
 }
 
 # SHIFT SLACKS
+source [file join [file dirname [info script]] edit_procs.tcl]
 set trim_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
 set shift_file $::env(RESULTS_DIR)/5_4_eco_trim_shift.txt
 file delete $shift_file
