@@ -283,7 +283,88 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
       incr far
     }
   }
-  if {$far > 0} {
+
+  # FAR SINKS
+  # The repeaters take the far leaves off their branch buffer, and a register
+  # that the tree builder had hung on that buffer itself then stays alone at
+  # its end, 807 um away in R16. Every sink over the leaf-wire limit from its
+  # driver gets a copy of that driver beside it, fed from the driver's input
+  # net so that it keeps its level in the tree, and the copy takes the net's
+  # other sinks within the limit of it. Where that input net is full, the
+  # copy hangs on the sink's own net, one level lower.
+  set far_sinks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} continue
+    set driver [$source getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [lrange [$source getAvgXY] 1 2] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(sg13g2_sdfrbp|sg13g2_dllrq|RM_IHPSG13_|tsr_bank)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_wire_limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {![llength $far]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $far] == $loads} {
+      # Every load is far: the driver itself moves to the first of them
+      lassign [lindex $far 0] first driver_x driver_y
+      $driver setLocation $driver_x $driver_y
+      puts "Far sink [[$first getInst] getName]: [$driver getName] moved beside it"
+      incr far_sinks
+      set remaining {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_wire_limit} {
+          lappend remaining $entry
+        }
+      }
+      set far $remaining
+    }
+    set tree clk
+    regexp {_([a-z]+_clk)$} [$net getName] -> tree
+    set input [[$driver findITerm A] getNet]
+    while {[llength $far]} {
+      lassign [lindex $far 0] first first_x first_y
+      set feed [expr {[llength [$input getITerms]] <= 8 ? $input : $net}]
+      set name "clkfar_sink_$far_sinks"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set output [odb::dbNet_create $block "${name}_$tree"]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $feed
+      [$copy findITerm X] connect $output
+      $copy setLocation $first_x $first_y
+      $copy setPlacementStatus PLACED
+      set rest {}
+      set moved 0
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {$moved < 8 && abs($x - $first_x) + abs($y - $first_y) <= $leaf_wire_limit} {
+          $iterm disconnect
+          $iterm connect $output
+          incr moved
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      puts "Far sink [[$first getInst] getName]: $moved sinks on $name from [$feed getName],\
+        [format %.0f [ord::dbu_to_microns [expr {abs($first_x - $driver_x) + abs($first_y - $driver_y)}]]] um from [$driver getName]"
+      incr far_sinks
+    }
+  }
+
+  if {$far > 0 || $far_sinks > 0} {
     detailed_placement
     estimate_parasitics -placement
   }
@@ -359,31 +440,70 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
   # LATE MEMORY CLOCK PINS
   # A memory's read data leaves at its clock pin's arrival, and a pin on a
   # crowded leaf clocked it 0.4 ns after the flops that capture the data
-  # (R10f). A pin more than 0.05 ns after its tree's mean flop gets a driver
-  # of its own from its leaf's input net, as a far pin does. The routed ECO
-  # checks the same at 0.1 ns on extracted wires.
-  estimate_parasitics -placement
+  # (R10f). A pin that does not lead its tree's mean flop by 0.1 ns is fed
+  # one level further up the tree at a time: a pin on a leaf gets a driver of
+  # its own from the leaf's input net, and a pin that has one takes its
+  # driver's feed from the net above. The lead covers the routed feed wires,
+  # which came 0.06 ns (R16, 280 um) to 0.12 ns (R18, 1 mm) later against
+  # the mean than these estimates, and stays inside the plan's 0.3 ns. A
+  # step that gains nothing is taken back, and the climb stops below the
+  # root buffers.
   set means [tree_means]
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm $pin_name]
-    set leaf_net [$iterm getNet]
-    set leaf [[$leaf_net getFirstOutput] getInst]
-    if {[string match clkpin_* [$leaf getName]]} continue
-    if {![regexp {_([a-z]+_clk)$} [$leaf_net getName] -> tree] || ![dict exists $means $tree]} continue
-    set arrival [clock_arrival "$inst_name/$pin_name"]
-    if {$arrival eq "" || $arrival <= [dict get $means $tree] + 0.05} continue
-    set input [leaf_input $leaf_net]
-    if {[llength [$input getITerms]] > 8} {
-      puts "Memory clock $inst_name/$pin_name left on [$leaf_net getName]: [$input getName] is full"
-      continue
+    set previous ""
+    for {set step 0} {$step < 4} {incr step} {
+      estimate_parasitics -placement
+      set net [$iterm getNet]
+      if {![regexp {_([a-z]+_clk)$} [$net getName] -> tree] || ![dict exists $means $tree]} break
+      set mean [dict get $means $tree]
+      set arrival [clock_arrival "$inst_name/$pin_name"]
+      if {$arrival eq ""} {
+        error "no clock arrival at $inst_name/$pin_name"
+      }
+      if {$arrival <= $mean - 0.1} {
+        if {$step > 0} {
+          puts [format "Memory clock %s/%s at %.3f ns on %s" $inst_name $pin_name $arrival [$net getName]]
+        }
+        break
+      }
+      if {$previous ne "" && $arrival >= $previous - 0.01} {
+        lassign $undo driver feed
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $feed
+        puts [format "Memory clock %s/%s: %.3f ns one level up, back on %s" $inst_name $pin_name $arrival [$feed getName]]
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match clkpin_* [$driver getName]]} {
+        set input [leaf_input $net]
+        if {[llength [$input getITerms]] > 8} {
+          puts "Memory clock $inst_name/$pin_name left on [$net getName]: [$input getName] is full"
+          break
+        }
+        set output [memory_driver $iterm $input clkpin_$pin_drivers $tree]
+        incr pin_drivers
+        set undo {}
+        set previous ""
+        puts [format "Memory clock %s/%s at %.3f ns, tree mean %.3f ns: %s from %s" $inst_name $pin_name \
+          $arrival $mean [$output getName] [$input getName]]
+        continue
+      }
+      set feed [[$driver findITerm A] getNet]
+      set above [[$feed getFirstOutput] getInst]
+      if {![string match clkbuf_* [$above getName]]} break
+      set up [[$above findITerm A] getNet]
+      if {[llength [$up getITerms]] > 8} break
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $up
+      set undo [list $driver $feed]
+      set previous $arrival
+      puts [format "Memory clock %s/%s at %.3f ns, tree mean %.3f ns: %s up from %s to %s" $inst_name $pin_name \
+        $arrival $mean [$driver getName] [$feed getName] [$up getName]]
     }
-    set output [memory_driver $iterm $input clkpin_$pin_drivers $tree]
-    incr pin_drivers
-    puts [format "Memory clock %s/%s at %.3f ns, tree mean %.3f ns: %s from %s" $inst_name $pin_name \
-      $arrival [dict get $means $tree] [$output getName] [$input getName]]
   }
   detailed_placement
 }

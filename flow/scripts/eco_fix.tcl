@@ -76,6 +76,55 @@ while {[llength $pending]} {
   }
 }
 
+# Each multiplexer then gets an sg13g2_buf_8 of its own, placed at the last
+# buffer, so that every long branch has one load and the diodes that antenna
+# repair hangs on it. With nine diodes beside the four multiplexers on one
+# net in R16, the func pass split that net for fanout with sg13g2_buf_1 cells
+# after the shift pass had repaired hold, which moved the trees 0.25 ns apart
+# in shift and left shift hold at +0.068 ns.
+set scan_drivers {}
+foreach mux [$block getInsts] {
+  if {![string match *u_clock_mux_*.u_cell [$mux getName]]} continue
+  set pin [$mux findITerm A1]
+  set net [$pin getNet]
+  set name "scanclk_[llength $scan_drivers]"
+  set buffer [odb::dbInst_create $block $strong $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $pin disconnect
+  $pin connect $output
+  set driver [$net getFirstOutput]
+  $buffer setLocation {*}[expr {$driver eq "NULL" ? [$mux getLocation] : [[$driver getInst] getLocation]}]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_nets $net $output
+  lappend scan_drivers [list $mux $output $net]
+  puts "Scan clock at [$mux getName] from $name"
+}
+
+# Diodes on the shared net follow the branch of the nearest multiplexer
+foreach entry $scan_drivers {
+  set net [lindex $entry 2]
+  foreach iterm [$net getITerms] {
+    set diode [$iterm getInst]
+    if {[[$diode getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$diode getLocation] x y
+    set nearest ""
+    foreach branch $scan_drivers {
+      lassign [[lindex $branch 0] getLocation] mux_x mux_y
+      set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [lindex $branch 1]
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    puts "Scan clock diode [$diode getName] on [$nearest getName]"
+  }
+}
+
 # PORT HOLD CELLS
 # The shift-mode ECO delayed functional inputs to reach its hold margin in
 # shift, where their hold has more than the margin's room left, and broke
@@ -115,6 +164,17 @@ foreach leaf [$block getInsts] {
   if {![string match clkfar_* [$repeater getName]] || [llength [$input getITerms]] != 2} continue
   set arrival [clock_arrival "[$leaf getName]/X"]
   if {$arrival eq "" || $arrival < $earliest + 0.5} continue
+  # Only where the repeater stands within the leaf-wire limit of every sink
+  lassign [$repeater getLocation] repeater_x repeater_y
+  set span 0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set span [expr {max($span, abs($x - $repeater_x) + abs($y - $repeater_y))}]
+  }
+  if {$span > [ord::microns_to_dbu 400]} {
+    puts "Late leaf [$leaf getName] at [format %.3f $arrival] ns kept: its sinks lie up to [format %.0f [ord::dbu_to_microns $span]] um from [$repeater getName]"
+    continue
+  }
   set name [$leaf getName]
   set sinks [bypass $leaf]
   puts "Late leaf $name at [format %.3f $arrival] ns: $sinks sinks on [$repeater getName]"

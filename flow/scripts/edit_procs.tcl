@@ -1,12 +1,14 @@
 # EDIT PROCEDURES
 # Shared by the tree step and the routed ECO's passes.
 
-# Clock arrival of a pin at the slow corner, in ns
+# Clock arrival of a pin at the slow corner, in ns. The search only reads
+# arrivals, so timing is brought up to date first.
 proc clock_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
     return ""
   }
+  sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   set arrival ""
