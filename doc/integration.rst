@@ -510,6 +510,10 @@ Open items
   database, and the rows hold filler cells only. Sign-off did not run the
   kit's density rules, which apply after fill, so metal density is left to
   the receiver's fill and its density check over the whole chip.
-- The functional SDC sets no exception between ``clk_fe`` and ``clk_rp``:
-  the recorder's Gray pointer into ``clk_rp`` is timed as a synchronous path
-  (eleven hold buffers in R15), which is stricter than the crossing needs.
+- The functional SDC of release 1.0 sets no exception between ``clk_fe``
+  and ``clk_rp``: the recorder's Gray pointer into ``clk_rp`` is timed as a
+  synchronous path (eleven hold buffers in R15), which is stricter than the
+  crossing needs. The SDC at this commit bounds both directions to 10 ns
+  with ``-ignore_clock_latency`` and no hold check, like the other pairs of
+  asynchronous clocks. No path joins ``clk_dsp`` and ``clk_rp``. These notes
+  will give release 1.1's figures once its clean run has passed.

@@ -282,9 +282,14 @@ The tree step hangs each memory and bank clock pin on the nearest leaf with a lo
 Where no leaf with room lies within 400 um, the pin gets an
 ``sg13g2_buf_16`` of its own beside it, fed from that leaf's input net one
 level up the tree, as the routed ECO did before (R13 to R15). An SRAM pin
-more than 0.05 ns behind its tree's mean flop gets such a driver as well.
-The own clock report prints the farthest sink of each tree and fails over
-400 um.
+that does not lead its tree's mean flop by 0.1 ns at slow gets such a driver
+as well, and its driver then takes its feed a level further up the tree
+until the pin leads by 0.1 ns. The lead covers the routed feed wires, which
+came 0.06 to 0.12 ns later against the mean than the tree step's estimate
+(R16, R18), and stays inside the 0.3 ns that SRAM clock pins may lead. A
+register over 400 um from its driver gets a copy of that driver beside it,
+fed from the same net as the driver. The own clock report prints the
+farthest sink of each tree and fails over 400 um.
 
 The trees have no insertion floor of their own. The plan first asked 2.4 ns
 of each tree at slow, so that the four would meet in shift; what shift needs
@@ -317,8 +322,13 @@ routed database removes the leaf buffers that still lag the tree's first
 flop by 0.5 ns, and gives a memory clock pin more than 0.1 ns behind its
 tree's mean a buffer of its own from its leaf's input net (R13; moved onto
 that net itself, the pin took its long wire and broke the memory's slew
-limit). The routed ECO runs that edit pass first, then repairs shift and
-func on a fresh extraction, and ends with a pass for capacitance and slew.
+limit). The same pass gives each tree multiplexer's ``scan_clk`` input an
+``sg13g2_buf_8`` of its own, since a fanout repair of that net after the
+shift pass moved the trees apart in shift (R16). The routed ECO runs that
+edit pass first, then removes the hold buffers whose paths keep the hold
+margin plus 0.1 ns without them in both modes at both corners, then repairs
+shift and func on a fresh extraction, and ends with a pass for capacitance
+and slew.
 Bank flops then sit 0 to 2.7 ns behind the top flops that feed them: 2.1 ns
 of bank tree plus at most 0.6 ns of top skew.
 

@@ -11,18 +11,22 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 ![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R15)](runs/tsr_top_routed.png)
 
-Status at this commit: **release 1.0, signed off at both levels** (tag
-v1.0). R15, `make signoff SIGNOFF_JOBS=12` in a fresh clone of commit 4539df4
-with an empty `build/` and an empty home folder, gave SIGNOFF PASS for
-`tsr_bank` and for `tsr_top`, in both modes and at all three corners, and
-every own check passed; both levels' figures are recorded in
-runs/signoff.csv. The top's sign-off ran twice on R15's build: the first run
-stopped with the session while its DRC was still running, and the second,
-`make signoff-top SIGNOFF_JOBS=12` on the same build with nothing rebuilt,
-passed and recorded. `signoff run --release` then passed on both levels. The
-figures below are R15's (runs/r15_clean_run.rst, runs/runs.rst); the commits
-after 4539df4 add only records, notes and the recorded figures, so 4539df4's
-flow made every figure here.
+Status at this commit: **release 1.0 is the signed-off release** (tag
+v1.0, commit de1d40c); the flow of release 1.1 is at this commit but has no
+clean sign-off run yet. R15, `make signoff SIGNOFF_JOBS=12` in a fresh clone
+of commit 4539df4 with an empty `build/` and an empty home folder, gave
+SIGNOFF PASS for `tsr_bank` and for `tsr_top`, in both modes and at all
+three corners, and every own check passed; both levels' figures are recorded
+in runs/signoff.csv, and `signoff run --release` passed on both levels. The
+targets table below gives R15's figures (runs/r15_clean_run.rst).
+
+Release 1.1 bounds the `clk_fe`/`clk_rp` crossing in the functional SDC,
+fixes far and late memory clock pins and far registers in the tree step,
+picks the port reference registers on parasitics, and removes surplus hold
+buffers in the routed ECO. Its trial runs (runs/r16_release_trials.rst) are
+R16, the flow of commit 386abf3 with the fix of abb2973, and R18c, the flow
+of commit 30ab91a on R16's placement. Neither is a clean run of one commit,
+and neither is recorded in runs/signoff.csv. See "Release 1.1" below.
 
 ## Targets and results
 
@@ -42,6 +46,64 @@ flow made every figure here.
 | DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 10,665 s) | R15 |
 | cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,671 a bank and 40,255 at the top, 190,939 (four banks and the top) in all (logic, clock, hold and repair cells, without fill) | R15 |
 | SRAMs | 12 | per bank two RM_IHPSG13_2P_256x32 (the block buffer, 2N x 32 since the block follows the FFT length, and the first FFT stage's delay); at the top four RM_IHPSG13_2P_1024x32 (the recorder, 8,192 samples of 8-bit I and Q) | design |
+
+## Release 1.1
+
+What changes against release 1.0:
+
+- The functional SDC bounds `clk_fe` to `clk_rp` and back to 10 ns
+  (`-ignore_clock_latency`, hold not checked), like every other pair of
+  asynchronous clocks. The recorder's Gray write pointer and active flag had
+  been timed as synchronous paths at 5 ns, with eleven hold buffers in R15.
+  No path joins `clk_dsp` and `clk_rp`. The own clock pair report
+  (`make top-clock-pairs`) lists every ordered pair with its endpoints and
+  bound, and fails on a crossing timed by clock edges.
+- The tree step gives a memory or bank clock pin over 400 um from every
+  leaf with room a driver of its own (the limit is derived in doc/plan.rst),
+  lets a late SRAM clock pin climb the tree until it leads its tree's mean
+  flop by 0.1 ns, and gives a register over 400 um from its driver a copy of
+  that driver. The own clock report prints each tree's farthest sink and
+  fails over 400 um. The routed ECO's memory clock pass stays as a guard and
+  prints how many pins it moved.
+- The shift-hold session and the routed ECO read their SDC after the
+  parasitics, so that the port reference registers are picked as sign-off
+  picks them, and the session prints its reference.
+- A routed pass removes the hold buffers whose worst paths keep the hold
+  margin plus 0.1 ns without them, in both modes and at both corners, and
+  each scan clock multiplexer gets a driver of its own, so that the repairs
+  after the shift pass no longer split that net.
+
+Trial figures (runs/r16_release_trials.rst), not a clean run:
+
+| figure | target | R15 (release 1.0) | R16 | R18c |
+|---|---|---|---|---|
+| bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.335 / +0.102 ns | R16's bank |
+| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | R18C_SLACK |
+| top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | R18C_HOLD |
+| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | R18C_SURPLUS |
+| bank hold buffers | at most R15's 284 | 284 | 284 | R16's bank |
+| routed ECO's memory clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | R18C_GUARD |
+| farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | R18C_FAR |
+| top power on the workload | | 274.39 mW | 274.7 mW | R18C_POWER |
+
+Figures repeat exactly on one machine at a fixed thread count (R14c and R15
+gave the same databases) but can move from one machine to another. A
+`make signoff SIGNOFF_JOBS=12` of de1d40c on a machine other than R15's gave
+SIGNOFF PASS on the bank and every own check passing, while the top's DRC
+was still running after 3 h 40 min when that check stopped; its figures
+differ from R15's:
+
+| figure | R15 | de1d40c on another machine |
+|---|---|---|
+| bank setup / hold | +0.335 / +0.102 ns | +0.338 / +0.102 ns |
+| top setup / hold | +0.059 / +0.106 ns | +0.048 / +0.075 ns |
+| top hold buffers | 606, 1.40% (112 from the shift session) | 1,006, 2.30% (792 from the shift session) |
+| top skew clk_dsp / clk_fe / clk_rp / hclk at slow | 0.416 / 0.319 / 0.449 / 0.106 ns | 0.466 / 0.430 / 0.350 / 0.075 ns |
+| latest top sink in func at slow | 2.955 ns | 2.934 ns (clk_fe) |
+
+R16 and R17, on a third machine, gave the bank R15's figures to the last
+digit. A clean rebuild therefore keeps a release's margins only on the
+machine that made it, and each release is judged on its own clean run.
 
 ## Closed and open
 
@@ -65,15 +127,18 @@ Closed:
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
-- weaknesses found: the shift-hold session picks its port reference before
-  the placement estimates, so the number of buffers it adds depends on the
-  register it picks (792 in R13, 112 in R15; runs/hold_repair.rst); the
-  functional SDC sets no exception between `clk_fe` and `clk_rp`, so that
-  crossing is timed as synchronous (eleven hold buffers in R15, setup held
-  to 5 ns instead of 10); the tree step hangs a memory clock pin on the
-  nearest leaf of its tree however far away (up to 2 mm in R14 and R15),
-  which the routed ECO mends; 182 top hold buffers keep more than 0.5 ns of
-  slack in every mode
+- release 1.1 has no clean run yet: one `make signoff` of one commit with
+  SIGNOFF PASS at both levels and every own check passing, recorded with
+  `--record`, then `signoff run --release` on both levels, `make handoff`
+  from that run, the hold repair account (runs/hold_repair.rst) and the
+  integration notes rewritten from it, and the tag v1.1. runs/hold_repair.rst
+  and doc/integration.rst still give R15's figures
+- R16 missed two targets of release 1.1 that the flow of this commit
+  addresses but no full run has confirmed: shift hold ended at +0.068 ns
+  against the 0.1 ns margin (the `scan_clk` net split after the shift
+  pass), and 2 hold buffers kept more than 0.5 ns in every mode; the routed
+  guard moved one memory clock pin, and the clock report failed on a
+  register 807 um from its driver (runs/r16_release_trials.rst)
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
