@@ -94,8 +94,9 @@ top-route: top-cts
 # second removes the hold buffers whose paths keep far more slack than the
 # margin (eco_trim.tcl). The shift and func passes then repair on a fresh
 # extraction, func last, setup to ECO_SETUP_MARGIN (flow/tsr_top/config.mk).
-# A last pass repairs only capacitance, slew and fanout, on the nets that the
-# repairs created.
+# The trim runs again on what they inserted, since the shift pass delayed
+# some endpoints at more than one point (R18c), and a last pass repairs only
+# capacitance, slew and fanout, on the nets that the repairs created.
 TOP_ECO_MODES = shift func
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
@@ -105,6 +106,7 @@ top-eco: top-route
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	      ECO_SDC=$(CURDIR)/constraints/tsr_top.$$mode.sdc || exit 1; \
 	  done; \
+	  $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_last || exit 1; \
 	  $(TOP_ECO_CLEAN) || exit 1; fi
 TOP_ECO_CLEAN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_clean \
   ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_DESIGN_ONLY=1

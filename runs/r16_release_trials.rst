@@ -37,8 +37,10 @@ R18 to be needed. R18 tried those changes on R16's placement.
      - routed ECO still moved one memory clock pin
    * - R18c
      - 30ab91a, R16's placement
-     - tree step to GDS
-     - see below
+     - tree step to GDS; sign-off ``--only`` the timing, electrical,
+       placement and routing checks (DRC, LVS and IR not run); own hold,
+       clock and clock pair reports
+     - every check run passed; 13 surplus hold buffers
 
 Bank
 ----
@@ -201,3 +203,60 @@ Fixes tried in R18
 - Each tree multiplexer gets its own ``sg13g2_buf_8`` for ``scan_clk`` in the
   routed edit pass, placed at the port buffer, and the diodes on the shared
   net follow their branch, three to a branch on R16's route.
+
+R18c
+----
+
+R18c ran the tree step, routing, the routed ECO and the finish step of
+commit 30ab91a on R16's placement (``3_place.odb``, copied), at four
+threads. In the tree step the far-sink pass moved ``clkbuf_4_14__f_fe_clk``
+beside the one register left on it, and seven SRAM clock pins climbed the
+tree, for example::
+
+   Memory clock u_recorder_mem.g_mem\[2\]...B_CLK at 2.288 ns, tree mean 2.193 ns: clkpin_6_rp_clk from clknet_4_1__leaf_rp_clk
+   Memory clock u_recorder_mem.g_mem\[2\]...B_CLK at 2.279 ns, tree mean 2.193 ns: clkpin_6 up from clknet_4_1__leaf_rp_clk to clknet_3_0_0_rp_clk
+   Memory clock u_recorder_mem.g_mem\[2\]...B_CLK at 2.101 ns, tree mean 2.193 ns: clkpin_6 up from clknet_3_0_0_rp_clk to clknet_1_0_0_rp_clk
+   Memory clock u_recorder_mem.g_mem\[2\]...B_CLK at 2.000 ns on clkpin_6_rp_clk
+
+The routed edit pass moved no memory clock pin
+(``Memory clock pins moved: 0``), gave the four scan clock multiplexers
+their own drivers with three diodes on each branch, and moved ``u_bank0``'s
+clock pin one level up its leaf (0.455 ns after the earliest ``clk_dsp``
+flop). The tree step inserted 143 hold buffers, the shift session 45
+(reference ``u_merge.capture_last[0]``, 2.965 ns against a mean of 2.950 ns
+at slow), global routing 63, the trim pass removed 29 of 251, and the routed
+shift and func passes added 56 and 2: 280 in all.
+
+Sign-off ``--only`` parasitics, electrical, corners, slack, clocks,
+exceptions, sdc, crossings, constrained, power, placement, routing and
+antenna, with its own ``--out``, passed all 13::
+
+   figures: cell_area_um2=7.029e+05 power_mw=274.75 period_ns=8.51 setup_slack_ns=0.12273
+            hold_slack_ns=0.10013 timed_endpoints=38180 exceptions=35 excepted_endpoints=11218
+   hold: func slow +0.272, typ +0.163, fast +0.101; shift slow +0.265, typ +0.163, fast +0.100
+
+The own clock report passed in both modes (farthest sinks 364 um on
+``clk_dsp``, 288 on ``clk_fe``, 372 on ``hclk``, 112 on ``clk_rp``), and so
+did the clock pair report. The ``clk_fe`` skew at slow, 0.584 ns, is close to
+the 0.6 ns limit, because the write clocks now lead the tree's mean flop by
+up to 0.235 ns. The hold report passed with 280 buffers (4,572.3 um2,
+0.65%), by cause: SRAM inputs 77, scan shift paths 27, port outputs held
+0.3 ns 120, shift crossings 54, register to register 2. 13 of them keep
+more than 0.5 ns in every mode, against a target of none. Twelve are
+crossings from the sample FIFO into the broadcast registers, which only
+shift times, inserted by the routed shift pass after the trim pass had run.
+Several share an endpoint (``hold21137`` and ``hold21138`` end at
+``block_data[7]``, ``hold21148`` and ``hold21149`` at ``block_data[8]``), so
+the pass delayed the paths of one endpoint at more than one point, and these
+cells kept 0.54 to 0.79 ns. The thirteenth sits on a recorder write address
+at 0.503 ns.
+
+R18d ran the trim pass once more on R18c's routed database, followed by
+the finish step: it removed 13 of 280 buffers, and the same sign-off
+``--only`` run passed all 13 checks with unchanged figures (setup
++0.12273 ns, hold +0.10013 ns, 274.75 mW, cell area 702,680 um2). The hold
+report then counted 267 buffers (4,360.0 um2, 0.62%), 2 of them still over
+0.5 ns: their paths keep less than the trim margin of 0.2 ns without them,
+and a smaller delay cell in their place was not tried. The own clock report
+passed in both modes. From this run on, the routed ECO runs the trim pass a
+second time after the func pass.

@@ -259,3 +259,43 @@ corners, from the extracted layout, and overflow is that of global routing.
      - clean at both levels
      - bank 584,210; top 707,055
      - r15_clean_run.rst
+   * - R16
+     - both levels, flow of 386abf3 with abb2973's fix, main checkout, another machine
+     - GDS; bank SIGNOFF PASS (own ``--out``); top sign-off (own ``--out``)
+     - bank +0.335; top +0.075
+     - 0
+     - bank +0.102; top +0.068 (shift, fast)
+     - not read
+     - bank clean; top still running at the landing
+     - bank 584,210; top 702,909
+     - r16_release_trials.rst
+   * - R17
+     - ``make signoff`` in a fresh clone of abb2973
+     - bank to views, SIGNOFF PASS recorded in the clone; top stopped in its ECO
+     - bank +0.335
+     - 0
+     - bank +0.102
+     - not read
+     - bank clean
+     - bank 584,210
+     - r16_release_trials.rst
+   * - R18c
+     - R16's placement, tree step and routed ECO of 30ab91a
+     - GDS; sign-off ``--only`` the timing checks (DRC aside)
+     - +0.123
+     - 0
+     - +0.100 (shift, fast)
+     - not read
+     - not run
+     - 702,897
+     - r16_release_trials.rst
+   * - R18d
+     - R18c's routed database, the trim pass once more, finish
+     - GDS; sign-off ``--only`` the timing checks (DRC aside)
+     - +0.123
+     - 0
+     - +0.100 (shift, fast)
+     - not read
+     - not run
+     - 702,680
+     - r16_release_trials.rst

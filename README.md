@@ -78,13 +78,13 @@ Trial figures (runs/r16_release_trials.rst), not a clean run:
 | figure | target | R15 (release 1.0) | R16 | R18c |
 |---|---|---|---|---|
 | bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.335 / +0.102 ns | R16's bank |
-| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | R18C_SLACK |
-| top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | R18C_HOLD |
-| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | R18C_SURPLUS |
+| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | +0.123 / +0.100 ns |
+| top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | 280 (0.65%) |
+| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | 13 (12 shift crossings added by the shift pass) |
 | bank hold buffers | at most R15's 284 | 284 | 284 | R16's bank |
-| routed ECO's memory clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | R18C_GUARD |
-| farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | R18C_FAR |
-| top power on the workload | | 274.39 mW | 274.7 mW | R18C_POWER |
+| routed ECO's memory clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | 0 pins moved |
+| farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | 372 um (`hclk`) |
+| top power on the workload | | 274.39 mW | 274.7 mW | 274.75 mW |
 
 Figures repeat exactly on one machine at a fixed thread count (R14c and R15
 gave the same databases) but can move from one machine to another. A
@@ -133,12 +133,14 @@ Open:
   from that run, the hold repair account (runs/hold_repair.rst) and the
   integration notes rewritten from it, and the tag v1.1. runs/hold_repair.rst
   and doc/integration.rst still give R15's figures
-- R16 missed two targets of release 1.1 that the flow of this commit
-  addresses but no full run has confirmed: shift hold ended at +0.068 ns
-  against the 0.1 ns margin (the `scan_clk` net split after the shift
-  pass), and 2 hold buffers kept more than 0.5 ns in every mode; the routed
-  guard moved one memory clock pin, and the clock report failed on a
-  register 807 um from its driver (runs/r16_release_trials.rst)
+- R18c, the flow of commit 30ab91a on R16's placement, met every target of
+  release 1.1 that its checks measure but one: 13 hold buffers keep more
+  than 0.5 ns in every mode, 12 of them shift crossings into the broadcast
+  registers that the routed shift pass inserted after the trim pass had run
+  (runs/r16_release_trials.rst). Its DRC, LVS and the rest of sign-off were
+  not run. A second trim pass on its routed database (R18d, now part of the
+  routed ECO) left 267 buffers, 2 of them still over 0.5 ns, with the same
+  setup and hold
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
