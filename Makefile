@@ -95,8 +95,12 @@ top-route: top-cts
 # margin (eco_trim.tcl). The shift and func passes then repair on a fresh
 # extraction, func last, setup to ECO_SETUP_MARGIN (flow/tsr_top/config.mk).
 # The trim runs again on what they inserted, since the shift pass delayed
-# some endpoints at more than one point (R18c), and a last pass repairs only
-# capacitance, slew and fanout, on the nets that the repairs created.
+# some endpoints at more than one point (R18c), and a pass repairs only
+# capacitance, slew and fanout, on the nets that the repairs created. A last
+# trim then times the result on a fresh extraction: the second trim charges
+# each removal to its shift endpoint, and in R19 it left two buffers on
+# endpoints that it had charged already, which a trim of R19's final
+# database removed (R21t).
 TOP_ECO_MODES = shift func
 top-eco: top-route
 	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
@@ -107,7 +111,8 @@ top-eco: top-route
 	      ECO_SDC=$(CURDIR)/constraints/tsr_top.$$mode.sdc || exit 1; \
 	  done; \
 	  $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_last || exit 1; \
-	  $(TOP_ECO_CLEAN) || exit 1; fi
+	  $(TOP_ECO_CLEAN) || exit 1; \
+	  $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_final || exit 1; fi
 TOP_ECO_CLEAN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_clean \
   ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_DESIGN_ONLY=1
 TOP_ECO_FIX = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \

@@ -283,10 +283,19 @@ Where no leaf with room lies within 400 um, the pin gets an
 ``sg13g2_buf_16`` of its own beside it, fed from that leaf's input net one
 level up the tree, as the routed ECO did before (R13 to R15). An SRAM pin
 that does not lead its tree's mean flop by 0.1 ns at slow gets such a driver
-as well, and its driver then takes its feed a level further up the tree
-until the pin leads by 0.1 ns. The lead covers the routed feed wires, which
-came 0.06 to 0.12 ns later against the mean than the tree step's estimate
-(R16, R18), and stays inside the 0.3 ns that SRAM clock pins may lead. A
+as well, and its driver then takes its feed a level further up the tree,
+through the repeaters of a far leaf as well, until the pin leads by 0.1 ns.
+The lead covers the routed feed wires, which came 0.06 to 0.12 ns later
+against the mean than the tree step's estimate (R16, R18), and stays inside
+the 0.3 ns that SRAM clock pins may lead. A bank's clock pin climbs in the
+same way while it is more than 0.15 ns after the mean. Since the 0.6 ns skew
+limit counts these pins with the flops, a step that brings a pin more than
+0.5 ns before the tree's latest flop is taken back: in R19 a write clock
+that had climbed two levels came 0.686 ns before the latest ``clk_fe`` flop.
+The routed ECO keeps a guard for late memory and bank pins, which feeds the
+pin one buffer earlier by a driver that stays at the pin, and never moves a
+pin onto its driver's feed (in R19 that gave ``u_bank1``'s pin a 1,056 um
+wire). A
 register over 400 um from its driver gets a copy of that driver beside it,
 fed from the same net as the driver. The own clock report prints the
 farthest sink of each tree and fails over 400 um.
@@ -322,13 +331,15 @@ routed database removes the leaf buffers that still lag the tree's first
 flop by 0.5 ns, and gives a memory clock pin more than 0.1 ns behind its
 tree's mean a buffer of its own from its leaf's input net (R13; moved onto
 that net itself, the pin took its long wire and broke the memory's slew
-limit). The same pass gives each tree multiplexer's ``scan_clk`` input an
+limit); a pin that already has a driver of its own has that driver climb a
+level instead. The same pass gives each tree multiplexer's ``scan_clk`` input an
 ``sg13g2_buf_8`` of its own, since a fanout repair of that net after the
 shift pass moved the trees apart in shift (R16). The routed ECO runs that
 edit pass first, then removes the hold buffers whose paths keep the hold
 margin plus 0.1 ns without them in both modes at both corners, then repairs
-shift and func on a fresh extraction, and ends with a pass for capacitance
-and slew.
+shift and func on a fresh extraction to a hold margin of 0.12 ns (sign-off
+read R19 8.6 ps under the 0.1 ns that the ECO had repaired to), trims again,
+repairs capacitance and slew, and trims a last time on a fresh extraction.
 Bank flops then sit 0 to 2.7 ns behind the top flops that feed them: 2.1 ns
 of bank tree plus at most 0.6 ns of top skew.
 

@@ -299,3 +299,26 @@ corners, from the extracted layout, and overflow is that of global routing.
      - not run
      - 702,680
      - r16_release_trials.rst
+   * - R19
+     - ``make signoff`` in a fresh clone of a13714c
+     - GDS at both levels; bank SIGNOFF PASS, recorded in the clone, and
+       ``--release`` PASS; top sign-off (see the record); own clock report
+       of the top failed
+     - bank +0.338; top see the record
+     - 0
+     - bank +0.102; top see the record
+     - not read
+     - bank clean
+     - bank 584,217; top 701,233
+     - r19_clean_run.rst
+   * - R21t
+     - R19's final database, one more trim pass, finish
+     - GDS; sign-off ``--only`` placement, parasitics, electrical, slack,
+       antenna, clocks, routing
+     - +0.396
+     - 0
+     - +0.091 (shift, fast)
+     - not read
+     - not run
+     - 701,200
+     - r19_clean_run.rst

@@ -437,71 +437,87 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
     puts "Tree at [$mux getName]: [format %.3f $latency] ns after $pads root buffers"
   }
 
-  # LATE MEMORY CLOCK PINS
+  # LATE MEMORY AND BANK CLOCK PINS
   # A memory's read data leaves at its clock pin's arrival, and a pin on a
   # crowded leaf clocked it 0.4 ns after the flops that capture the data
   # (R10f). A pin that does not lead its tree's mean flop by 0.1 ns is fed
   # one level further up the tree at a time: a pin on a leaf gets a driver of
   # its own from the leaf's input net, and a pin that has one takes its
-  # driver's feed from the net above. The lead covers the routed feed wires,
-  # which came 0.06 ns (R16, 280 um) to 0.12 ns (R18, 1 mm) later against
-  # the mean than these estimates, and stays inside the plan's 0.3 ns. A
-  # step that gains nothing is taken back, and the climb stops below the
-  # root buffers.
+  # driver's feed from the net above (climb_driver), through the repeaters
+  # of a far leaf too. The lead covers the routed feed wires, which came
+  # 0.06 ns (R16, 280 um) to 0.12 ns (R18, 1 mm) later against the mean than
+  # these estimates, and stays inside the plan's 0.3 ns. A bank's clock pin
+  # climbs in the same way while it is over 0.15 ns after the mean: R19's
+  # u_bank1 pin, on a driver of its own fed over 1 mm, came 0.49 ns after the
+  # earliest clk_dsp flop once routed. A step that gains nothing is taken
+  # back, and so is one that brings the pin more than 0.5 ns before the
+  # tree's latest flop, since the skew limit of 0.6 ns counts the memory and
+  # bank pins: in R19 a write clock that climbed two levels came 0.686 ns
+  # before the latest clk_fe flop.
   set means [tree_means]
+  set latest [tree_latest]
   foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_* $master]} {
+      set lead 0.1
+    } elseif {$master eq "tsr_bank"} {
+      set lead -0.15
+    } else {
+      continue
+    }
     set iterm [$inst findITerm $pin_name]
     set previous ""
-    for {set step 0} {$step < 4} {incr step} {
+    set undo {}
+    for {set step 0} {$step < 6} {incr step} {
       estimate_parasitics -placement
       set net [$iterm getNet]
       if {![regexp {_([a-z]+_clk)$} [$net getName] -> tree] || ![dict exists $means $tree]} break
       set mean [dict get $means $tree]
+      set floor [expr {[dict get $latest $tree] - 0.5}]
       set arrival [clock_arrival "$inst_name/$pin_name"]
       if {$arrival eq ""} {
         error "no clock arrival at $inst_name/$pin_name"
       }
-      if {$arrival <= $mean - 0.1} {
-        if {$step > 0} {
-          puts [format "Memory clock %s/%s at %.3f ns on %s" $inst_name $pin_name $arrival [$net getName]]
-        }
-        break
-      }
-      if {$previous ne "" && $arrival >= $previous - 0.01} {
+      if {$previous ne "" && ($arrival >= $previous - 0.01 || $arrival < $floor)} {
         lassign $undo driver feed
         [$driver findITerm A] disconnect
         [$driver findITerm A] connect $feed
-        puts [format "Memory clock %s/%s: %.3f ns one level up, back on %s" $inst_name $pin_name $arrival [$feed getName]]
+        set why [expr {$arrival < $floor ? [format "under the floor of %.3f ns" $floor] : "no gain"}]
+        puts [format "Clock pin %s/%s: %.3f ns one level up, %s, back on %s at %.3f ns" $inst_name $pin_name \
+          $arrival $why [$feed getName] $previous]
+        break
+      }
+      if {$arrival <= $mean - $lead} {
+        if {$step > 0} {
+          puts [format "Clock pin %s/%s at %.3f ns on %s" $inst_name $pin_name $arrival [$net getName]]
+        }
         break
       }
       set driver [[$net getFirstOutput] getInst]
       if {![string match clkpin_* [$driver getName]]} {
         set input [leaf_input $net]
         if {[llength [$input getITerms]] > 8} {
-          puts "Memory clock $inst_name/$pin_name left on [$net getName]: [$input getName] is full"
+          puts "Clock pin $inst_name/$pin_name left on [$net getName]: [$input getName] is full"
           break
         }
         set output [memory_driver $iterm $input clkpin_$pin_drivers $tree]
         incr pin_drivers
         set undo {}
         set previous ""
-        puts [format "Memory clock %s/%s at %.3f ns, tree mean %.3f ns: %s from %s" $inst_name $pin_name \
+        puts [format "Clock pin %s/%s at %.3f ns, tree mean %.3f ns: %s from %s" $inst_name $pin_name \
           $arrival $mean [$output getName] [$input getName]]
         continue
       }
-      set feed [[$driver findITerm A] getNet]
-      set above [[$feed getFirstOutput] getInst]
-      if {![string match clkbuf_* [$above getName]]} break
-      set up [[$above findITerm A] getNet]
-      if {[llength [$up getITerms]] > 8} break
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $up
+      lassign [climb_driver $driver] result feed up
+      if {$result ne "up"} {
+        puts [format "Clock pin %s/%s left at %.3f ns, tree mean %.3f ns: %s" $inst_name $pin_name $arrival $mean $feed]
+        break
+      }
       set undo [list $driver $feed]
       set previous $arrival
-      puts [format "Memory clock %s/%s at %.3f ns, tree mean %.3f ns: %s up from %s to %s" $inst_name $pin_name \
+      puts [format "Clock pin %s/%s at %.3f ns, tree mean %.3f ns: %s up from %s to %s" $inst_name $pin_name \
         $arrival $mean [$driver getName] [$feed getName] [$up getName]]
     }
   }

@@ -180,11 +180,44 @@ foreach leaf [$block getInsts] {
   puts "Late leaf $name at [format %.3f $arrival] ns: $sinks sinks on [$repeater getName]"
 }
 
+# One step earlier for a late clock pin, by a driver that stays at the pin:
+# a driver of its own (clkpin_*, memclk_*, bankclk_*) climbs a level, and a
+# pin on a tree leaf gets a new driver NAME fed from the leaf's input net.
+# Returns what was done, or an empty string where nothing could be.
+proc own_driver_step {iterm leaf name} {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set leaf_net [$iterm getNet]
+  if {[regexp {^(clkpin|memclk|bankclk)_} [$leaf getName]]} {
+    lassign [climb_driver $leaf] result feed up
+    if {$result ne "up"} {
+      puts "Clock pin $pin_name left on [$leaf getName]: $feed"
+      return ""
+    }
+    lappend ::eco_nets $feed $up
+    return "[$leaf getName] up from [$feed getName] to [$up getName]"
+  }
+  set input [[$leaf findITerm A] getNet]
+  if {[llength [$input getITerms]] > 8} {
+    puts "Clock pin $pin_name left on [$leaf_net getName]: [$input getName] is full"
+    return ""
+  }
+  set tree clk
+  regexp {_([a-z]+_clk)$} [$leaf_net getName] -> tree
+  set output [memory_driver $iterm $input $name $tree]
+  lappend ::eco_nets $leaf_net $input $output
+  return "$name from [$input getName]"
+}
+
 # With sign-off's slow parasitics (capacitance x1.12) the western bank's clock
 # pin of R10f came 0.629 ns after the earliest clk_dsp flop, over the 0.6 ns
-# skew limit. A bank clock pin more than 0.45 ns after that flop moves to its
-# leaf's input net, one buffer earlier.
+# skew limit. A bank clock pin more than 0.45 ns after that flop is fed one
+# buffer earlier, by a driver that stays at the pin: a pin on a leaf gets a
+# driver of its own from the leaf's input net, and a pin that has one climbs
+# a level (climb_driver). Moved onto its driver's feed itself, R19's u_bank1
+# pin took that net's 1,056 um wire, over the 400 um leaf-wire limit.
 sta::worst_slack_cmd max
+set bank_drivers 0
+set pins_moved 0
 foreach bank [$block getInsts] {
   if {[[$bank getMaster] getName] ne "tsr_bank"} continue
   set iterm [$bank findITerm clk_dsp]
@@ -193,12 +226,13 @@ foreach bank [$block getInsts] {
   if {$arrival eq "" || $arrival < $earliest + 0.45} continue
   set leaf [[$leaf_net getFirstOutput] getInst]
   if {![string match clk* [$leaf getName]]} continue
-  set input [[$leaf findITerm A] getNet]
-  if {[llength [$input getITerms]] > 8} continue
-  $iterm disconnect
-  $iterm connect $input
-  lappend ::eco_nets $leaf_net $input
-  puts "Bank clock [$bank getName]/clk_dsp at [format %.3f $arrival] ns, earliest flop [format %.3f $earliest] ns: moved ahead of [$leaf getName]"
+  set what [own_driver_step $iterm $leaf bankclk_$bank_drivers]
+  if {$what eq ""} continue
+  if {[string match bankclk_* $what]} {
+    incr bank_drivers
+  }
+  incr pins_moved
+  puts "Bank clock [$bank getName]/clk_dsp at [format %.3f $arrival] ns, earliest flop [format %.3f $earliest] ns: $what"
 }
 
 # The memories' read data leaves at the clock pin's arrival, and a memory
@@ -217,6 +251,7 @@ foreach bank [$block getInsts] {
 # flop, over the 0.6 ns skew limit. The tree step now gives far and late
 # pins their drivers, so this pass stands as a guard and counts what it moves.
 set means [tree_means]
+set climbed 0
 set memory_drivers 0
 set tree_drivers {}
 set crowded_pins {}
@@ -234,6 +269,16 @@ foreach sram [$block getInsts] {
     lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
     set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
     if {$arrival < $mean + 0.1 && $distance <= 400} continue
+    if {[regexp {^(clkpin|memclk|bankclk)_} [$leaf getName]] && $distance <= 400} {
+      # A late pin on a driver of its own: the driver climbs (R19's g_mem[3]
+      # write clock got a second driver on the same feed, and gained nothing)
+      set what [own_driver_step $iterm $leaf ""]
+      if {$what ne ""} {
+        incr climbed
+        puts "Memory clock [$sram getName]/$pin at [format %.3f $arrival] ns, tree mean [format %.3f $mean] ns: $what"
+      }
+      continue
+    }
     set input [[$leaf findITerm A] getNet]
     if {[llength [$input getITerms]] > 8} {
       if {$distance > 400} {
@@ -278,7 +323,8 @@ foreach entry $crowded_pins {
   puts "Memory clock $pin_name joins [$nearest getName], [format %.0f $distance] um away"
   incr joined
 }
-puts "Memory clock pins moved: [expr {$memory_drivers + $joined}] ($memory_drivers on drivers of their own, $joined joining one)"
+puts "Memory clock pins moved: [expr {$memory_drivers + $joined + $climbed}] ($memory_drivers on drivers of their own, $joined joining one, $climbed climbing a level)"
+puts "Bank clock pins moved: $pins_moved ($bank_drivers on drivers of their own)"
 
 # MEMORY READ DATA
 # Long read-data nets loaded the memories' outputs with up to 71 fF against

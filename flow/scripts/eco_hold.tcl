@@ -61,7 +61,10 @@ if {!$edit_only && !$design_only} {
   if {[string match *.func.sdc $::env(ECO_SDC)]} {
     repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -verbose
   }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+  # ECO_HOLD_MARGIN, where the level sets one, allows for the difference
+  # between this extraction and sign-off's
+  set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 }
 
 set changed {}

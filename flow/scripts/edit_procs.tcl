@@ -45,9 +45,9 @@ proc memory_driver {iterm input name tree} {
   return $output
 }
 
-# Mean slow clock arrival of the flops on each tree, by the tree's name at
-# the end of their clock nets
-proc tree_means {} {
+# Slow clock arrivals of the flops on each tree, by the tree's name at the
+# end of their clock nets
+proc tree_arrivals {} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -58,7 +58,43 @@ proc tree_means {} {
       dict lappend arrivals $tree $arrival
     }
   }
-  return [dict map {tree times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  return $arrivals
+}
+
+# Mean slow clock arrival of the flops on each tree
+proc tree_means {} {
+  return [dict map {tree times} [tree_arrivals] {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+}
+
+# Latest slow clock arrival of the flops on each tree
+proc tree_latest {} {
+  return [dict map {tree times} [tree_arrivals] {tcl::mathfunc::max {*}$times}]
+}
+
+# One level up the tree for a clock pin's driver of its own (clkpin_*,
+# memclk_*, bankclk_*), which stays at the pin: its input takes the input net
+# of the buffer that drives its feed. That buffer must be one of the tree's
+# (clkbuf_*, or a repeater clkfar_* of a far leaf, which R19's write clock of
+# g_mem[3] hung below) and the net above must have room under the fanout
+# limit of 8. Returns {up FEED ABOVE}, with the feed left behind for an undo,
+# or {stop REASON}.
+proc climb_driver {driver} {
+  set feed [[$driver findITerm A] getNet]
+  set source [$feed getFirstOutput]
+  if {$source eq "NULL" || $source eq ""} {
+    return [list stop "[$feed getName] has no driving cell"]
+  }
+  set above [$source getInst]
+  if {![string match clkbuf_* [$above getName]] && ![string match clkfar_* [$above getName]]} {
+    return [list stop "[$feed getName] is driven by [$above getName], not a tree buffer"]
+  }
+  set up [[$above findITerm A] getNet]
+  if {[llength [$up getITerms]] > 8} {
+    return [list stop "[$up getName] above [$above getName] is full"]
+  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $up
+  return [list up $feed $up]
 }
 
 # A removed buffer's loads join its input net, or, where only its output

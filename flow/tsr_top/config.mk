@@ -105,6 +105,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # its extraction and sign-off's may differ: R13 missed by 0.012 ns on a
 # memory read path that the pass had seen as met.
 export ECO_SETUP_MARGIN = 0.05
+# The routed ECO repairs hold to 0.12 ns: sign-off read R19's shift crossings
+# into the broadcast registers and a scan_in lockup path at +0.0914 ns after
+# the ECO had repaired them to 0.1 ns on its own extraction, under the 0.1 ns
+# that the release keeps at sign-off.
+export ECO_HOLD_MARGIN = 0.12
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_diodes.tcl

@@ -12,21 +12,24 @@ is hardened once and placed four times in the top (`tsr_top`).
 ![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R15)](runs/tsr_top_routed.png)
 
 Status at this commit: **release 1.0 is the signed-off release** (tag
-v1.0, commit de1d40c); the flow of release 1.1 is at this commit but has no
-clean sign-off run yet. R15, `make signoff SIGNOFF_JOBS=12` in a fresh clone
-of commit 4539df4 with an empty `build/` and an empty home folder, gave
-SIGNOFF PASS for `tsr_bank` and for `tsr_top`, in both modes and at all
-three corners, and every own check passed; both levels' figures are recorded
-in runs/signoff.csv, and `signoff run --release` passed on both levels. The
-targets table below gives R15's figures (runs/r15_clean_run.rst).
+v1.0, commit de1d40c); release 1.1 is not signed off. R15, `make signoff
+SIGNOFF_JOBS=12` in a fresh clone of commit 4539df4 with an empty `build/`
+and an empty home folder, gave SIGNOFF PASS for `tsr_bank` and for
+`tsr_top`, in both modes and at all three corners, and every own check
+passed; both levels' figures are recorded in runs/signoff.csv, and `signoff
+run --release` passed on both levels. The targets table below gives R15's
+figures (runs/r15_clean_run.rst).
 
 Release 1.1 bounds the `clk_fe`/`clk_rp` crossing in the functional SDC,
 fixes far and late memory clock pins and far registers in the tree step,
 picks the port reference registers on parasitics, and removes surplus hold
 buffers in the routed ECO. Its trial runs (runs/r16_release_trials.rst) are
-R16, the flow of commit 386abf3 with the fix of abb2973, and R18c, the flow
-of commit 30ab91a on R16's placement. Neither is a clean run of one commit,
-and neither is recorded in runs/signoff.csv. See "Release 1.1" below.
+R16 and R18c. R19, `make signoff SIGNOFF_JOBS=12` in a fresh clone of
+commit a13714c (runs/r19_clean_run.rst), gave the bank SIGNOFF PASS and
+`--release` PASS, but the top's own clock report failed on two items that
+the routed edit pass and the tree step caused, so R19 cannot be the release.
+This commit changes the tree step and the routed edit pass for those two
+causes; R20t tried the change on R19's placement. See "Release 1.1" below.
 
 ## Targets and results
 
@@ -60,31 +63,42 @@ What changes against release 1.0:
   bound, and fails on a crossing timed by clock edges.
 - The tree step gives a memory or bank clock pin over 400 um from every
   leaf with room a driver of its own (the limit is derived in doc/plan.rst),
-  lets a late SRAM clock pin climb the tree until it leads its tree's mean
-  flop by 0.1 ns, and gives a register over 400 um from its driver a copy of
-  that driver. The own clock report prints each tree's farthest sink and
-  fails over 400 um. The routed ECO's memory clock pass stays as a guard and
-  prints how many pins it moved.
+  lets a late SRAM clock pin climb the tree, through a far leaf's repeaters
+  too, until it leads its tree's mean flop by 0.1 ns, and a bank clock pin
+  until it is within 0.15 ns after the mean, but takes back a step that
+  brings a pin more than 0.5 ns before the tree's latest flop (R19's
+  `clk_fe` skew); and it gives a register over 400 um from its driver a copy
+  of that driver. The own clock report prints each tree's farthest sink and
+  fails over 400 um. The routed ECO's memory and bank clock passes stay as
+  a guard that feeds a late pin one buffer earlier by a driver at the pin
+  (R19's guard moved `u_bank1`'s pin onto a 1,056 um feed), and print how
+  many pins they moved.
 - The shift-hold session and the routed ECO read their SDC after the
   parasitics, so that the port reference registers are picked as sign-off
   picks them, and the session prints its reference.
 - A routed pass removes the hold buffers whose worst paths keep the hold
-  margin plus 0.1 ns without them, in both modes and at both corners, and
-  each scan clock multiplexer gets a driver of its own, so that the repairs
-  after the shift pass no longer split that net.
+  margin plus 0.1 ns without them, in both modes and at both corners; it
+  runs after the edit pass, after the shift and func repairs, and a last
+  time after the capacitance and slew pass. Each scan clock multiplexer
+  gets a driver of its own, so that the repairs after the shift pass no
+  longer split that net. The routed ECO repairs hold to 0.12 ns, since
+  sign-off read R19 8.6 ps under the 0.1 ns the ECO had aimed at.
 
-Trial figures (runs/r16_release_trials.rst), not a clean run:
+Figures of the trials (runs/r16_release_trials.rst) and of R19, the clean
+run of a13714c (runs/r19_clean_run.rst); none of them is a signed-off
+release:
 
-| figure | target | R15 (release 1.0) | R16 | R18c |
-|---|---|---|---|---|
-| bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.335 / +0.102 ns | R16's bank |
-| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | +0.123 / +0.100 ns |
-| top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | 280 (0.65%) |
-| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | 13 (12 shift crossings added by the shift pass) |
-| bank hold buffers | at most R15's 284 | 284 | 284 | R16's bank |
-| routed ECO's memory clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | 0 pins moved |
-| farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | 372 um (`hclk`) |
-| top power on the workload | | 274.39 mW | 274.7 mW | 274.75 mW |
+| figure | target | R15 (release 1.0) | R16 | R18c | R19 |
+|---|---|---|---|---|---|
+| bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.335 / +0.102 ns | R16's bank | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS |
+| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | +0.123 / +0.100 ns | see the record |
+| top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | 280 (0.65%) | 288 (0.67%) |
+| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | 13 (12 shift crossings added by the shift pass) | 2 (shift crossings) |
+| bank hold buffers | at most R15's 284 | 284 | 284 | R16's bank | 284 |
+| routed ECO's memory and bank clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | 0 pins moved | 1 memory and 1 bank pin moved |
+| farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | 372 um (`hclk`) | 1,056 um (`u_bank1` pin, moved by the guard): fails |
+| skew per domain, SRAM and bank pins included, at slow | 0.6 ns | 0.449 ns (`clk_rp`) | | 0.584 ns (`clk_fe`) | 0.686 ns (`clk_fe`): fails |
+| top power on the workload | | 274.39 mW | 274.7 mW | 274.75 mW | see the record |
 
 Figures repeat exactly on one machine at a fixed thread count (R14c and R15
 gave the same databases) but can move from one machine to another. A
@@ -102,8 +116,12 @@ differ from R15's:
 | latest top sink in func at slow | 2.955 ns | 2.934 ns (clk_fe) |
 
 R16 and R17, on a third machine, gave the bank R15's figures to the last
-digit. A clean rebuild therefore keeps a release's margins only on the
-machine that made it, and each release is judged on its own clean run.
+digit. R19, on that third machine in a clone at another path, did not: its
+detailed placement mirrored one cell fewer (13,211 against 13,212) from the
+same database and script, and its bank then gave the other machine's
+figures (+0.338 / +0.102 ns). Figures therefore repeat at a fixed thread
+count in most runs, but can move from one clone or machine to another, and
+each release is judged on its own clean run.
 
 ## Closed and open
 
@@ -127,20 +145,35 @@ Closed:
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
-- release 1.1 has no clean run yet: one `make signoff` of one commit with
-  SIGNOFF PASS at both levels and every own check passing, recorded with
+- release 1.1 has no passing clean run yet. R19, `make signoff` of
+  a13714c, gave the bank SIGNOFF PASS and `--release` PASS and every own
+  check passed but the top's clock report, which failed on `clk_fe` skew
+  (0.686 ns against 0.6) and on `u_bank1`'s clock pin, 1,056 um from its
+  driver after the routed guard moved it (runs/r19_clean_run.rst). The
+  flow at this commit changes the tree step's climb and the routed guard
+  for those causes; it needs one `make signoff` of one commit with SIGNOFF
+  PASS at both levels and every own check passing, recorded with
   `--record`, then `signoff run --release` on both levels, `make handoff`
   from that run, the hold repair account (runs/hold_repair.rst) and the
-  integration notes rewritten from it, and the tag v1.1. runs/hold_repair.rst
-  and doc/integration.rst still give R15's figures
-- R18c, the flow of commit 30ab91a on R16's placement, met every target of
-  release 1.1 that its checks measure but one: 13 hold buffers keep more
-  than 0.5 ns in every mode, 12 of them shift crossings into the broadcast
-  registers that the routed shift pass inserted after the trim pass had run
-  (runs/r16_release_trials.rst). Its DRC, LVS and the rest of sign-off were
-  not run. A second trim pass on its routed database (R18d, now part of the
-  routed ECO) left 267 buffers, 2 of them still over 0.5 ns, with the same
-  setup and hold
+  integration notes rewritten from it, and the tag v1.1.
+  runs/hold_repair.rst and doc/integration.rst still give R15's figures
+- the flow at this commit has been tried only in parts: R20t ran the new
+  tree step and routed guard on R19's placement (with the routed ECO's hold
+  margin still at 0.1 ns and without the last trim), and R21t the last trim
+  on R19's final database (runs/r19_clean_run.rst). The routed ECO's hold
+  margin of 0.12 ns has not run yet
+- hold buffers on paths over 0.5 ns in every mode: R18d and R19 each kept
+  2 (target none), shift crossings from the sample FIFO into the broadcast
+  registers that the second trim pass had charged with another removal on
+  the same endpoint. A last trim on R19's final database removed both
+  (R21t), and the routed ECO now ends with it
+- hold at sign-off: R19 read +0.0914 ns at fast (target at least +0.1), on
+  paths that the routed ECO had repaired to 0.1 ns on its own extraction;
+  the ECO now repairs hold to 0.12 ns
+- the tree step's climb stopped without a message where a pin's feed came
+  from a repeater (R19's `g_mem[3]` write clock, 0.344 ns late); it now
+  passes repeaters and prints why it stops, but the pin can still stop late
+  where the net above has no room under the fanout limit
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
