@@ -283,8 +283,10 @@ Where no leaf with room lies within 400 um, the pin gets an
 ``sg13g2_buf_16`` of its own beside it, fed from that leaf's input net one
 level up the tree, as the routed ECO did before (R13 to R15). An SRAM pin
 that does not lead its tree's mean flop by 0.1 ns at slow gets such a driver
-as well, and its driver then takes its feed a level further up the tree,
-through the repeaters of a far leaf as well, until the pin leads by 0.1 ns.
+as well, and its driver then takes its feed a level further up the tree
+until the pin leads by 0.1 ns. It does not climb past a far leaf's
+repeaters: fed from the first repeater of a chain, a pin's wire slowed the
+whole chain, and the far leaf's flops came 0.14 ns later (R20t).
 The lead covers the routed feed wires, which came 0.06 to 0.12 ns later
 against the mean than the tree step's estimate (R16, R18), and stays inside
 the 0.3 ns that SRAM clock pins may lead. A bank's clock pin climbs in the

@@ -229,3 +229,39 @@ the two were removed, and is not kept. Its first try named a variable as
 eco_hold.tcl does and unlocked every cell for the reroute (41,979 cells
 taken as changed, 11,766 routing violations in the first iteration); that
 run was stopped and the second run is the one reported here.
+
+R20t: the new tree step and routed guard on R19's placement
+-----------------------------------------------------------
+
+The tree step, routing and routed ECO ran from R19's placement (a copy of
+R19's build) with the tree step and routed guard of commit e3e7d0b, whose
+climb still passed a far leaf's repeaters; the routed ECO's hold margin was
+still 0.1 ns. At the tree step:
+
+- the floor held three write clocks back a level, for example
+  ``Clock pin ...g_mem[1]...A_CLK: 1.898 ns one level up, under the floor of
+  1.962 ns, back on clknet_3_7_0_fe_clk at 2.139 ns``;
+- ``g_mem[3]``'s write clock climbed two repeaters of its far leaf, from
+  2.529 to 2.347 ns, and stopped where the net above was full;
+- no bank pin was over 0.15 ns after the mean.
+
+The tree step inserted 145 hold buffers, the shift session 64 (the same
+reference as R19) and global routing 68. The routed guard moved no memory
+and no bank clock pin (``Memory clock pins moved: 0``, ``Bank clock pins
+moved: 0``); the first trim removed 26 of 277 buffers.
+
+The own clock report, run on the database after the routed shift pass,
+found every clock sink within 400 um of its driver (the farthest 389 um, on
+``hclk``), and the bank pins within 0.27 ns of each other, but ``clk_fe``
+failed again::
+
+   FAIL: skew of u_clock_mux_fe at slow is 0.645 ns, over 0.6 ns (latest u_control.u_registers_fe.record_enable$_DFFE_PN1P_/CLK)
+
+This time the SRAM pins lay inside the flops' spread (2.268 to 2.630 ns);
+the flops themselves spread from 2.212 to 2.857 ns. ``record_enable`` hangs
+on the far leaf ``clkbuf_leaf_52_fe_clk`` behind the repeaters
+``clkfar_1_0`` to ``clkfar_1_2``, and ``g_mem[3]``'s driver had taken its
+feed from ``clkfar_1_0_out``, so that repeater drove the pin's wire as well
+and the whole chain slowed (R19's latest ``clk_fe`` flop: 2.719 ns). The
+climb no longer passes a far leaf's repeaters. The run was stopped in its
+func pass, since the tree it carried is not the flow's any more.

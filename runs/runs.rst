@@ -322,3 +322,13 @@ corners, from the extracted layout, and overflow is that of global routing.
      - not run
      - 701,200
      - r19_clean_run.rst
+   * - R20t
+     - R19's placement, tree step and routed ECO of e3e7d0b (climb through repeaters, ECO hold margin 0.1 ns)
+     - routed ECO to its func pass, then stopped; own clock report on the database after the shift pass
+     - not read
+     - 
+     - not read
+     - not read
+     - not run
+     - not read
+     - r19_clean_run.rst

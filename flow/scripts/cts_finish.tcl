@@ -443,8 +443,9 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
   # (R10f). A pin that does not lead its tree's mean flop by 0.1 ns is fed
   # one level further up the tree at a time: a pin on a leaf gets a driver of
   # its own from the leaf's input net, and a pin that has one takes its
-  # driver's feed from the net above (climb_driver), through the repeaters
-  # of a far leaf too. The lead covers the routed feed wires, which came
+  # driver's feed from the net above (climb_driver), and says why where it
+  # stops (R19's g_mem[3] write clock stopped below a far leaf's repeaters
+  # without a word). The lead covers the routed feed wires, which came
   # 0.06 ns (R16, 280 um) to 0.12 ns (R18, 1 mm) later against the mean than
   # these estimates, and stays inside the plan's 0.3 ns. A bank's clock pin
   # climbs in the same way while it is over 0.15 ns after the mean: R19's

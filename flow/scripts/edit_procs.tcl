@@ -74,10 +74,12 @@ proc tree_latest {} {
 # One level up the tree for a clock pin's driver of its own (clkpin_*,
 # memclk_*, bankclk_*), which stays at the pin: its input takes the input net
 # of the buffer that drives its feed. That buffer must be one of the tree's
-# (clkbuf_*, or a repeater clkfar_* of a far leaf, which R19's write clock of
-# g_mem[3] hung below) and the net above must have room under the fanout
-# limit of 8. Returns {up FEED ABOVE}, with the feed left behind for an undo,
-# or {stop REASON}.
+# clkbuf_* cells and the net above must have room under the fanout limit of
+# 8. A far leaf's repeater (clkfar_*) is not climbed: in R20t the write clock
+# of g_mem[3] took its feed from the first repeater of a chain, whose output
+# then drove the pin's wire as well, and the flops of the far leaf at the
+# chain's end came 0.14 ns later, over the 0.6 ns skew limit. Returns
+# {up FEED ABOVE}, with the feed left behind for an undo, or {stop REASON}.
 proc climb_driver {driver} {
   set feed [[$driver findITerm A] getNet]
   set source [$feed getFirstOutput]
@@ -85,7 +87,10 @@ proc climb_driver {driver} {
     return [list stop "[$feed getName] has no driving cell"]
   }
   set above [$source getInst]
-  if {![string match clkbuf_* [$above getName]] && ![string match clkfar_* [$above getName]]} {
+  if {[string match clkfar_* [$above getName]]} {
+    return [list stop "[$feed getName] is driven by [$above getName], a far leaf's repeater"]
+  }
+  if {![string match clkbuf_* [$above getName]]} {
     return [list stop "[$feed getName] is driven by [$above getName], not a tree buffer"]
   }
   set up [[$above findITerm A] getNet]

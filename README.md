@@ -63,8 +63,8 @@ What changes against release 1.0:
   bound, and fails on a crossing timed by clock edges.
 - The tree step gives a memory or bank clock pin over 400 um from every
   leaf with room a driver of its own (the limit is derived in doc/plan.rst),
-  lets a late SRAM clock pin climb the tree, through a far leaf's repeaters
-  too, until it leads its tree's mean flop by 0.1 ns, and a bank clock pin
+  lets a late SRAM clock pin climb the tree (but not past a far leaf's
+  repeaters, R20t) until it leads its tree's mean flop by 0.1 ns, and a bank clock pin
   until it is within 0.15 ns after the mean, but takes back a step that
   brings a pin more than 0.5 ns before the tree's latest flop (R19's
   `clk_fe` skew); and it gives a register over 400 um from its driver a copy
@@ -170,10 +170,12 @@ Open:
 - hold at sign-off: R19 read +0.0914 ns at fast (target at least +0.1), on
   paths that the routed ECO had repaired to 0.1 ns on its own extraction;
   the ECO now repairs hold to 0.12 ns
-- the tree step's climb stopped without a message where a pin's feed came
-  from a repeater (R19's `g_mem[3]` write clock, 0.344 ns late); it now
-  passes repeaters and prints why it stops, but the pin can still stop late
-  where the net above has no room under the fanout limit
+- a memory clock pin below a far leaf's repeaters stays late: R19's
+  `g_mem[3]` write clock came 0.35 ns after its tree's mean. Climbing past
+  the repeaters (R20t) loaded the chain with the pin's wire and made the far
+  leaf's flops 0.14 ns later, over the skew limit, so the climb now stops
+  there and says so. The pin stayed inside the 0.6 ns skew in R19; a
+  repeater chain of its own for such a pin is not built
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
