@@ -158,8 +158,9 @@ landing every check but DRC had passed::
 
 and 16 more (lock, design, size, bench, structure, placement, equiv,
 antenna, parasitics, grid, corners, coverage, macros, gatesim, exceptions,
-constrained). Its DRC, with the kit's extra rules, was still running; the
-run gives its figures and records only at its end. The least slacks in its
+constrained). Its DRC, with the kit's extra rules, was still running after
+2 h 45 min and was ended by the landing, so R19 gives the top no sign-off
+verdict and recorded no top figures; the run gives those only at its end. The least slacks in its
 timing reports (build/signoff/tsr_top/timing in the clone), in ns:
 
 .. list-table::
@@ -265,3 +266,22 @@ feed from ``clkfar_1_0_out``, so that repeater drove the pin's wire as well
 and the whole chain slowed (R19's latest ``clk_fe`` flop: 2.719 ns). The
 climb no longer passes a far leaf's repeaters. The run was stopped in its
 func pass, since the tree it carried is not the flow's any more.
+
+R22t: the tree step of this flow on R19's placement
+---------------------------------------------------
+
+The flow of commit 74b03fb started from R19's placement (a copy of R19's
+build) and ran its tree step and shift-hold session before the landing;
+its routing and routed ECO were still to run, and were ended by it. In the
+tree step the floor held the write clocks of ``g_mem[0]``, ``g_mem[1]``
+and ``g_mem[2]`` a level back, as in R20t, and ``g_mem[3]``'s write clock
+stayed on its far leaf's last repeater and said so::
+
+   Clock pin u_recorder_mem.g_mem\[3\]...A_CLK left at 2.517 ns, tree mean 2.188 ns: clkfar_1_2_out is driven by clkfar_1_2, a far leaf's repeater
+
+No bank clock pin was over 0.15 ns after the mean on the estimates, so
+``u_bank1``'s pin kept the driver of its own that R19 gave it. The tree
+step inserted 152 hold buffers and the shift session 63, with R19's
+reference. Whether the routed ``clk_fe`` skew stays under 0.6 ns with this
+tree, whether the routed guard moves no pin, and what sign-off reads of
+hold with the ECO's 0.12 ns margin are not known from this trial.

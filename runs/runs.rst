@@ -332,3 +332,13 @@ corners, from the extracted layout, and overflow is that of global routing.
      - not run
      - not read
      - r19_clean_run.rst
+   * - R22t
+     - R19's placement, flow of 74b03fb
+     - tree step and shift-hold session; ended by the landing
+     - not read
+     - 
+     - not read
+     - not read
+     - not run
+     - not read
+     - r19_clean_run.rst

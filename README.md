@@ -157,11 +157,13 @@ Open:
   from that run, the hold repair account (runs/hold_repair.rst) and the
   integration notes rewritten from it, and the tag v1.1.
   runs/hold_repair.rst and doc/integration.rst still give R15's figures
-- the flow at this commit has been tried only in parts: R20t ran the new
-  tree step and routed guard on R19's placement (with the routed ECO's hold
-  margin still at 0.1 ns and without the last trim), and R21t the last trim
-  on R19's final database (runs/r19_clean_run.rst). The routed ECO's hold
-  margin of 0.12 ns has not run yet
+- the flow at this commit has been tried only in parts: R20t ran the
+  tree step and routed guard of e3e7d0b (whose climb still passed far-leaf
+  repeaters) on R19's placement up to the routed func pass, R21t the last
+  trim on R19's final database, and R22t the tree step of 74b03fb (the
+  flow of this commit) on R19's placement, ended by the landing
+  (runs/r19_clean_run.rst). The routed ECO's hold margin of 0.12 ns has not
+  run through routing yet
 - hold buffers on paths over 0.5 ns in every mode: R18d and R19 each kept
   2 (target none), shift crossings from the sample FIFO into the broadcast
   registers that the second trim pass had charged with another removal on
@@ -197,9 +199,11 @@ also fail on two bad cases in tests/cases/floorplan).
 `make signoff` builds both levels to GDS, ECOs included, runs `signoff` on
 each with `--record` (figures into runs/signoff.csv) and the project's own
 checks beside the top's sign-off, each step's log in build/logs; it takes
-about five and a half hours, the flows at four threads and sign-off at 12
-jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow 1 h 53 min,
-top sign-off 2 h 58 min, of which 10,665 s DRC). The stages
+about five and a half to six hours, the flows at four threads and sign-off
+at 12 jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow
+1 h 53 min, top sign-off 2 h 58 min, of which 10,665 s DRC; R19: bank
+49 min, top flow 2 h 15 min, the top's sign-off past its LVS after 24 min
+and still in the DRC's extra rules after 2 h 45 min). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
