@@ -27,9 +27,11 @@ buffers in the routed ECO. Its trial runs (runs/r16_release_trials.rst) are
 R16 and R18c. R19, `make signoff SIGNOFF_JOBS=12` in a fresh clone of
 commit a13714c (runs/r19_clean_run.rst), gave the bank SIGNOFF PASS and
 `--release` PASS, but the top's own clock report failed on two items that
-the routed edit pass and the tree step caused, so R19 cannot be the release.
-This commit changes the tree step and the routed edit pass for those two
-causes; R20t tried the change on R19's placement. See "Release 1.1" below.
+the routed edit pass and the tree step caused, sign-off's timing read hold
+at +0.0914 ns against the release's +0.1, and two hold buffers kept over
+0.5 ns, so R19 cannot be the release. The flow at this commit (74b03fb)
+changes the tree step, the routed edit pass and the routed ECO for those
+causes; R20t to R22t tried parts of it. See "Release 1.1" below.
 
 ## Targets and results
 
@@ -91,14 +93,14 @@ release:
 | figure | target | R15 (release 1.0) | R16 | R18c | R19 |
 |---|---|---|---|---|---|
 | bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.335 / +0.102 ns | R16's bank | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS |
-| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | +0.123 / +0.100 ns | see the record |
+| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | +0.123 / +0.100 ns | +0.396 / +0.0914 ns (sign-off's timing reports; the run ended in its DRC) |
 | top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | 280 (0.65%) | 288 (0.67%) |
 | top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | 13 (12 shift crossings added by the shift pass) | 2 (shift crossings) |
 | bank hold buffers | at most R15's 284 | 284 | 284 | R16's bank | 284 |
 | routed ECO's memory and bank clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | 0 pins moved | 1 memory and 1 bank pin moved |
 | farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | 372 um (`hclk`) | 1,056 um (`u_bank1` pin, moved by the guard): fails |
 | skew per domain, SRAM and bank pins included, at slow | 0.6 ns | 0.449 ns (`clk_rp`) | | 0.584 ns (`clk_fe`) | 0.686 ns (`clk_fe`): fails |
-| top power on the workload | | 274.39 mW | 274.7 mW | 274.75 mW | see the record |
+| top power on the workload | | 274.39 mW | 274.7 mW | 274.75 mW | check passed, figure not written (the run ended in its DRC) |
 
 Figures repeat exactly on one machine at a fixed thread count (R14c and R15
 gave the same databases) but can move from one machine to another. A
