@@ -98,6 +98,43 @@ a bank flop. ``clk_fe``, ``clk_rp`` and ``hclk`` reach only top flops and memori
 trees. The figures from the recorded sign-off run are listed, port by port
 and corner by corner, in the read-back log of ``make handoff``.
 
+For R23, the release candidate of release 1.1, ``make handoff`` ran on a
+copy of R23's build (the same databases, in a clone of commit 79397e6),
+while R23's top sign-off was still running. The rising-edge insertion that
+the top's models carry at each clock port, earliest and latest sink, in ns
+(the read-back log of that run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - slow
+     - typical
+     - fast
+   * - ``clk_dsp``
+     - 2.222 / 4.085
+     - 1.388 / 2.646
+     - 0.935 / 1.854
+   * - ``clk_fe``
+     - 1.752 / 2.215
+     - 1.123 / 1.431
+     - 0.781 / 1.000
+   * - ``clk_rp``
+     - 1.734 / 2.144
+     - 1.112 / 1.396
+     - 0.769 / 0.981
+   * - ``hclk``
+     - 2.077 / 2.139
+     - 1.316 / 1.375
+     - 0.907 / 0.962
+   * - ``scan_clk``, shift
+     - 2.184 / 4.416
+     - 1.360 / 2.837
+     - 0.923 / 1.974
+
+They carry neither the OCV derate nor a driving cell at the port, so they
+read earlier than the clock report's figures under Insertion delay.
+
 The target does not compare the models with flat timing of the netlists,
 the abstract with the GDS, or the SPEF with sign-off's own extraction, and it
 reads neither netlist back. A one-page account of hold repair by cause, with
@@ -261,6 +298,49 @@ Clocks and modes
 The five clocks are asynchronous to each other and none is divided or
 generated inside the block.
 
+Every path between two different clocks is a crossing through the block's
+own synchronizers or handshakes, and the functional SDC bounds each such
+path by ``set_max_delay -ignore_clock_latency`` with no hold check, in both
+directions. The clock pair report (``make top-clock-pairs``) lists each
+ordered pair of the functional mode with its timed endpoints and bound; the
+figures are those of R23, the release candidate of release 1.1, from its
+run record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch
+     - capture
+     - endpoints
+     - bound
+   * - ``clk_dsp``
+     - ``clk_fe`` / ``clk_rp`` / ``hclk``
+     - 6 / 0 / 36
+     - 8.51 / none / 8.51 ns
+   * - ``clk_fe``
+     - ``clk_dsp`` / ``clk_rp`` / ``hclk``
+     - 38 / 14 / 17
+     - 8.51 / 10.0 / 20.0 ns
+   * - ``clk_rp``
+     - ``clk_dsp`` / ``clk_fe`` / ``hclk``
+     - 0 / 2 / 32
+     - none / 10.0 / 10.0 ns
+   * - ``hclk``
+     - ``clk_dsp`` / ``clk_fe`` / ``clk_rp``
+     - 196 / 19 / 57
+     - 8.51 (2 at 20.0) / 20.0 / 10.0 (2 at 20.0) ns
+
+The bound is the shorter of the two periods, so that a Gray pointer's bits
+or a held word settle within one cycle of the faster clock; the paths from
+``hresetn``, which is timed as an ``hclk`` input, are bounded to one
+``hclk`` period (20 ns). Release 1.1 adds the two ``clk_fe``/``clk_rp``
+rows, among them the recorder's Gray write pointer and its active flag into
+``clk_rp``. Release 1.0 timed those 16 endpoints as synchronous paths, at
+5 ns with hold checked, and put eleven hold buffers on them (R15); R23 has
+none there. No path joins ``clk_dsp`` and ``clk_rp`` in either direction, so
+that pair needs no bound. Inside each clock the paths are timed by clock
+edges.
+
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and ``scan_clk`` drives every flop through a clock
 multiplexer at the root of each functional tree. Capture with scan is not a
@@ -278,8 +358,8 @@ clock pins included. ``scan_clk`` has no insertion bound. In shift its spread
 over every top sink is held to 1.3 ns at slow and 0.55 ns at fast, as the
 Keighley-TSR plan derives in section Clock trees.
 
-The late arrival of the active edge at every sink, in ns, measured on R15,
-both levels:
+The late arrival of the active edge at every sink, in ns, measured on R23,
+the release candidate of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -292,73 +372,73 @@ both levels:
      - bound
    * - ``clk_dsp``
      - top flops and lockup latches (4,174)
-     - 2.281 / 2.459 / 2.672
-     - 1.458 / 1.554 / 1.700
-     - 0.983 / 1.052 / 1.157
+     - 2.321 / 2.518 / 2.716
+     - 1.479 / 1.580 / 1.727
+     - 0.993 / 1.066 / 1.177
      - at most 3.0 ns at slow
    * - ``clk_dsp``
-     - bank flops (15,420)
-     - 3.674 / 4.021 / 4.235
-     - 2.362 / 2.596 / 2.782
-     - 1.625 / 1.798 / 1.927
-     - at most 5.1 ns at slow
+     - bank clock pins (4)
+     - 2.540 / 2.652 / 2.840
+     - 1.592 / 1.675 / 1.811
+     - 1.072 / 1.136 / 1.241
+     - top skew
    * - ``clk_dsp``
-     - bank SRAM clock pins (16)
-     - 3.858 / 4.040 / 4.197
-     - 2.487 / 2.609 / 2.718
-     - 1.728 / 1.814 / 1.894
-     - bank skew
+     - latest bank flop, estimated (see below)
+     - 4.812
+     - 3.067
+     - 2.102
+     - at most 5.1 ns at slow
    * - ``clk_fe``
      - top flops (457)
-     - 2.218 / 2.288 / 2.505
-     - 1.395 / 1.444 / 1.603
-     - 0.938 / 0.977 / 1.102
+     - 2.201 / 2.273 / 2.683
+     - 1.385 / 1.437 / 1.703
+     - 0.933 / 0.973 / 1.159
      - at most 3.0 ns at slow
    * - ``clk_fe``
      - recorder SRAM ``A_CLK`` (4)
-     - 2.363 / 2.454 / 2.537
-     - 1.490 / 1.565 / 1.632
-     - 1.011 / 1.073 / 1.128
+     - 2.254 / 2.378 / 2.667
+     - 1.422 / 1.507 / 1.687
+     - 0.958 / 1.022 / 1.146
      - top skew
    * - ``clk_rp``
      - top flops (672)
-     - 2.506 / 2.669 / 2.802
-     - 1.542 / 1.648 / 1.756
-     - 1.007 / 1.082 / 1.171
+     - 2.723 / 2.799 / 2.934
+     - 1.675 / 1.724 / 1.825
+     - 1.088 / 1.128 / 1.210
      - at most 3.0 ns at slow
    * - ``clk_rp``
      - recorder SRAM ``B_CLK`` (4)
-     - 2.686 / 2.834 / 2.955
-     - 1.661 / 1.765 / 1.863
-     - 1.091 / 1.169 / 1.247
+     - 2.505 / 2.578 / 2.646
+     - 1.529 / 1.590 / 1.653
+     - 0.990 / 1.042 / 1.098
      - top skew
    * - ``hclk``
      - top flops (139)
-     - 2.633 / 2.679 / 2.739
-     - 1.619 / 1.664 / 1.722
-     - 1.061 / 1.104 / 1.159
+     - 2.450 / 2.478 / 2.513
+     - 1.534 / 1.561 / 1.594
+     - 1.034 / 1.061 / 1.090
      - at most 3.0 ns at slow
    * - ``scan_clk``, shift
-     - every top sink (5,454)
-     - 2.321 / 2.925 / 3.238
-     - 1.440 / 1.811 / 2.017
-     - 0.975 / 1.210 / 1.351
+     - every top sink, bank clock pins included (5,454)
+     - 2.372 / 2.832 / 3.218
+     - 1.474 / 1.765 / 2.030
+     - 0.997 / 1.186 / 1.378
      - spread 1.3 ns at slow, 0.55 ns at fast
-   * - ``scan_clk``, shift
-     - bank flops (15,420)
-     - 4.188 / 4.563 / 4.761
-     - 2.657 / 2.890 / 3.060
-     - 1.798 / 1.972 / 2.096
-     - none
 
 Each corner was read in a session of its own, with sign-off's parasitics of
-that corner. The arrivals count from the clock edge at the port, which a
-``sg13g2_buf_2`` drives, and carry the 5% late derate. The top's sinks come
-from the project's clock report on the R15 database. The bank flops and
-bank SRAM pins come from a flat session of R15's top and bank netlists, each
-with its own sign-off parasitics. The clock report's own
-flat figure adds the bank's insertion timed from the bank's port behind a
-``sg13g2_buf_2``, so it reads up to 0.43 ns later (4.669 ns at slow).
+that corner, by the project's clock report (``make top-clock-report``; the
+typical corner in a run of its own with ``CORNERS=typ``). The arrivals count
+from the clock edge at the port, which a ``sg13g2_buf_2`` drives, and carry
+the 5% late derate. Skew at slow is 0.519 ns on ``clk_dsp`` (bank clock pins
+included), 0.482 on ``clk_fe``, 0.429 on ``clk_rp`` and 0.064 on ``hclk``;
+the spread of ``scan_clk`` over the top sinks in shift is 0.846 ns at slow
+and 0.381 ns at fast. The latest bank flop is estimated as the latest bank
+clock pin plus the bank's own latest flop timed from its port behind a
+``sg13g2_buf_2`` (1.972, 1.256 and 0.861 ns); on R15 that estimate read up to
+0.43 ns later than a flat session of both netlists, which gave the bank
+flops 3.674 / 4.021 / 4.235 ns at slow, 2.362 / 2.596 / 2.782 at typical
+and 1.625 / 1.798 / 1.927 at fast, and the bank SRAM clock pins 3.858 /
+4.040 / 4.197 ns at slow. No flat session was run on R23.
 
 Port timing
 -----------
@@ -501,19 +581,23 @@ check in shift.
 Open items
 ----------
 
-- The figures in these notes come from R15, the clean ``make signoff`` of
-  commit 4539df4, which gave SIGNOFF PASS at both levels (the top's
-  sign-off run a second time on the same build, the first having stopped in
-  its DRC). ``signoff run --release`` passed on both levels; this is
-  release 1.0.
+- The crossing bounds and the clock insertion above come from R23, the clean
+  ``make signoff`` of commit 79397e6 and the release candidate of release
+  1.1. Its bank gave SIGNOFF PASS and ``signoff run --release`` PASS; its
+  top passed every sign-off check that ended, with setup +0.363 ns and hold
+  +0.1065 ns in sign-off's timing reports, but its DRC was stopped
+  before it ended, so release 1.1 is not signed off yet. Its views
+  were written by ``make handoff`` on a copy of its build (see Views); the
+  release's views are written from its own build once its top sign-off
+  passes. The other figures in these
+  notes (outline and pins, drop, power, scan chains) come from R15, the
+  clean ``make signoff`` of commit 4539df4, which gave SIGNOFF PASS at both
+  levels (the top's sign-off run a second time on the same build, the first
+  having stopped in its DRC); ``signoff run --release`` passed on both
+  levels; this is release 1.0. R23's top draws 48.77 mW of its own on the
+  workload (R15 48.56 mW) and carries 359 hold buffers (5,862.3 um2, 0.83%
+  of its standard cells; R15 606, 1.40%), the bank 284 (0.79%) in both.
 - Neither level draws metal fill: the flow's fill stage copies the routed
   database, and the rows hold filler cells only. Sign-off did not run the
   kit's density rules, which apply after fill, so metal density is left to
   the receiver's fill and its density check over the whole chip.
-- The functional SDC of release 1.0 sets no exception between ``clk_fe``
-  and ``clk_rp``: the recorder's Gray pointer into ``clk_rp`` is timed as a
-  synchronous path (eleven hold buffers in R15), which is stricter than the
-  crossing needs. The SDC at this commit bounds both directions to 10 ns
-  with ``-ignore_clock_latency`` and no hold check, like the other pairs of
-  asynchronous clocks. No path joins ``clk_dsp`` and ``clk_rp``. These notes
-  will give release 1.1's figures once its clean run has passed.

@@ -342,3 +342,16 @@ corners, from the extracted layout, and overflow is that of global routing.
      - not run
      - not read
      - r19_clean_run.rst
+   * - R23
+     - ``make signoff`` in a fresh clone of 79397e6
+     - GDS at both levels; bank SIGNOFF PASS, recorded in the clone, and
+       ``--release`` PASS; top sign-off stopped in its DRC, every
+       other check passed; own checks of the top passed (clock report,
+       hold report, clock pairs)
+     - bank +0.338; top +0.363 (sign-off's timing reports)
+     - 0
+     - bank +0.102; top +0.1065 (shift, fast, sign-off's timing reports)
+     - not read
+     - bank clean; top not finished
+     - bank 584,217; top 702,479
+     - r23_clean_run.rst

@@ -23,15 +23,16 @@ figures (runs/r15_clean_run.rst).
 Release 1.1 bounds the `clk_fe`/`clk_rp` crossing in the functional SDC,
 fixes far and late memory clock pins and far registers in the tree step,
 picks the port reference registers on parasitics, and removes surplus hold
-buffers in the routed ECO. Its trial runs (runs/r16_release_trials.rst) are
-R16 and R18c. R19, `make signoff SIGNOFF_JOBS=12` in a fresh clone of
-commit a13714c (runs/r19_clean_run.rst), gave the bank SIGNOFF PASS and
-`--release` PASS, but the top's own clock report failed on two items that
-the routed edit pass and the tree step caused, sign-off's timing read hold
-at +0.0914 ns against the release's +0.1, and two hold buffers kept over
-0.5 ns, so R19 cannot be the release. The flow at this commit (74b03fb)
-changes the tree step, the routed edit pass and the routed ECO for those
-causes; R20t to R22t tried parts of it. See "Release 1.1" below.
+buffers in the routed ECO. R23, `make signoff SIGNOFF_JOBS=12` in a fresh
+clone of commit 79397e6 (runs/r23_clean_run.rst; the later commits change
+only the README, doc/ and runs/), is its release candidate: the bank gave
+SIGNOFF PASS and `--release` PASS; the top met every target of the release
+in sign-off's timing reports and the own reports (setup +0.363 ns, hold
++0.1065 ns, 359 hold buffers, none over 0.5 ns, every clock sink within
+400 um, `clk_fe` skew 0.482 ns, the routed guard moved no pin), and every
+top sign-off check passed but DRC, which was stopped before it ended;
+every own check passed. So release 1.1 is not signed off until the top's sign-off of R23
+ends with SIGNOFF PASS; see "Release 1.1" below.
 
 ## Targets and results
 
@@ -86,21 +87,33 @@ What changes against release 1.0:
   longer split that net. The routed ECO repairs hold to 0.12 ns, since
   sign-off read R19 8.6 ps under the 0.1 ns the ECO had aimed at.
 
-Figures of the trials (runs/r16_release_trials.rst) and of R19, the clean
-run of a13714c (runs/r19_clean_run.rst); none of them is a signed-off
-release:
+Figures of R23, the release candidate (runs/r23_clean_run.rst), against
+R15 and R19, the clean run of a13714c (runs/r19_clean_run.rst); the trials
+R16 and R18c are in runs/r16_release_trials.rst. The top figures of R23
+come from sign-off's timing and power reports and the own reports; its top
+sign-off has no verdict yet:
 
-| figure | target | R15 (release 1.0) | R16 | R18c | R19 |
-|---|---|---|---|---|---|
-| bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.335 / +0.102 ns | R16's bank | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS |
-| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.075 / +0.068 ns | +0.123 / +0.100 ns | +0.396 / +0.0914 ns (sign-off's timing reports; the run ended in its DRC) |
-| top hold buffers | at most 450 | 606 (1.40%) | 287 (0.67%) | 280 (0.65%) | 288 (0.67%) |
-| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 | 13 (12 shift crossings added by the shift pass) | 2 (shift crossings) |
-| bank hold buffers | at most R15's 284 | 284 | 284 | R16's bank | 284 |
-| routed ECO's memory and bank clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 pin moved, 2 late left | 0 pins moved | 1 memory and 1 bank pin moved |
-| farthest clock sink from its driver | 400 um | not measured | 807 um (`clk_fe`) | 372 um (`hclk`) | 1,056 um (`u_bank1` pin, moved by the guard): fails |
-| skew per domain, SRAM and bank pins included, at slow | 0.6 ns | 0.449 ns (`clk_rp`) | | 0.584 ns (`clk_fe`) | 0.686 ns (`clk_fe`): fails |
-| top power on the workload | | 274.39 mW | 274.7 mW | 274.75 mW | check passed, figure not written (the run ended in its DRC) |
+| figure | target | R15 (release 1.0) | R19 | R23 |
+|---|---|---|---|---|
+| bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS |
+| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.396 / +0.0914 ns | +0.363 / +0.1065 ns |
+| top hold buffers | at most 450 | 606 (1.40%) | 288 (0.67%) | 359 (0.83%) |
+| top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 (shift crossings) | 0 |
+| bank hold buffers | at most R15's 284 | 284 | 284 | 284 |
+| routed ECO's memory and bank clock guard | moves none | 6 pins (5 drivers, 1 joined) | 1 memory and 1 bank pin moved | 0 pins moved |
+| farthest clock sink from its driver | 400 um | not measured | 1,056 um (`u_bank1` pin, moved by the guard): fails | 389 um (`hclk`) |
+| skew per domain, SRAM and bank pins included, at slow | 0.6 ns | 0.449 ns (`clk_rp`) | 0.686 ns (`clk_fe`): fails | clk_dsp 0.519, clk_fe 0.482, clk_rp 0.429, hclk 0.064 ns |
+| latest top sink in func at slow | 3.0 ns | 2.955 ns (`clk_rp`) | | 2.934 ns (`clk_rp`) |
+| top power on the workload | | 274.39 mW | check passed, figure not written | 274.6 mW (check passed; from its instance table) |
+
+R23's top hold buffers (359) exceed R19's (288) because the routed ECO now
+repairs hold to 0.12 ns: its shift pass added 134 buffers against R19's 82.
+That margin is there because the ECO and sign-off pick the shift SDC's port
+reference register differently: the ECO's session loads two corners and
+picks one register for both, sign-off picks one at each corner. In R23 the
+ECO's session reads +0.1185 ns on the path on which sign-off reads
++0.1065 ns, the same arrival against a reference 11.9 ps later
+(runs/r23_clean_run.rst, "The ECO's aim and sign-off's hold").
 
 Figures repeat exactly on one machine at a fixed thread count (R14c and R15
 gave the same databases) but can move from one machine to another. A
@@ -121,8 +134,9 @@ R16 and R17, on a third machine, gave the bank R15's figures to the last
 digit. R19, on that third machine in a clone at another path, did not: its
 detailed placement mirrored one cell fewer (13,211 against 13,212) from the
 same database and script, and its bank then gave the other machine's
-figures (+0.338 / +0.102 ns). Figures therefore repeat at a fixed thread
-count in most runs, but can move from one clone or machine to another, and
+figures (+0.338 / +0.102 ns). R23, a third clone on that machine, mirrored
+13,211 cells as R19 did and gave R19's bank to the last digit. Figures
+therefore repeat at a fixed thread count in most runs, but can move from one clone or machine to another, and
 each release is judged on its own clean run.
 
 ## Closed and open
@@ -141,45 +155,32 @@ Closed:
   is the commit tagged v1.0
 - every own check passes on R15: reset and scan simulations, clock and
   hold-buffer reports, utilization, flat timing at all corners, bad cases
-- hand-off views (`make handoff`), written from R15's databases; the
-  integration notes and the hold repair account (runs/hold_repair.rst) give
-  R15's figures
+- hand-off views (`make handoff`) of release 1.0, written from R15's
+  databases
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
-- release 1.1 has no passing clean run yet. R19, `make signoff` of
-  a13714c, gave the bank SIGNOFF PASS and `--release` PASS and every own
-  check passed but the top's clock report, which failed on `clk_fe` skew
-  (0.686 ns against 0.6) and on `u_bank1`'s clock pin, 1,056 um from its
-  driver after the routed guard moved it (runs/r19_clean_run.rst). The
-  flow at this commit changes the tree step's climb and the routed guard
-  for those causes; it needs one `make signoff` of one commit with SIGNOFF
-  PASS at both levels and every own check passing, recorded with
-  `--record`, then `signoff run --release` on both levels, `make handoff`
-  from that run, the hold repair account (runs/hold_repair.rst) and the
-  integration notes rewritten from it, and the tag v1.1.
-  runs/hold_repair.rst and doc/integration.rst still give R15's figures
-- the flow at this commit has been tried only in parts: R20t ran the
-  tree step and routed guard of e3e7d0b (whose climb still passed far-leaf
-  repeaters) on R19's placement up to the routed func pass, R21t the last
-  trim on R19's final database, and R22t the tree step of 74b03fb (the
-  flow of this commit) on R19's placement, ended by the landing
-  (runs/r19_clean_run.rst). The routed ECO's hold margin of 0.12 ns has not
-  run through routing yet
-- hold buffers on paths over 0.5 ns in every mode: R18d and R19 each kept
-  2 (target none), shift crossings from the sample FIFO into the broadcast
-  registers that the second trim pass had charged with another removal on
-  the same endpoint. A last trim on R19's final database removed both
-  (R21t), and the routed ECO now ends with it
-- hold at sign-off: R19 read +0.0914 ns at fast (target at least +0.1), on
-  paths that the routed ECO had repaired to 0.1 ns on its own extraction;
-  the ECO now repairs hold to 0.12 ns
-- a memory clock pin below a far leaf's repeaters stays late: R19's
-  `g_mem[3]` write clock came 0.35 ns after its tree's mean. Climbing past
-  the repeaters (R20t) loaded the chain with the pin's wire and made the far
-  leaf's flops 0.14 ns later, over the skew limit, so the climb now stops
-  there and says so. The pin stayed inside the 0.6 ns skew in R19; a
-  repeater chain of its own for such a pin is not built
+- release 1.1 is not signed off yet. R23, `make signoff` of 79397e6, gave
+  the bank SIGNOFF PASS and `--release` PASS, and the top met every target
+  of the release in sign-off's reports and the own reports, but the top's
+  sign-off was stopped in its DRC (runs/r23_clean_run.rst). To
+  close: the top's sign-off run again on R23's build (`make signoff-top
+  SIGNOFF_JOBS=12`, with `--record`), then `signoff run --release` on the
+  top, `make handoff` from R23's databases, and the tag v1.1.
+  runs/hold_repair.rst gives R23's figures; doc/integration.rst gives
+  R23's clock insertion and crossing bounds, and R15's figures elsewhere
+- a memory clock pin below a far leaf's repeaters stays late: R23's
+  `g_mem[3]` write clock comes 0.39 ns after its tree's mean at slow (2.667
+  against 2.274 ns), the latest SRAM pin but inside the 0.6 ns skew, since
+  the `clk_fe` flops end at 2.683 ns. Climbing past the repeaters (R20t)
+  made the far leaf's flops 0.14 ns later, so the climb stops there and says
+  so; a repeater chain of its own for such a pin is not built
+- the routed ECO picks the shift SDC's port reference with two corners
+  loaded, sign-off with one: in R23 that made sign-off's hold 11.9 ps
+  tighter than the ECO's (+0.1065 against +0.1185 ns). The ECO's 0.12 ns
+  aim covers it; a repair in one session a corner is not built
+- four bank hold buffers keep 0.51 to 0.71 ns in both modes (as in R15);
+  the release's target for such buffers is the top's
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
@@ -205,7 +206,8 @@ about five and a half to six hours, the flows at four threads and sign-off
 at 12 jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow
 1 h 53 min, top sign-off 2 h 58 min, of which 10,665 s DRC; R19: bank
 49 min, top flow 2 h 15 min, the top's sign-off past its LVS after 24 min
-and still in the DRC's extra rules after 2 h 45 min). The stages
+and still in the DRC's extra rules after 2 h 45 min; R23: bank 44 min,
+top flow 2 h 38 min, the top's LVS passed after 25 min). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
