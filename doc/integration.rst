@@ -98,11 +98,11 @@ a bank flop. ``clk_fe``, ``clk_rp`` and ``hclk`` reach only top flops and memori
 trees. The figures from the recorded sign-off run are listed, port by port
 and corner by corner, in the read-back log of ``make handoff``.
 
-For R23, the release candidate of release 1.1, ``make handoff`` ran on a
-copy of R23's build (the same databases, in a clone of commit 79397e6),
-while R23's top sign-off was still running. The rising-edge insertion that
-the top's models carry at each clock port, earliest and latest sink, in ns
-(the read-back log of that run):
+For R23, the clean run of release 1.1, ``make handoff`` ran in R23's own
+clone and build after its top sign-off and ``--release`` run had passed, so
+the views are written from the databases that sign-off passed. The
+rising-edge insertion that the top's models carry at each clock port,
+earliest and latest sink, in ns (the read-back log of that run):
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ own synchronizers or handshakes, and the functional SDC bounds each such
 path by ``set_max_delay -ignore_clock_latency`` with no hold check, in both
 directions. The clock pair report (``make top-clock-pairs``) lists each
 ordered pair of the functional mode with its timed endpoints and bound; the
-figures are those of R23, the release candidate of release 1.1, from its
+figures are those of R23, the clean run of release 1.1, from its
 run record:
 
 .. list-table::
@@ -359,7 +359,7 @@ over every top sink is held to 1.3 ns at slow and 0.55 ns at fast, as the
 Keighley-TSR plan derives in section Clock trees.
 
 The late arrival of the active edge at every sink, in ns, measured on R23,
-the release candidate of release 1.1:
+the clean run of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -581,22 +581,19 @@ check in shift.
 Open items
 ----------
 
-- The crossing bounds and the clock insertion above come from R23, the clean
-  ``make signoff`` of commit 79397e6 and the release candidate of release
-  1.1. Its bank gave SIGNOFF PASS and ``signoff run --release`` PASS; its
-  top passed every sign-off check that ended, with setup +0.363 ns and hold
-  +0.1065 ns in sign-off's timing reports, but its DRC was stopped
-  before it ended, so release 1.1 is not signed off yet. Its views
-  were written by ``make handoff`` on a copy of its build (see Views); the
-  release's views are written from its own build once its top sign-off
-  passes. The other figures in these
-  notes (outline and pins, drop, power, scan chains) come from R15, the
-  clean ``make signoff`` of commit 4539df4, which gave SIGNOFF PASS at both
-  levels (the top's sign-off run a second time on the same build, the first
-  having stopped in its DRC); ``signoff run --release`` passed on both
-  levels; this is release 1.0. R23's top draws 48.77 mW of its own on the
-  workload (R15 48.56 mW) and carries 359 hold buffers (5,862.3 um2, 0.83%
-  of its standard cells; R15 606, 1.40%), the bank 284 (0.79%) in both.
+- The crossing bounds, the clock insertion and the hold buffer figures
+  above come from R23, the clean ``make signoff`` of commit 79397e6 and the
+  run of release 1.1, which gave SIGNOFF PASS at both levels (the top's
+  sign-off run a second time on the same build, the first having been
+  stopped in its DRC) and passed ``signoff run --release`` on both levels;
+  its views were written by ``make handoff`` from its own databases. R23's
+  top draws 48.77 mW of its own on the workload (R15 48.56 mW) and 274.59 mW
+  with its banks, and carries 359 hold buffers (5,862.3 um2, 0.83% of its
+  standard cells; R15 606, 1.40%), the bank 284 (0.79%) in both. The other
+  figures in these notes (outline and pins, drop, scan chains) come from
+  R15, the clean ``make signoff`` of commit 4539df4 and the run of release
+  1.0. The outlines are the same in R23 (both runs recorded the same die
+  areas in runs/signoff.csv); the pin spans were not measured again on R23.
 - Neither level draws metal fill: the flow's fill stage copies the routed
   database, and the rows hold filler cells only. Sign-off did not run the
   kit's density rules, which apply after fill, so metal density is left to

@@ -243,13 +243,14 @@ Sign-off's power check on the sustained workload at the typical corner:
      - 56.457 mW
    * - ``tsr_top`` with its four banks
      - 274.39 mW
-     - 274.6 mW
+     - 274.59 mW
 
 The hold buffers draw 0.012 mW in all (the instance table's sum over the
 359), so R23's 247 fewer buffers than R15 save area (4,033 um2) rather than
 power. The top's own power rose by 0.21 mW, all of it in the clock trees
 (24.67 to 24.88 mW), which now carry drivers of their own at far memory and
 bank clock pins and repeaters on far leaves; the share of each was not read.
-R23's top figures come from the power check's instance table
-(``build/signoff/tsr_top/power/instances.tsv``), since R23's top sign-off
-was stopped before it wrote its figures.
+R23's top figures by part come from the power check's instance table
+(``build/signoff/tsr_top/power/instances.tsv``) of its first top sign-off;
+the total, 274.59 mW, is the figure that its second top sign-off recorded
+in runs/signoff.csv.

@@ -145,12 +145,13 @@ databases: runs/r23_tsr_top_routed.png and runs/r23_tsr_bank_routed.png.
 Top sign-off
 ------------
 
-The top's sign-off started at 11:12. By 11:37 every check but DRC had
-passed, LVS included (1,513 s); the DRC with the kit's extra rules was still
-running when the run was stopped, about DRC_LEFT before its expected end
-(R15's took 10,665 s). So R23 has no
-sign-off verdict for the top yet, and no top figures were recorded; the
-top's sign-off is to be run again on this same build, as R15's was.
+The top's first sign-off, started by ``make signoff`` at 11:12, had passed
+every check but DRC by 11:37, LVS included (1,513 s); the DRC's decks of
+the kit's extra rules, started at 11:31, were still running when the run was
+stopped at about 12:10, some two hours before their expected end (R15's DRC
+took 10,665 s). That run gave no verdict and recorded no top figures; the
+top's sign-off was run again on this same build, as R15's was (see "Second
+top sign-off" below). The first run's reports:
 
 ::
 
@@ -200,6 +201,46 @@ The power check's instance table gives the top's own cells and memories
 359 hold buffers 0.012 mW), against 48.56 mW in R15; with four banks at
 56.457 mW the top draws 274.6 mW (R15 274.39 mW).
 
+Second top sign-off
+-------------------
+
+``make signoff-top SIGNOFF_JOBS=12`` ran the top's sign-off again on the
+same build and clone, with ``--record``, from 12:19 to 15:59 (3 h 40 min).
+Every check passed; the DRC took 13,173 s (R15's 10,665 s), most of it in
+two decks of the kit's extra rules that started at 12:38: one ended between
+15:14 and 15:40, the other at about 15:59, 3 h 21 min after it started::
+
+   PASS  lvs          11 of 11 items passed, 1459 s
+   PASS  drc          3 of 3 items passed, 13173 s
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_transform_cycles=144 synth_cells=39661 die_area_um2=8.6979e+06
+            core_area_um2=8.613e+06 cell_area_um2=7.0248e+05 wire_length_um=3.191e+06
+            power_mw=274.59 period_ns=8.51 setup_slack_ns=0.36335 hold_slack_ns=0.10653
+            timed_endpoints=38170 exceptions=35 excepted_endpoints=11198 max_delays_ns=63.51
+   SIGNOFF PASS tsr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its setup (+0.363 ns) and hold (+0.1065 ns) equal the first run's timing
+reports above, and its power (274.59 mW) the sum from the first run's
+instance table. The clone's runs/signoff.csv, with both levels' rows of R23,
+is the repository's runs/signoff.csv of release 1.1.
+
+``signoff run signoff/tsr_top.toml --release -j 12`` then ran on the same
+build with its own ``--out`` (15:59 to 16:19) and passed, with the record
+compared with the rows just written; its DRC leaves out the kit's extra
+rules, as the release run does for a design of over 10,000 cells::
+
+   PASS  lvs          11 of 11 items passed, 1090 s
+   PASS  drc          3 of 3 items passed, 1171 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tsr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the bank's SIGNOFF PASS and ``--release`` PASS above, R23 closes
+release 1.1 at both levels.
+
 The ECO's aim and sign-off's hold
 ---------------------------------
 
@@ -229,19 +270,25 @@ differ from one placement to the next.
 Hand-off views
 --------------
 
-``make handoff`` ran in a second clone of 79397e6 on a copy of R23's
+``make handoff`` first ran in a second clone of 79397e6 on a copy of R23's
 build (``tsr_bank`` and ``tsr_top`` copied with their dates, and the
 clone's files dated before them, so that no flow step ran again), while
-R23's top sign-off was running; the copy keeps sign-off's input untouched.
-It passed (11:37 to 11:45): both abstracts read back, the top's with its two
+R23's first top sign-off was running, and passed (11:37 to 11:45). After
+the second top sign-off and the top's ``--release`` run it ran in R23's own
+clone and build, from 16:19 to 16:24, and passed. Both runs read the same
+databases: the two builds' result files are equal byte for byte but for
+the GDS files, which the target writes again, and so are the views that the
+two runs wrote (abstracts, Liberty, netlists, SPEF and SDC of both levels),
+the GDS files again aside. In both, the abstracts read back, the top's with its two
 lines of TopMetal2 obstruction taken out, and no obstruction or signal pin
-on TopMetal2. Its read-back log gives the models' clock insertion, which
+on TopMetal2. The read-back log gives the models' clock insertion, which
 doc/integration.rst lists.
 
-What remains of R23
--------------------
+Still open after R23
+--------------------
 
-- the top's sign-off verdict (its DRC), then the record into
-  runs/signoff.csv, ``signoff run --release`` on the top, ``make handoff``
-  on R23's own build and the tag v1.1;
-- see "Own checks" for flat timing and the reports' bad cases.
+Release 1.1 is closed by R23. The README's open items stand: ``g_mem[3]``'s
+write clock below its far leaf's repeater (the latest SRAM pin, inside the
+skew), the ECO's two-corner pick of the shift port reference (covered by
+the 0.12 ns aim), the four bank hold buffers over 0.5 ns, and the metal
+fill left to the receiver.

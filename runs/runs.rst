@@ -346,12 +346,23 @@ corners, from the extracted layout, and overflow is that of global routing.
      - ``make signoff`` in a fresh clone of 79397e6
      - GDS at both levels; bank SIGNOFF PASS, recorded in the clone, and
        ``--release`` PASS; top sign-off stopped in its DRC, every
-       other check passed; own checks of the top passed (clock report,
-       hold report, clock pairs)
+       other check passed; every own check passed
      - bank +0.338; top +0.363 (sign-off's timing reports)
      - 0
      - bank +0.102; top +0.1065 (shift, fast, sign-off's timing reports)
      - not read
      - bank clean; top not finished
      - bank 584,217; top 702,479
+     - r23_clean_run.rst
+   * - R23b
+     - R23's build and clone, ``make signoff-top SIGNOFF_JOBS=12``, then
+       ``signoff run --release`` on the top and ``make handoff``
+     - top SIGNOFF PASS, recorded in the clone (release 1.1's
+       runs/signoff.csv); ``--release`` PASS; ``make handoff`` passed
+     - +0.363
+     - 0
+     - +0.1065 (shift, fast)
+     - not read
+     - clean, the kit's extra rules included (13,173 s)
+     - 702,479
      - r23_clean_run.rst

@@ -9,48 +9,39 @@ reports over AXI4-Stream, records the last 8,192 samples and replays them over
 a second stream. Registers sit behind an AHB-Lite slave. The bank (`tsr_bank`)
 is hardened once and placed four times in the top (`tsr_top`).
 
-![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R15)](runs/tsr_top_routed.png)
+![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R23)](runs/tsr_top_routed.png)
 
-Status at this commit: **release 1.0 is the signed-off release** (tag
-v1.0, commit de1d40c); release 1.1 is not signed off. R15, `make signoff
-SIGNOFF_JOBS=12` in a fresh clone of commit 4539df4 with an empty `build/`
-and an empty home folder, gave SIGNOFF PASS for `tsr_bank` and for
-`tsr_top`, in both modes and at all three corners, and every own check
-passed; both levels' figures are recorded in runs/signoff.csv, and `signoff
-run --release` passed on both levels. The targets table below gives R15's
-figures (runs/r15_clean_run.rst).
-
-Release 1.1 bounds the `clk_fe`/`clk_rp` crossing in the functional SDC,
-fixes far and late memory clock pins and far registers in the tree step,
-picks the port reference registers on parasitics, and removes surplus hold
-buffers in the routed ECO. R23, `make signoff SIGNOFF_JOBS=12` in a fresh
-clone of commit 79397e6 (runs/r23_clean_run.rst; the later commits change
-only the README, doc/ and runs/), is its release candidate: the bank gave
-SIGNOFF PASS and `--release` PASS; the top met every target of the release
-in sign-off's timing reports and the own reports (setup +0.363 ns, hold
-+0.1065 ns, 359 hold buffers, none over 0.5 ns, every clock sink within
-400 um, `clk_fe` skew 0.482 ns, the routed guard moved no pin), and every
-top sign-off check passed but DRC, which was stopped before it ended;
-every own check passed. So release 1.1 is not signed off until the top's sign-off of R23
-ends with SIGNOFF PASS; see "Release 1.1" below.
+Status at this commit: **release 1.1 is the signed-off release** (tag
+v1.1). R23, `make signoff SIGNOFF_JOBS=12` in a fresh clone of commit
+79397e6 with an empty `build/` and an empty home folder, gave SIGNOFF PASS
+for `tsr_bank` and for `tsr_top` (the top's sign-off run a second time on
+the same build, the first having been stopped in its DRC), in both modes
+and at all three corners, and every own check passed; both levels' figures
+are recorded in runs/signoff.csv, `signoff run --release` passed on both
+levels, and `make handoff` wrote the views from R23's databases. The
+commits after 79397e6 change only the README, doc/ and runs/: no flow step
+reads them, and sign-off reads only runs/signoff.csv, whose rows are those
+that R23 recorded. The targets table below gives R23's figures
+(runs/r23_clean_run.rst). Release 1.0 (tag v1.0, commit de1d40c, R15)
+stays buildable as it was.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period, setup at slow | 8.51 ns | bank +0.335 ns; top +0.059 ns | R15 |
-| hold, slow/typ/fast, both modes | no negative slack | bank +0.102 ns; top +0.106 ns | R15 |
+| clk_dsp period, setup at slow | 8.51 ns | bank +0.338 ns; top +0.363 ns | R23 |
+| hold, slow/typ/fast, both modes | no negative slack | bank +0.102 ns; top +0.1065 ns | R23 |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
-| top tree insertion | at most 3.0 ns at slow | latest sink 2.955 ns (clk_rp); means 2.29 (clk_fe) to 2.68 ns (hclk) | R15 |
-| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.376 / 0.917 ns | R15 |
-| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.35 to 4.67 ns | R15 |
-| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.257 ns; top clk_dsp 0.416, clk_fe 0.319, clk_rp 0.449, hclk 0.106 ns | R15 |
-| hold buffers | at most 8% of cell area | bank 0.79% (284); top 1.40% (606 buffers) | R15 |
-| bank outline | 56% utilization, die at most 1,410,500 um2 | 56.22%, 1,410,181 um2 | R15 |
-| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 274.4 mW at the top, 56.5 mW a bank | R15 |
-| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 10,665 s) | R15 |
-| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,671 a bank and 40,255 at the top, 190,939 (four banks and the top) in all (logic, clock, hold and repair cells, without fill) | R15 |
+| top tree insertion | at most 3.0 ns at slow | latest sink 2.934 ns (clk_rp); means 2.27 (clk_fe) to 2.80 ns (clk_rp) | R23 |
+| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.381 / 0.845 ns | R23 |
+| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.51 to 4.81 ns | R23 |
+| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.257 ns; top clk_dsp 0.519, clk_fe 0.482, clk_rp 0.429, hclk 0.064 ns | R23 |
+| hold buffers | at most 8% of cell area | bank 0.79% (284); top 0.83% (359 buffers) | R23 |
+| bank outline | 56% utilization, die at most 1,410,500 um2 | 56.22%, 1,410,181 um2 | R23 |
+| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 274.59 mW at the top, 56.46 mW a bank | R23 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 13,173 s) | R23 |
+| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,691 a bank and 42,039 at the top, 192,803 (four banks and the top) in all (logic, clock, hold and repair cells, without fill; the utilization reports) | R23 |
 | SRAMs | 12 | per bank two RM_IHPSG13_2P_256x32 (the block buffer, 2N x 32 since the block follows the FFT length, and the first FFT stage's delay); at the top four RM_IHPSG13_2P_1024x32 (the recorder, 8,192 samples of 8-bit I and Q) | design |
 
 ## Release 1.1
@@ -87,16 +78,15 @@ What changes against release 1.0:
   longer split that net. The routed ECO repairs hold to 0.12 ns, since
   sign-off read R19 8.6 ps under the 0.1 ns the ECO had aimed at.
 
-Figures of R23, the release candidate (runs/r23_clean_run.rst), against
-R15 and R19, the clean run of a13714c (runs/r19_clean_run.rst); the trials
-R16 and R18c are in runs/r16_release_trials.rst. The top figures of R23
-come from sign-off's timing and power reports and the own reports; its top
-sign-off has no verdict yet:
+Figures of R23, the clean run of release 1.1 (runs/r23_clean_run.rst),
+against R15 and R19, the clean run of a13714c (runs/r19_clean_run.rst); the
+trials R16 and R18c are in runs/r16_release_trials.rst. R23's figures come
+from its recorded sign-off (runs/signoff.csv) and the own reports:
 
 | figure | target | R15 (release 1.0) | R19 | R23 |
 |---|---|---|---|---|
 | bank setup / hold | margins as chosen for R15 | +0.335 / +0.102 ns | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS | +0.338 / +0.102 ns, SIGNOFF PASS and `--release` PASS |
-| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.396 / +0.0914 ns | +0.363 / +0.1065 ns |
+| top setup / hold | at least +0.05 / +0.1 ns | +0.059 / +0.106 ns | +0.396 / +0.0914 ns | +0.363 / +0.1065 ns, SIGNOFF PASS and `--release` PASS |
 | top hold buffers | at most 450 | 606 (1.40%) | 288 (0.67%) | 359 (0.83%) |
 | top hold buffers on paths over 0.5 ns in every mode | none | 182 | 2 (shift crossings) | 0 |
 | bank hold buffers | at most R15's 284 | 284 | 284 | 284 |
@@ -104,7 +94,7 @@ sign-off has no verdict yet:
 | farthest clock sink from its driver | 400 um | not measured | 1,056 um (`u_bank1` pin, moved by the guard): fails | 389 um (`hclk`) |
 | skew per domain, SRAM and bank pins included, at slow | 0.6 ns | 0.449 ns (`clk_rp`) | 0.686 ns (`clk_fe`): fails | clk_dsp 0.519, clk_fe 0.482, clk_rp 0.429, hclk 0.064 ns |
 | latest top sink in func at slow | 3.0 ns | 2.955 ns (`clk_rp`) | | 2.934 ns (`clk_rp`) |
-| top power on the workload | | 274.39 mW | check passed, figure not written | 274.6 mW (check passed; from its instance table) |
+| top power on the workload | | 274.39 mW | check passed, figure not written | 274.59 mW |
 
 R23's top hold buffers (359) exceed R19's (288) because the routed ECO now
 repairs hold to 0.12 ns: its shift pass added 134 buffers against R19's 82.
@@ -148,27 +138,25 @@ Closed:
 - bit-exact model and full RTL; the top-level bench passes at both levels,
   with coverage of 99.4% of lines and 98.6% of branches at the top and 100%
   and 99.8% in the bank, and the mutant bars met at both levels
-- both levels from RTL to GDS in one clean `make signoff` of one commit:
-  SIGNOFF PASS on `tsr_bank` and `tsr_top` (R15, the top's sign-off run a
-  second time on the same build), recorded in runs/signoff.csv; signoff/pending is empty
-- `signoff run --release` passes on both levels (R15's build); release 1.0
-  is the commit tagged v1.0
-- every own check passes on R15: reset and scan simulations, clock and
-  hold-buffer reports, utilization, flat timing at all corners, bad cases
-- hand-off views (`make handoff`) of release 1.0, written from R15's
-  databases
+- release 1.1: both levels from RTL to GDS in one clean `make signoff` of
+  one commit: SIGNOFF PASS on `tsr_bank` and `tsr_top` (R23, the top's
+  sign-off run a second time on the same build), recorded in
+  runs/signoff.csv; signoff/pending is empty
+- `signoff run --release` passes on both levels (R23's build); release 1.1
+  is the commit tagged v1.1, release 1.0 (R15) the commit tagged v1.0
+- every target of release 1.1 met in R23: the `clk_fe`/`clk_rp` crossing
+  bounded, no functional crossing buffer, every clock sink within 400 um of
+  its driver, the routed guard moving no pin, 359 top hold buffers (at most
+  450) and none on a hold path over 0.5 ns in every mode, the bank's 284,
+  setup and hold margins kept (see "Release 1.1")
+- every own check passes on R23: reset and scan simulations, clock,
+  clock-pair and hold-buffer reports, utilization, flat timing at all
+  corners, bad cases
+- hand-off views (`make handoff`) of release 1.1, written from R23's
+  databases in R23's own build
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
-- release 1.1 is not signed off yet. R23, `make signoff` of 79397e6, gave
-  the bank SIGNOFF PASS and `--release` PASS, and the top met every target
-  of the release in sign-off's reports and the own reports, but the top's
-  sign-off was stopped in its DRC (runs/r23_clean_run.rst). To
-  close: the top's sign-off run again on R23's build (`make signoff-top
-  SIGNOFF_JOBS=12`, with `--record`), then `signoff run --release` on the
-  top, `make handoff` from R23's databases, and the tag v1.1.
-  runs/hold_repair.rst gives R23's figures; doc/integration.rst gives
-  R23's clock insertion and crossing bounds, and R15's figures elsewhere
 - a memory clock pin below a far leaf's repeaters stays late: R23's
   `g_mem[3]` write clock comes 0.39 ns after its tree's mean at slow (2.667
   against 2.274 ns), the latest SRAM pin but inside the 0.6 ns skew, since
@@ -184,9 +172,11 @@ Open:
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
-- the top's full sign-off takes about three hours, nearly all of it one
-  single-threaded deck of the kit's extra DRC rules, so a whole
-  `make signoff` runs about five and a half hours
+- the top's full sign-off takes three to three and three quarter hours,
+  most of it two single-threaded decks of the kit's extra DRC rules (R23:
+  13,173 s of DRC), so a whole `make signoff` runs six to six and a half
+  hours; R15's and R23's first top sign-offs were stopped in the DRC, and
+  each was run a second time on the same build
 
 ## Use
 
@@ -202,12 +192,12 @@ also fail on two bad cases in tests/cases/floorplan).
 `make signoff` builds both levels to GDS, ECOs included, runs `signoff` on
 each with `--record` (figures into runs/signoff.csv) and the project's own
 checks beside the top's sign-off, each step's log in build/logs; it takes
-about five and a half to six hours, the flows at four threads and sign-off
+about six to six and a half hours, the flows at four threads and sign-off
 at 12 jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow
 1 h 53 min, top sign-off 2 h 58 min, of which 10,665 s DRC; R19: bank
 49 min, top flow 2 h 15 min, the top's sign-off past its LVS after 24 min
 and still in the DRC's extra rules after 2 h 45 min; R23: bank 44 min,
-top flow 2 h 38 min, the top's LVS passed after 25 min). The stages
+top flow 2 h 38 min, top sign-off 3 h 40 min, of which 13,173 s DRC). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
