@@ -166,6 +166,22 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/tsr_top.toml -j $(SIGNOFF_JOBS) --record
 
+# DECAP CAPACITANCE
+# The kit's decap cells at 1 MHz and each corner's supply and temperature,
+# from its standard-cell netlist and transistor models
+DECAP_CORNERS = tt:1.20:25 ss:1.08:125 ff:1.32:-40
+.PHONY: decap-capacitance
+decap-capacitance:
+	mkdir -p build/decap
+	for entry in $(DECAP_CORNERS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  sed -e "s|PDK_ROOT|$(PDK_ROOT)|g; s|CORNER|$$1|; s|TEMPERATURE|$$3|; s|SUPPLY|$$2|g" scripts/decap_capacitance.cir \
+	    > build/decap/decap_$$1.cir; \
+	  ngspice -b build/decap/decap_$$1.cir > build/decap/decap_$$1.log 2>&1 || { cat build/decap/decap_$$1.log; exit 1; }; \
+	  grep -q '^decap_8_ff = ' build/decap/decap_$$1.log || { cat build/decap/decap_$$1.log; exit 1; }; \
+	  echo "$$1 $$2 V $$3 C: $$(grep -E '^decap_[48]_ff = ' build/decap/decap_$$1.log | tr '\n' ' ')"; \
+	done
+
 # CHECKS
 .PHONY: bank-early top-early check-floorplan pictures
 bank-early:
@@ -414,6 +430,21 @@ reports-bad:
 	  echo "the utilization report passed a bank without its FFT"; exit 1; fi
 	grep -q '^FAIL: utilization [1-4][0-9]\.[0-9]*% is more than 2 points from 56%' $(BAD)/bank_without_fft/utilization.txt || \
 	  { echo "the utilization report failed for another reason"; exit 1; }
+	SOURCE_ODB=$(BANK_RESULTS)/6_final.odb BAD_ODB=$(BAD)/decap_removed.odb $(CASE_EDIT) $(REPORT_CASES)/decap_removed.tcl
+	if $(BANK_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=6_final run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl \
+	    RUN_LOG_NAME_STEM=decap_removed REPORT_ODB=$(BAD)/decap_removed.odb LOG_DIR=$(BAD)/decap_removed \
+	    REPORTS_DIR=$(BAD)/decap_removed; then \
+	  echo "the utilization report passed a bank whose decap the ECO removed"; exit 1; fi
+	grep -q "^FAIL: decap 0.000 nF is under the plan's" $(BAD)/decap_removed/utilization.txt || \
+	  { echo "the utilization report missed the removed decap"; exit 1; }
+	SOURCE_ODB=$(BANK_RESULTS)/6_final.odb BAD_ODB=$(BAD)/spare_used.odb $(CASE_EDIT) $(REPORT_CASES)/spare_used.tcl
+	if $(BANK_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=6_final run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl \
+	    RUN_LOG_NAME_STEM=spare_used REPORT_ODB=$(BAD)/spare_used.odb LOG_DIR=$(BAD)/spare_used \
+	    REPORTS_DIR=$(BAD)/spare_used; then \
+	  echo "the utilization report passed a bank with a spare removed and one connected"; exit 1; fi
+	grep -q '^FAIL: [0-9]* spare sg13g2_inv_2, plan' $(BAD)/spare_used/utilization.txt && \
+	grep -q '^FAIL: spare spare_c001_nand2_2_2/A is connected to ' $(BAD)/spare_used/utilization.txt || \
+	  { echo "the utilization report missed the removed or the connected spare"; exit 1; }
 	SOURCE_ODB=$(TOP_RESULTS)/2_floorplan.odb BAD_ODB=$(BAD)/top_wide_channel.odb $(CASE_EDIT) $(REPORT_CASES)/top_wide_channel.tcl
 	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=2_floorplan run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl \
 	    RUN_LOG_NAME_STEM=top_wide_channel REPORT_ODB=$(BAD)/top_wide_channel.odb LOG_DIR=$(BAD)/top_wide_channel \

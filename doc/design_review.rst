@@ -194,3 +194,76 @@ those fixes introduced.
        COMMIT.
      - bench run ``shift`` (SHIFT written in mid-block and swept across the
        cycles around a swap, all banks against the model)
+
+Release 1.2 change
+------------------
+
+The plan for decoupling capacitance and spare cells was reviewed before work
+began. C1 to C5 are its findings, each folded into the flow and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - C1
+     - Each routed ECO pass started with ``remove_fillers``, which destroys
+       every unlocked spacer-class cell, and the kit's decap cells are of
+       that class. The pass then restored only ``sg13g2_fill_1`` and
+       ``sg13g2_fill_2``, so decap placed before detailed routing would have
+       been gone from the final database of both levels (one pass in the
+       bank, eight at the top). Locked into every gap instead, it would have
+       left no room for the ECO's buffers (9 in the bank and 137 at the top
+       in R23) or the post-route diodes.
+     - serious
+     - The decap stage names its cells ``decap_N`` and locks them, and keeps
+       a reserve slot of free sites every 100 um along each row. The ECO
+       removes and places ``sg13g2_fill_*`` only.
+     - the utilization report on the final database (decap count,
+       capacitance and lock), which fails on the bad case
+       ``decap_removed``; the clean run
+   * - C2
+     - Sized from the whole charge of a cycle at a fixed droop, a bank needs
+       about 3.3 nF (400 pC at 10% of 1.2 V), more than its whole free area
+       can hold in decap.
+     - moderate
+     - The plan credits the intrinsic capacitance of the quiet nets, budgets
+       the free area (ECO reserve, spares, decap) and states the droop that
+       results.
+     - plan, "Decoupling capacitance"; the utilization report against the
+       plan's figure
+   * - C3
+     - The top's 274.59 mW includes its four banks. Its own cells and
+       memories draw about 48.8 mW, so a need sized on the total was 5.6
+       times too large for its free area.
+     - moderate
+     - The top is sized on its own power, and each bank carries its own
+       decap.
+     - plan, "Decoupling capacitance"
+   * - C4
+     - Spares placed after global placement met the top's scan stage, whose
+       dangling-cell removal stops on a ``dont_touch`` spare and whose
+       stitcher takes any scan flop. CI's floorplan check fails on a plain
+       flop.
+     - serious
+     - The spares are placed after the chains are stitched and the dangling
+       cells removed. Spare flops are scan flops with their scan pins tied
+       low, on no chain.
+     - the spare section of the utilization report on the final database,
+       which fails on the bad case ``spare_used``; CI's floorplan check; the
+       scan shift simulation
+   * - C5
+     - A top spare flop on the ``hclk`` or ``clk_rp`` tree in a cluster 2,500
+       to 3,000 um from that tree would have put ``hclk`` near 3.3 ns and a
+       ``clk_rp`` sink past 3.0 ns (R23's latest ``clk_rp`` sink is
+       2.934 ns).
+     - serious
+     - Spare flops join ``clk_dsp`` at both levels, whose tree spans every
+       row that holds a cluster.
+     - the clock report on the final database, which counts the spare flops
+       as sinks of their tree
+

@@ -578,6 +578,73 @@ bank's falling-edge flops stand first in its chains. Every register on a scan po
 is a top register, and the balanced top trees keep them within the port skew
 check in shift.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare gates for a logic fix after the masks
+are made. Each cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``,
+two ``sg13g2_nor2_2``, one each of ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_2`` and ``sg13g2_xor2_1``, two ``sg13g2_buf_2`` and one
+``sg13g2_sdfrbpq_1``, with their inputs tied low through four
+``sg13g2_tielo`` of the cluster. Instances are named
+``spare_cNNN_TYPE_K`` and tie nets ``spare_cNNN_lowK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - where
+   * - ``tsr_bank``, in each of the four banks
+     - 48
+     - 624 and 192 tie cells
+     - one in each cell of a 6 x 8 grid over the core
+   * - ``tsr_top``
+     - 68
+     - 884 and 272 tie cells
+     - one in each cell of a 25 x 12 grid that holds rows: the band between
+       the banks and the recorder memories, and the region east of the
+       memories
+
+The utilization report of ``make signoff`` lists every cluster with its
+centre, and the greatest distance from a row to the nearest cluster, which
+the plan holds to 200 um. The spare flops are clocked by ``clk_dsp`` at both
+levels and held in reset by their tied ``RESET_B``.
+
+A metal-only change starts from a level's final database and changes only
+wires and vias:
+
+1. Copy ``6_final.odb`` and ``6_final.sdc`` into the results of a new flow
+   variant, as ``6_1_fill.odb`` and ``6_1_fill.sdc``.
+2. In OpenROAD, read the database and pick the spares nearest the fix from
+   the utilization report. Clear ``dont_touch`` on those spares and on the
+   tie nets that they leave, and on nothing else.
+3. Run ``global_route -start_incremental``. Disconnect the chosen spare
+   inputs from their tie nets and connect the spares to the logic nets of
+   the fix; a spare flop that joins another domain moves its ``CLK`` to a
+   leaf net of that tree, and its ``RESET_B`` to the domain's reset.
+4. Destroy the wires (``odb::dbWire_destroy``) of every net whose pins
+   changed, then run ``global_route -end_incremental`` and
+   ``detailed_route``.
+5. Write the database, run the variant's ``do-6_report`` and ``do-gds``, and
+   run sign-off on the result.
+
+No step places, moves, resizes or removes an instance, and none removes or
+places fill or decap. ``detailed_placement`` and ``filler_placement`` are not
+run. The base layers (``Activ``, ``GatPoly``, ``Cont``, the wells and
+implants) must come out unchanged: an XOR of those layers between the old
+and the new GDS is empty. No metal-only change has been made to either
+level.
+
+Decoupling capacitance
+----------------------
+
+Each level fills its rows with ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+(``decap_N``, locked) before detailed routing, keeping a slot of free sites
+every 100 um of each row for ECO cells. The plan sizes them against the
+level's own switching charge, so a bank needs no decap from the top.
+
 Open items
 ----------
 

@@ -1172,6 +1172,103 @@ with ``scan_en`` on the test enable. In shift, half a ``scan_clk`` period is
 20 ns, so the falling-edge flops at the head of a bank chain take their data
 from the lockup latch with wide margins.
 
+Spare cells
+-----------
+
+Each level carries clusters of spare gates, so that a logic fix after the
+masks are made needs only metal and via layers. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``sg13g2_inv_2``
+     - 2
+   * - ``sg13g2_nand2_2``
+     - 2
+   * - ``sg13g2_nor2_2``
+     - 2
+   * - ``sg13g2_a21oi_2`` (AND-OR-invert)
+     - 1
+   * - ``sg13g2_o21ai_1`` (OR-AND-invert)
+     - 1
+   * - ``sg13g2_mux2_2``
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_buf_2``
+     - 2
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``sg13g2_tielo``, at most 8 inputs each
+     - 4
+
+The 27 inputs of a cluster are tied low through its own tie cells, the
+outputs stay open, and every name starts with ``spare_cNNN_``. A cluster
+takes 226.8 um2 in one row segment.
+
+A metal-only fix reaches the spare at distance d and comes back, so it adds
+about 2d of wire to the path that it changes. At the slow corner a spare
+``sg13g2_nand2_2`` drives 2.17 kohm (the Liberty delay slope between 47 and
+78 fF), and Metal2 has 2.54 ohm/um and 0.189 fF/um (see Clock trees). The
+wire of a fix is held to 0.2 ns at slow, about one gate delay, so that a
+``clk_dsp`` path with a few tenths of a nanosecond of slack can take a fix:
+
+    2.17 kohm x 0.189 fF/um x 2d + 2.54 ohm/um x 0.189 fF/um x (2d)^2 / 2 = 0.2 ns
+
+which gives 2d = 396 um. No point of a standard-cell row may therefore lie
+more than 200 um from the centre of the nearest cluster, along x plus y. The
+clusters stand one in each cell of a grid of at most 180 um that holds rows,
+at the free row position nearest the cell's centre, which leaves room for
+the offset of a cluster from its cell's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top
+   * - grid
+     - 6 x 8 cells of 175 x 164 um
+     - 25 x 12 cells of 174 x 165 um, 68 of them with rows
+   * - clusters
+     - 48
+     - 68
+   * - spare cells, tie cells
+     - 624, 192
+     - 884, 272
+   * - share of the placed cells
+     - 2.2%
+     - 2.7%
+   * - area
+     - 10,886 um2
+     - 15,422 um2
+   * - greatest distance from a row to a cluster
+     - 170.8 um (R24)
+     - 170.3 um (R24)
+
+The spares are placed after the chains are stitched, and at the top after the
+scan stage has removed the dangling cells, so that neither the stitchers nor
+the removal meet them. They are locked. The logic spares, their tie cells and
+tie nets are ``dont_touch``, so that no repair resizes, buffers or removes
+them. A ``dont_touch`` flop stops the tree builder, so the spare flops are
+not: they are scan flops with ``SCD``, ``SCE``, ``D`` and ``RESET_B`` tied
+low, on no chain, and their clock pins join ``clk_dsp``. That is the bank's
+only functional clock, and at the top its tree spans the band and the region
+east of the memories, the only rows that hold clusters. A spare flop on
+``hclk`` or ``clk_rp`` in a far cluster would stretch those small trees
+past the 3.0 ns insertion. A spare flop with a tied clock pin is an unclocked
+register, which the placement checks and sign-off reject. A fix that needs a
+flop of another domain moves the spare's clock pin to a leaf of that tree.
+
+The spares count in utilization, which moves the bank from R23's 56.22% to
+about 57.0% with the die unchanged, and not in the standard-cell area of the
+hold-buffer budget. The utilization report counts them by type in the final
+database, measures the greatest distance from a row to a cluster, and fails
+under the plan's count, over 200 um, or on a spare that a repair step removed,
+moved, unlocked or connected.
+
 Floorplan
 ---------
 
@@ -1233,6 +1330,11 @@ so that their pins face north. East of the memories lies a region of about
 Signals may use TopMetal1. TopMetal2 carries the receiver's grid and joins the
 banks' TopMetal1 stripes.
 
+The keep-outs of the west and east banks leave strips of rows 10 um wide
+along the west and east edges of the core, beside the banks. No cell was
+placed there (R23), and a spare cluster does not fit, so those rows are
+removed at the floorplan.
+
 Power
 -----
 
@@ -1241,6 +1343,131 @@ because their drops add: 1.5% in the bank (18 mV at 1.2 V) and 1.5% at the top,
 from the TopMetal2 connection to the bank's TopMetal1 pins and the top's own
 cells. The bank's grid is Metal1 rails, Metal5 straps and TopMetal1 stripes.
 The top's grid is TopMetal1 stripes joined to TopMetal2.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level carries decap cells for its own switching charge, so a bank needs
+nothing from the top and the top is sized on its own cells and memories. We
+size the decap against a droop of 10% of 1.2 V (120 mV) within a ``clk_dsp``
+cycle, on the first-order model that the whole charge of a cycle comes from
+the capacitance on the die. That overstates the droop, since the grid and
+the package supply part of the charge within the cycle.
+
+The kit's netlist gives ``sg13g2_decap_8`` an NMOS of 0.84 x 1.0 um and a
+PMOS of 2.0 x 1.0 um, and ``sg13g2_decap_4`` half of each (IHP SG13G2
+standard-cell library, SPICE netlist, cells ``sg13g2_decap_8`` and
+``sg13g2_decap_4``). An AC analysis of those netlists with the kit's
+transistor models (``make decap-capacitance``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - area
+     - typ (1.2 V, 25 C)
+     - slow (1.08 V, 125 C)
+     - fast (1.32 V, -40 C)
+   * - ``sg13g2_decap_8``
+     - 12.70 um2
+     - 35.5 fF
+     - 33.8 fF
+     - 36.9 fF
+   * - ``sg13g2_decap_4``
+     - 7.26 um2
+     - 17.9 fF
+     - 17.1 fF
+     - 18.6 fF
+
+``sg13g2_decap_8`` holds 2.79 fF/um2 and is used wherever it fits. The
+intrinsic capacitance is that of the quiet nets. A net that does not switch
+in a cycle is held to one rail by its driver, and about half of its
+capacitance lies towards the other rail, so we count half of the net
+capacitance that does not switch. The memories' own capacitance is not
+counted, since the kit's views give no figure for it. The figures are R23's
+at typ, with the charge taken from the power on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank
+     - top, own cells and memories
+   * - power on the workload
+     - 56.46 mW
+     - 48.77 mW
+   * - charge a cycle at 1.2 V, 117.5 MHz
+     - 400 pC
+     - 346 pC
+   * - net capacitance, pins and wires
+     - 477 pF
+     - 901 pF
+   * - switched a cycle (switching power / V^2 f)
+     - 75 pF
+     - 55 pF
+   * - intrinsic, half of the quiet nets
+     - 0.20 nF
+     - 0.42 nF
+   * - need at 120 mV
+     - 3.33 nF, 3.13 nF of it decap
+     - 2.88 nF, 2.46 nF of it decap
+
+The free site area is budgeted after placement, where the level's cells and
+spares are placed and the tree, hold and routing repairs are still to come.
+The figures are R24's, the trial run of this change. The bank's reserve and
+decap are those of the stage as it stands, applied to R24's globally routed
+bank, which R24 itself filled with ten-site slots (1.335 nF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - bank
+     - top
+   * - free site area after placement
+     - 625,700 um2
+     - 1,022,300 um2
+   * - taken by the tree and repairs up to global routing
+     - 50,000 um2
+     - 63,500 um2
+   * - reserve for the routed ECO and the diodes
+     - 56,500 um2 (1,831 slots)
+     - 73,700 um2 (2,391 slots)
+   * - gaps under four sites, left to fill
+     - 51,800 um2
+     - 57,500 um2
+   * - decap
+     - 467,400 um2, 1.291 nF
+     - 827,500 um2, 2.295 nF
+   * - droop with the decap
+     - 268 mV (22.4%)
+     - 127 mV (10.6%)
+
+The spares (see Spare cells) are placed with the logic and count with the
+cells. The reserve is a slot of free sites every 100 um along each row, staggered
+by 14 um from row to row. Three slots in four have 14 sites, room for an
+``sg13g2_dlygate4sd3_1`` with a diode or for an ``sg13g2_buf_8``, and every
+fourth has 26, room for an ``sg13g2_buf_16``. A cell that the routed ECO adds
+or enlarges then finds a slot within 50 um in its own row and nearer in the
+rows around it. R23's routed ECO added 9 buffers in the bank; at the top it
+added 137 hold buffers, 131 repair buffers and 82 diodes and resized 287
+cells, about a quarter of the top's slots.
+
+The bank's need does not fit: its free area holds 1.291 nF, which with the
+intrinsic 0.20 nF gives a droop of 268 mV by this model, against the
+120 mV aimed at. Every row of the bank is filled, so the decap stands beside
+the FFT stages, the rotators and the memories. The top's free area holds 2.295 nF, a little
+under the 2.46 nF that 120 mV asks, and gives 127 mV. It stands beside the
+merge, the tracker and the recorder interface in the band and in the region
+east of the memories.
+
+The decap goes in before detailed routing, after the last placement change
+of global routing, because the kit's decap cells stay clean under the
+router's Metal1 when they are placed first. Each cell is named ``decap_N``
+and locked, so no later step moves it, and the routed ECO removes and places
+``sg13g2_fill_*`` only. Filler takes every site that is left. The
+utilization report counts the decap cells, their area and capacitance in the
+final database and fails under 1.25 nF in the bank and 2.25 nF at the top.
 
 Area and cells
 --------------

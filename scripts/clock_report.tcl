@@ -68,8 +68,8 @@ set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
 # CLOCK SINKS
-# Register clock pins, SRAM clock pins and, at the top, the banks' clock pins.
-# Clock gates are no sinks of the tree.
+# Register clock pins, spare flops among them, SRAM clock pins and, at the
+# top, the banks' clock pins. Clock gates are no sinks of the tree.
 set sinks [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -234,6 +234,9 @@ dict for {name entry} $sinks {
       $edge eq "fall" ? "falling edge" : "rising edge"}]
     dict lappend groups [list $root $corner all] [list $latency $name $clock]
     dict lappend groups [list $root $corner $group] [list $latency $name $clock]
+    if {[string match spare_* $name]} {
+      dict lappend groups [list $root $corner "spare flops"] [list $latency $name $clock]
+    }
   }
 }
 
@@ -259,7 +262,7 @@ set insertion [dict create]
 set roots_found [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]]
 foreach root $roots_found {
   foreach corner $corners {
-    foreach group {all "rising edge" "falling edge" "SRAM clock pins" "bank clock pins"} {
+    foreach group {all "rising edge" "falling edge" "SRAM clock pins" "bank clock pins" "spare flops"} {
       if {![dict exists $groups [list $root $corner $group]]} continue
       set entries [dict get $groups [list $root $corner $group]]
       lassign [figures $entries] count minimum mean maximum earliest latest

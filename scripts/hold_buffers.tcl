@@ -191,8 +191,8 @@ if {$mode ne ""} {
 
 # STANDARD-CELL AREA
 # Every placed core cell counts: logic, registers, clock tree, hold and
-# antenna cells. Fill and decap (class CORE SPACER), tap and end cap cells and
-# macros do not.
+# antenna cells. Fill and decap (class CORE SPACER), tap and end cap cells,
+# spares and macros do not.
 set cell_area 0.0
 set cell_count 0
 set left_out [dict create]
@@ -205,6 +205,10 @@ foreach inst [$block getInsts] {
   }
   if {![$inst isPlaced]} {
     dict incr left_out unplaced
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    dict incr left_out spare
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]

@@ -32,8 +32,13 @@ report_worst_slack -min
 
 # REPAIR
 # Only new and resized cells may move: the other routed cells are locked
-# around legalization.
-remove_fillers
+# around legalization. Fill is taken out and placed again; the decap cells
+# and spares stay.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set before {}

@@ -180,3 +180,6 @@ for {set index 0} {$index < $own_first + $own_chains} {incr index} {
   }
 }
 remove_dangling $block
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]

@@ -53,6 +53,13 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/bank_scan.tcl
 export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.62
+
+# Spare clusters on a grid of SPARE_PITCH_UM, placed after the chains are
+# stitched
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PITCH_UM = 180
+export SPARE_MIX = sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 \
+  sg13g2_mux2_2 1 sg13g2_xor2_1 1 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -75,6 +82,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 
+# Decap goes in before detailed routing and is locked. The filler step and
+# the routed ECO place and remove only fill.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+# Reserve slots of 14 sites take a delay cell or an sg13g2_buf_8, and every
+# fourth, of 26 sites, an sg13g2_buf_16.
+export DECAP_RESERVE_SITES = 14 14 14 26
+export DECAP_RESERVE_SPACING_UM = 100
+
 # FINISHING
-# Filler only: the decap cells break Metal1 spacing beside some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -62,9 +62,12 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 # Chains are stitched on the full global placement, whose long wires between
-# far flops the repair that follows then sees.
+# far flops the repair that follows then sees. The spare clusters follow.
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
 export SCAN_CHAINS = 24
+export SPARE_PITCH_UM = 180
+export SPARE_MIX = sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1 \
+  sg13g2_mux2_2 1 sg13g2_xor2_1 1 sg13g2_buf_2 2 sg13g2_sdfrbpq_1 1
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -116,8 +119,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_diodes.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+# Reserve slots of 14 sites take a delay cell or an sg13g2_buf_8, and every
+# fourth, of 26 sites, an sg13g2_buf_16.
+export DECAP_RESERVE_SITES = 14 14 14 26
+export DECAP_RESERVE_SPACING_UM = 100
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_exit.tcl
-# Filler only: the decap cells break Metal1 spacing beside some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
