@@ -19,6 +19,19 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# A cell wider than the widest reserve slot finds no room among the locked
+# decap, so the ECO neither adds one nor grows a cell into one (R24's bank
+# stopped in legalization on a flop upsized to sg13g2_sdfrbpq_2).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set widest [expr {[tcl::mathfunc::max {*}$::env(DECAP_RESERVE_SITES)] * $site_width}]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock] && [$master getWidth] > $widest && [get_lib_cells -quiet [$master getName]] ne ""} {
+      set_dont_use [get_lib_cells [$master getName]]
+    }
+  }
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner ${spef_stem}_$corner.spef
 }
