@@ -4,6 +4,7 @@ read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set inverter [$block findInst spare_c000_inv_2_0]
 $inverter setDoNotTouch 0
+[[$inverter findITerm A] getNet] setDoNotTouch 0
 odb::dbInst_destroy $inverter
 
 foreach inst [$block getInsts] {
@@ -14,6 +15,7 @@ foreach inst [$block getInsts] {
 }
 set nand [$block findInst spare_c001_nand2_2_2]
 $nand setDoNotTouch 0
+[[$nand findITerm A] getNet] setDoNotTouch 0
 [$nand findITerm A] disconnect
 [$nand findITerm A] connect $logic_net
 write_db $::env(BAD_ODB)
