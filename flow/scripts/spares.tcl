@@ -123,6 +123,7 @@ set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
 set cell_dx [expr {[$core dx] / $columns}]
 set cell_dy [expr {[$core dy] / $lines}]
 set cluster 0
+set untouchable {}
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
     set x0 [expr {[$core xMin] + $column * $cell_dx}]
@@ -157,7 +158,7 @@ for {set line 0} {$line < $lines} {incr line} {
       $tie setOrient $orient
       $tie setLocation $x $y
       $tie setPlacementStatus LOCKED
-      $tie setDoNotTouch 1
+      lappend untouchable $tie
       lappend tie_nets $net
       incr x [$tie_master getWidth]
     }
@@ -181,15 +182,19 @@ for {set line 0} {$line < $lines} {incr line} {
       $inst setLocation $x $y
       $inst setPlacementStatus LOCKED
       if {![string match sg13g2_sdfrbpq* $name]} {
-        $inst setDoNotTouch 1
+        lappend untouchable $inst
       }
       incr x [$master getWidth]
       incr index
     }
-    foreach net $tie_nets {
-      $net setDoNotTouch 1
-    }
+    lappend untouchable {*}$tie_nets
     incr cluster
   }
+}
+
+# Supply pins are joined before dont_touch, which would refuse them
+global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
 }
 puts "Spare clusters: $cluster of [llength $cells] cells and $ties tie cells, grid $columns x $lines"
