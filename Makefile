@@ -3,8 +3,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
-# Runs repeat exactly at a fixed thread count: the release runs at four.
-NUM_CORES ?= 4
+# Runs repeat exactly at a fixed thread count: the release runs at eight.
+# The locked decap makes detailed routing two to six times slower (R24).
+NUM_CORES ?= 8
 PLATFORM = ihp-sg13g2
 
 # The platform lists the instantiated clock gate (sg13g2_slgcp_1) as dont_use.

@@ -76,6 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
+# The routed ECO repairs hold to 0.11 ns: sign-off read R24's bank 1.7 ps
+# under the 0.1 ns that the ECO had repaired an SRAM address path to.
+export ECO_HOLD_MARGIN = 0.11
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,120 @@
+R24: trial of the decap and spare stages
+========================================
+
+R24 ran the flows of both levels from the working tree of this change,
+beside the main checkout, to judge the spare stage at placement and the
+decap stage at global routing before a clean run. The bank ran first at four
+threads. The top ran beside it from R23's bank views, at four threads up to
+its routed ECO and at twelve from there. Figures that rest on R23's bank
+views are estimates for the top.
+
+Placement
+---------
+
+The spare stage placed 48 clusters in the bank (a 6 x 8 grid) and 68 at the
+top (25 x 12, the cells that hold rows), 13 spare cells and 4 tie cells each.
+Both levels passed the placement checks, with no unconstrained endpoint, and
+the bank passed CI's floorplan check (3,903 scan flops, 4 chains) and an
+early sign-off with 22,736 timed endpoints, R23's count, since the spare
+flops' data pins are tied. The greatest distance from a row to a cluster was
+170.8 um in the bank and 170.3 um at the top. At the top this needed the
+removal of the 10 um strips of rows between the outer banks' keep-outs and
+the core edges: 710 rows, which held no cell in R23 and lay up to 1,440 um
+from the nearest cluster.
+
+Global routing and decap
+------------------------
+
+Neither level overflowed in global routing. The bank's ``clk_dsp`` slack at
+global routing was +0.009 ns (R23 +0.001 ns). The decap stage then filled
+the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - free at the stage
+     - decap cells
+     - capacitance at typ
+     - reserve slots
+   * - bank, ten-site slots
+     - 575,673 um2
+     - 34,496 + 6,190
+     - 1.335 nF
+     - 2,262
+   * - bank, 14 and 26 sites (stage applied again to R24's 5_1_grt)
+     - 575,673 um2
+     - 33,178 + 6,345
+     - 1.291 nF
+     - 1,831
+   * - top, 14 and 26 sites
+     - 958,785 um2
+     - 60,862 + 7,514
+     - 2.295 nF
+     - 2,391
+
+Detailed routing ended clean at both levels, but took 50 min 50 s in the
+bank (R23 22 min 32 s) and 66 min at the top (R23 38 min). An iteration of
+the bank's router took 9 min 26 s against R23's 4 min 6 s, and an
+incremental pass of the top's routed ECO 8 min 47 s against 1 min 32 s.
+The Metal1 pin shapes of about 40,000 decap cells in the bank and 68,000 at
+the top are checked in every worker, where the rows were empty before. The
+release therefore runs its flows at eight threads.
+
+Routed ECO
+----------
+
+The bank's routed ECO stopped in legalization::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  u_input.bb_data_fall\[3\]$_DFF_NN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The repair had upsized a flop to ``sg13g2_sdfrbpq_2`` (36 sites), and with
+every other cell and the decap locked no free segment of that width was
+left. The ECO now makes every cell wider than the widest reserve slot
+``dont_use``, which leaves out only the flops. Run again, the pass added 22
+cells (15 hold buffers) and kept every decap cell.
+
+Final bank
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R23
+     - R24
+   * - cells, spares included
+     - 37,691
+     - 38,561
+   * - utilization without fill and decap
+     - 56.22%
+     - 57.07%
+   * - decap
+     - none
+     - 1.335 nF, 483,051 um2
+   * - hold buffers
+     - 284
+     - 296 (275 tree, 6 global routing, 15 routed ECO)
+   * - clock skew at slow, all sinks
+     - 0.257 ns
+     - 0.262 ns
+   * - farthest clock sink
+     -
+     - 334.4 um (``spare_c047_sdfrbpq_1_12``)
+
+The own utilization, clock and hold-buffer reports and the scan shift
+simulation passed, and the bad cases ``decap_removed`` and ``spare_used``
+failed the utilization report for their own reasons. The 48 spare flops sit
+on ``clk_dsp`` between 1.779 and 1.961 ns at slow, inside the tree's spread.
+
+Sign-off of R24's bank, without ``--record``, passed every check but one::
+
+   FAIL  grid         6 of 7 items passed, 245 s
+        fail pins: 1536 supply pins are on no net of their kind (global_connect
+        ties cells that were added late): spare_c047_buf_2_11/VDD, ...
+
+``dont_touch`` refuses a connection, and the spare stage had set it before
+``global_connect``. The stage now joins the supply pins first. LVS passed
+(520 s) and so did equivalence, the gate-level bench, power and routing.
