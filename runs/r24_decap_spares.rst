@@ -118,3 +118,54 @@ Sign-off of R24's bank, without ``--record``, passed every check but one::
 ``dont_touch`` refuses a connection, and the spare stage had set it before
 ``global_connect``. The stage now joins the supply pins first. LVS passed
 (520 s) and so did equivalence, the gate-level bench, power and routing.
+
+Bank again with the fixes (R24b)
+--------------------------------
+
+R24b ran the bank again from the flow of commit 1438588, with the spares'
+supply pins joined, the routed ECO's hold margin at 0.11 ns and the flows at
+eight threads. Detailed routing at eight threads took 31 min. The decap
+stage placed 33,178 ``sg13g2_decap_8`` and 6,345 ``sg13g2_decap_4``
+(1.291 nF) with 1,831 reserve slots, and the routed ECO added 25 cells, 18
+of them hold buffers. Sign-off without ``--record`` passed every check but
+the record, which compares with release 1.1's row::
+
+   FAIL  record       15 of 16 items passed, 0 s
+        fail cell_area_um2: 5.9591e+05, recorded as 5.8422e+05 (within 1.17e+04)
+
+The spares add 10,886 um2 of cells, 1.9%, just over the 2% that the record
+allows against R23's row once the other repairs are counted; a clean run
+with ``--record`` writes its own row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R23
+     - R24b
+   * - setup / hold at sign-off
+     - +0.338 / +0.102 ns
+     - +0.337 / +0.1136 ns
+   * - hold buffers
+     - 284
+     - 299 (275 tree, 6 global routing, 18 routed ECO), limit 300
+   * - power on the workload
+     - 56.46 mW (leakage 0.008 mW)
+     - 56.98 mW (leakage 0.037 mW)
+   * - static IR drop
+     - 0.050%
+     - 0.063%
+   * - DRC, the kit's extra rules included
+     - clean, 1,765 s
+     - clean, 1,144 s
+   * - LVS
+     - 418 s
+     - 386 s
+   * - utilization, decap
+     - 56.22%, none
+     - 57.07%, 1.291 nF
+
+The grid and IR checks passed. The own utilization, clock and hold-buffer
+reports and the scan shift simulation passed. The bank's hold-buffer count
+stands one under its limit of 300, so a run that differs in its routing can
+miss it.

@@ -366,3 +366,16 @@ corners, from the extracted layout, and overflow is that of global routing.
      - clean, the kit's extra rules included (13,173 s)
      - 702,479
      - r23_clean_run.rst
+   * - R24
+     - trial of the decap and spare stages from the working tree; bank at
+       four threads, top from R23's bank views
+     - bank GDS, sign-off without ``--record``: FAIL on grid and IR (spare
+       supply pins on no net), every other check passed; top routed, its
+       routed ECO running at this record
+     - bank +0.337
+     - 0
+     - bank +0.0983 (fast)
+     - 0 at both levels
+     - bank clean, the kit's extra rules included (1,441 s)
+     - bank 595,867 with spares; decap 483,051
+     - r24_decap_spares.rst

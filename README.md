@@ -12,18 +12,18 @@ is hardened once and placed four times in the top (`tsr_top`).
 ![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R23)](runs/tsr_top_routed.png)
 
 Status at this commit: **release 1.1 is the signed-off release** (tag
-v1.1). R23, `make signoff SIGNOFF_JOBS=12` in a fresh clone of commit
-79397e6 with an empty `build/` and an empty home folder, gave SIGNOFF PASS
-for `tsr_bank` and for `tsr_top` (the top's sign-off run a second time on
-the same build, the first having been stopped in its DRC), in both modes
-and at all three corners, and every own check passed; both levels' figures
-are recorded in runs/signoff.csv, `signoff run --release` passed on both
-levels, and `make handoff` wrote the views from R23's databases. The
-commits after 79397e6 change only the README, doc/ and runs/: no flow step
-reads them, and sign-off reads only runs/signoff.csv, whose rows are those
-that R23 recorded. The targets table below gives R23's figures
-(runs/r23_clean_run.rst). Release 1.0 (tag v1.0, commit de1d40c, R15)
-stays buildable as it was.
+v1.1, commit 6647e3b). This commit carries release 1.2's decap and spare
+stages at both levels (see "Release 1.2, in progress"), which no clean run
+has signed off yet: R24 tried them on both levels and found three faults,
+each fixed here, and the clean `make signoff` of release 1.2 has not run.
+The targets table below gives R23's figures, the clean run of release 1.1:
+`make signoff SIGNOFF_JOBS=12` of commit 79397e6 in a fresh clone, which
+gave SIGNOFF PASS for `tsr_bank` and `tsr_top` (the top's sign-off run a
+second time on the same build), with every own check passing, the figures
+recorded in runs/signoff.csv, `signoff run --release` passing on both levels
+and `make handoff` writing the views (runs/r23_clean_run.rst). Release 1.0
+(tag v1.0, commit de1d40c, R15) and release 1.1 stay buildable at their
+tags.
 
 ## Targets and results
 
@@ -129,6 +129,48 @@ figures (+0.338 / +0.102 ns). R23, a third clone on that machine, mirrored
 therefore repeat at a fixed thread count in most runs, but can move from one clone or machine to another, and
 each release is judged on its own clean run.
 
+## Release 1.2, in progress
+
+Release 1.2 adds on-die decoupling and spare cells to both levels, with the
+RTL and the testbench unchanged (doc/plan.rst, "Decoupling capacitance" and
+"Spare cells"):
+
+- After the chains are stitched, a cluster of 13 spare cells and 4 tie
+  cells is placed and locked in each cell of a 180 um grid that holds rows:
+  48 clusters in the bank and 68 at the top, every row within 200 um of a
+  cluster. Logic spares are `dont_touch`; spare flops are scan flops with
+  tied scan pins on no chain, clocked by `clk_dsp`. The top's 10 um strips
+  of rows beside the outer banks are removed.
+- Before detailed routing, `sg13g2_decap_8` and `sg13g2_decap_4` fill every
+  row, named `decap_N` and locked, leaving a slot of 14 or 26 free sites
+  every 100 um for the routed ECO. The ECO removes and places fill only, and
+  makes cells wider than a slot `dont_use`.
+- The utilization report counts the decap's capacitance (at least 1.25 nF
+  in the bank and 2.25 nF at the top) and the spares by type, their reach
+  and their connections, and fails on the bad cases `decap_removed` and
+  `spare_used`. The hold-buffer budget leaves spares out, and the clock
+  report counts the spare flops.
+- The bank's routed ECO repairs hold to 0.11 ns, and the flows run at eight
+  threads.
+
+R24, the trial (runs/r24_decap_spares.rst), estimates:
+
+| figure | R23 (release 1.1) | R24 |
+|---|---|---|
+| bank decap | none | 1.335 nF (1.291 nF with the reserve slots as they now stand) |
+| top decap | none | 2.295 nF (from R23's bank views) |
+| droop within a cycle, first-order (plan) | | bank 268 mV (22.4%), top 127 mV (10.6%), against 120 mV aimed at |
+| spares | none | bank 816 cells in 48 clusters, top 1,156 in 68 |
+| bank utilization | 56.22% | 57.07% |
+| bank hold buffers | 284 | 296 (limit 300) |
+| bank setup / hold at sign-off | +0.338 / +0.102 ns | +0.337 / +0.0983 ns (hold margin since raised) |
+| bank power on the workload | 56.46 mW | 56.97 mW |
+| bank DRC, the kit's extra rules included | clean, 1,765 s | clean, 1,441 s |
+| bank detailed routing | 22 min 32 s | 50 min 50 s |
+
+R24's bank failed sign-off's grid and IR checks on 768 spare cells whose
+supply pins were on no net, which this commit fixes.
+
 ## Closed and open
 
 Closed:
@@ -172,6 +214,17 @@ Open:
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
+- release 1.2 (decap and spares) has had no clean run: its flow is in this
+  commit, tried by R24, whose top ran from R23's bank views and had not
+  finished its routed ECO at this commit; the release 1.2 figures of the
+  specification's targets, the hold-buffer account and the hand-off views
+  wait for that run
+- the bank's free area holds 1.29 nF of decap, against the 3.13 nF that a
+  droop of 120 mV asks by the plan's first-order model (268 mV with it); the
+  top's 2.3 nF gives 127 mV (doc/plan.rst)
+- the locked decap makes detailed routing about twice as slow and the
+  routed ECO's incremental routing up to six times (R24), so a whole
+  `make signoff` of release 1.2 is expected to take longer than one session
 - the top's full sign-off takes three to three and three quarter hours,
   most of it two single-threaded decks of the kit's extra DRC rules (R23:
   13,173 s of DRC), so a whole `make signoff` runs six to six and a half
@@ -191,21 +244,24 @@ also fail on two bad cases in tests/cases/floorplan).
 
 `make signoff` builds both levels to GDS, ECOs included, runs `signoff` on
 each with `--record` (figures into runs/signoff.csv) and the project's own
-checks beside the top's sign-off, each step's log in build/logs; it takes
-about six to six and a half hours, the flows at four threads and sign-off
-at 12 jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow
+checks beside the top's sign-off, each step's log in build/logs. Release 1.1
+took about six to six and a half hours, the flows at four threads and
+sign-off at 12 jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow
 1 h 53 min, top sign-off 2 h 58 min, of which 10,665 s DRC; R19: bank
 49 min, top flow 2 h 15 min, the top's sign-off past its LVS after 24 min
 and still in the DRC's extra rules after 2 h 45 min; R23: bank 44 min,
-top flow 2 h 38 min, top sign-off 3 h 40 min, of which 13,173 s DRC). The stages
+top flow 2 h 38 min, top sign-off 3 h 40 min, of which 13,173 s DRC). The
+flows now run at eight threads (`NUM_CORES`), since the decap slows
+detailed routing. `make decap-capacitance` gives the kit's decap cells'
+capacitance at each corner from their netlists (ngspice). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
 result and starts empty. Unit benches run with `tests/unit/run_*.sh`.
 
 Tools needed (all on the machine): the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+read_slang, Verilator, Icarus Verilog, KLayout, ngspice and the IHP SG13G2
+kit in `$PDK_ROOT`.
 
 ## Layout of the repository
 
