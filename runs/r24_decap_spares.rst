@@ -133,9 +133,9 @@ the record, which compares with release 1.1's row::
    FAIL  record       15 of 16 items passed, 0 s
         fail cell_area_um2: 5.9591e+05, recorded as 5.8422e+05 (within 1.17e+04)
 
-The spares add 10,886 um2 of cells, 1.9%, just over the 2% that the record
-allows against R23's row once the other repairs are counted; a clean run
-with ``--record`` writes its own row.
+The cells grew by 11,694 um2 (2.0%), 10,886 um2 of it spares, just over
+what the record allows against R23's row. A clean run with ``--record``
+writes a row of its own.
 
 .. list-table::
    :header-rows: 1

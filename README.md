@@ -153,23 +153,27 @@ RTL and the testbench unchanged (doc/plan.rst, "Decoupling capacitance" and
 - The bank's routed ECO repairs hold to 0.11 ns, and the flows run at eight
   threads.
 
-R24, the trial (runs/r24_decap_spares.rst), estimates:
+R24, the trial, and R24b, its bank again with the fixes
+(runs/r24_decap_spares.rst), give:
 
-| figure | R23 (release 1.1) | R24 |
+| figure | R23 (release 1.1) | R24, R24b |
 |---|---|---|
-| bank decap | none | 1.335 nF (1.291 nF with the reserve slots as they now stand) |
-| top decap | none | 2.295 nF (from R23's bank views) |
+| bank decap | none | R24b 1.291 nF |
+| top decap | none | R24 2.295 nF (from R23's bank views) |
 | droop within a cycle, first-order (plan) | | bank 268 mV (22.4%), top 127 mV (10.6%), against 120 mV aimed at |
 | spares | none | bank 816 cells in 48 clusters, top 1,156 in 68 |
-| bank utilization | 56.22% | 57.07% |
-| bank hold buffers | 284 | 296 (limit 300) |
-| bank setup / hold at sign-off | +0.338 / +0.102 ns | +0.337 / +0.0983 ns (hold margin since raised) |
-| bank power on the workload | 56.46 mW | 56.97 mW |
-| bank DRC, the kit's extra rules included | clean, 1,765 s | clean, 1,441 s |
-| bank detailed routing | 22 min 32 s | 50 min 50 s |
+| bank utilization | 56.22% | R24b 57.07% |
+| bank hold buffers | 284 | R24b 299 (limit 300) |
+| bank setup / hold at sign-off | +0.338 / +0.102 ns | R24 +0.337 / +0.0983 ns; R24b +0.337 / +0.1136 ns |
+| bank power on the workload | 56.46 mW | R24b 56.98 mW |
+| bank static IR drop | 0.050% | R24b 0.063% |
+| bank DRC, the kit's extra rules included | clean, 1,765 s | R24b clean, 1,144 s |
+| bank detailed routing | 22 min 32 s at four threads | R24 50 min 50 s at four, R24b 31 min at eight |
 
 R24's bank failed sign-off's grid and IR checks on 768 spare cells whose
-supply pins were on no net, which this commit fixes.
+supply pins were on no net, and read hold at +0.0983 ns; R24b, with both
+fixed, passed every sign-off check but the record against release 1.1's
+row, which a clean run with `--record` replaces.
 
 ## Closed and open
 
