@@ -124,7 +124,7 @@ Bank again with the fixes (R24b)
 
 R24b ran the bank again from the flow of commit 1438588, with the spares'
 supply pins joined, the routed ECO's hold margin at 0.11 ns and the flows at
-eight threads. Detailed routing at eight threads took 31 min. The decap
+eight threads. Detailed routing at eight threads took 23 min. The decap
 stage placed 33,178 ``sg13g2_decap_8`` and 6,345 ``sg13g2_decap_4``
 (1.291 nF) with 1,831 reserve slots, and the routed ECO added 25 cells, 18
 of them hold buffers. Sign-off without ``--record`` passed every check but

@@ -168,7 +168,7 @@ R24, the trial, and R24b, its bank again with the fixes
 | bank power on the workload | 56.46 mW | R24b 56.98 mW |
 | bank static IR drop | 0.050% | R24b 0.063% |
 | bank DRC, the kit's extra rules included | clean, 1,765 s | R24b clean, 1,144 s |
-| bank detailed routing | 22 min 32 s at four threads | R24 50 min 50 s at four, R24b 31 min at eight |
+| bank detailed routing | 22 min 32 s at four threads | R24 50 min 50 s at four, R24b 23 min at eight |
 
 R24's bank failed sign-off's grid and IR checks on 768 spare cells whose
 supply pins were on no net, and read hold at +0.0983 ns; R24b, with both
