@@ -1462,8 +1462,8 @@ merge, the tracker and the recorder interface in the band and in the region
 east of the memories.
 
 The decap goes in before detailed routing, after the last placement change
-of global routing, because the kit's decap cells stay clean under the
-router's Metal1 when they are placed first. Each cell is named ``decap_N``
+of global routing, so that the router works around the decap cells' Metal1.
+R24's bank, filled so, passed the kit's DRC with its extra rules. Each cell is named ``decap_N``
 and locked, so no later step moves it, and the routed ECO removes and places
 ``sg13g2_fill_*`` only. Filler takes every site that is left. The
 utilization report counts the decap cells, their area and capacitance in the

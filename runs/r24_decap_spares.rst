@@ -76,6 +76,27 @@ left. The ECO now makes every cell wider than the widest reserve slot
 ``dont_use``, which leaves out only the flops. Run again, the pass added 22
 cells (15 hold buffers) and kept every decap cell.
 
+Top's routed ECO
+----------------
+
+The top's routed ECO ran at twelve threads from R24's routed top. The edit
+pass changed 50 cells and the first trim removed 23 of 227 hold buffers.
+The shift pass inserted 188 hold buffers (R23 134) and changed 470 cells in
+all, and legalization placed them in the reserve slots without a failure.
+Its incremental routing went down from 1,396 violations to 40 in three
+iterations of 4 min each, then inserted 74 diodes and routed again, and its
+third guides-tiles iteration ran for more than 45 minutes on the last 8
+violations (R23's took under a minute)::
+
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+       Completing 90% with 8 violations.
+       elapsed time = 00:41:07, memory = 5677.41 (MB).
+
+Where those violations lie was not read: the router writes its report at
+the end of the pass, and the pass had not ended when this record was
+written. The passes after it (func, the trims and the capacitance and slew
+pass), the top's final database and its own reports did not run in R24.
+
 Final bank
 ----------
 

@@ -371,11 +371,24 @@ corners, from the extracted layout, and overflow is that of global routing.
        four threads, top from R23's bank views
      - bank GDS, sign-off without ``--record``: FAIL on grid and IR (spare
        supply pins on no net), every other check passed; top routed, its
-       routed ECO running at this record
+       routed ECO stopped in the shift pass's routing, on its last 8
+       violations after more than 45 minutes
      - bank +0.337
      - 0
      - bank +0.0983 (fast)
      - 0 at both levels
      - bank clean, the kit's extra rules included (1,441 s)
      - bank 595,867 with spares; decap 483,051
+     - r24_decap_spares.rst
+   * - R24b
+     - the bank again from the flow of 1438588 (spare supplies joined, ECO
+       hold margin 0.11 ns, eight threads)
+     - GDS; sign-off without ``--record`` passed every check but the record
+       against release 1.1's row (cell area 2.0% over)
+     - +0.337
+     - 0
+     - +0.1136 (fast)
+     - 0
+     - clean, the kit's extra rules included (1,144 s)
+     - 595,911 with spares; decap 467,437
      - r24_decap_spares.rst
