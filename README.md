@@ -221,8 +221,16 @@ Open:
 - release 1.2 (decap and spares) has had no clean run: its flow is in this
   commit, tried by R24, whose top ran from R23's bank views and had not
   finished its routed ECO at this commit; the release 1.2 figures of the
-  specification's targets, the hold-buffer account and the hand-off views
-  wait for that run
+  specification's targets, the hold-buffer account (runs/hold_repair.rst
+  still gives R23's), the `--release` runs, the hand-off views and the tag
+  v1.2 wait for that run
+- the top's routed ECO with the decap in place is unproven: R24's shift
+  pass legalized its 470 cells in the reserve, but its routing spent more
+  than 45 minutes on its last 8 violations (R23: under a minute), and where
+  they lie was not read; the top's figures with decap and spares (hold
+  buffers, skew and insertion with the spare flops, power and drop) are
+  therefore not measured
+- the bank's hold buffers stand at 299 in R24b against a limit of 300
 - the bank's free area holds 1.29 nF of decap, against the 3.13 nF that a
   droop of 120 mV asks by the plan's first-order model (268 mV with it); the
   top's 2.3 nF gives 127 mV (doc/plan.rst)
