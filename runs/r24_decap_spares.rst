@@ -83,19 +83,26 @@ The top's routed ECO ran at twelve threads from R24's routed top. The edit
 pass changed 50 cells and the first trim removed 23 of 227 hold buffers.
 The shift pass inserted 188 hold buffers (R23 134) and changed 470 cells in
 all, and legalization placed them in the reserve slots without a failure.
-Its incremental routing went down from 1,396 violations to 40 in three
-iterations of 4 min each, then inserted 74 diodes and routed again, and its
-third guides-tiles iteration ran for more than 45 minutes on the last 8
-violations (R23's took under a minute)::
+Its routing went down from 576 violations to 40 in three iterations of
+about 4 min, then inserted 74 diodes and routed again. The third
+guides-tiles iteration of that second routing worked for 65 minutes on its
+last 8 violations, almost all of it on one thread, before it reached 0
+(R23's took under a minute)::
 
    [INFO DRT-0195] Start 3rd guides tiles iteration.
-       Completing 90% with 8 violations.
-       elapsed time = 00:41:07, memory = 5677.41 (MB).
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 01:08:01, elapsed time = 01:04:54, memory = 5723.24 (MB)
 
-Where those violations lie was not read: the router writes its report at
-the end of the pass, and the pass had not ended when this record was
-written. The passes after it (func, the trims and the capacitance and slew
-pass), the top's final database and its own reports did not run in R24.
+A copy of the pass, from the same database at eight threads and stopped
+after three iterations with a report after each, left 9 violations: 8
+shorts between signal nets and 1 spacing, on Metal2 among the
+configuration sequencer's flops and gates at the east end of the band, and
+on Metal5 over the recorder memories. None involves ``VDD``, ``VSS`` or a
+decap pin, though decap cells stand beside the Metal2 spots. The hard spots
+therefore lie in the band's densest logic, where the shift pass's new cells
+went into reserve slots away from the pins that they serve. The passes
+after it (func, the trims and the capacitance and slew pass) were still
+running when this record was written.
 
 Final bank
 ----------

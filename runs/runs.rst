@@ -371,8 +371,8 @@ corners, from the extracted layout, and overflow is that of global routing.
        four threads, top from R23's bank views
      - bank GDS, sign-off without ``--record``: FAIL on grid and IR (spare
        supply pins on no net), every other check passed; top routed, its
-       routed ECO stopped in the shift pass's routing, on its last 8
-       violations after more than 45 minutes
+       routed ECO's shift pass clean after one routing iteration of 65
+       minutes on 8 violations, the later passes unfinished at this record
      - bank +0.337
      - 0
      - bank +0.0983 (fast)

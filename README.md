@@ -224,12 +224,12 @@ Open:
   specification's targets, the hold-buffer account (runs/hold_repair.rst
   still gives R23's), the `--release` runs, the hand-off views and the tag
   v1.2 wait for that run
-- the top's routed ECO with the decap in place is unproven: R24's shift
-  pass legalized its 470 cells in the reserve, but its routing spent more
-  than 45 minutes on its last 8 violations (R23: under a minute), and where
-  they lie was not read; the top's figures with decap and spares (hold
-  buffers, skew and insertion with the spare flops, power and drop) are
-  therefore not measured
+- the top's routed ECO with the decap in place is slow: R24's shift pass
+  legalized its 470 cells in the reserve and routed clean, but one
+  iteration spent 65 minutes on its last 8 violations, signal shorts in
+  the band's densest logic and over the recorder memories (R23: under a
+  minute). The top's figures with decap and spares (hold buffers, skew and
+  insertion with the spare flops, power and drop) are not yet measured
 - the bank's hold buffers stand at 299 in R24b against a limit of 300
 - the bank's free area holds 1.29 nF of decap, against the 3.13 nF that a
   droop of 120 mV asks by the plan's first-order model (268 mV with it); the
