@@ -98,9 +98,13 @@ after three iterations with a report after each, left 9 violations: 8
 shorts between signal nets and 1 spacing, on Metal2 among the
 configuration sequencer's flops and gates at the east end of the band, and
 on Metal5 over the recorder memories. None involves ``VDD``, ``VSS`` or a
-decap pin, though decap cells stand beside the Metal2 spots. The hard spots
-therefore lie in the band's densest logic, where the shift pass's new cells
-went into reserve slots away from the pins that they serve. The passes
+decap pin, though decap cells stand beside the Metal2 spots. The shift pass's
+legalization moved its cells 12,126 um in all and at most 148.6 um, against
+2,630 um and 115.2 um in R23, since a new or grown cell now waits for the
+nearest reserve slot. The hard spots therefore lie in the band's densest
+logic, where those cells went into slots away from the pins that they
+serve. Denser slots in the band would shorten those moves at the cost of
+decap. The passes
 after it (func, the trims and the capacitance and slew pass) were still
 running when this record was written.
 
