@@ -1449,8 +1449,9 @@ by 14 um from row to row. Three slots in four have 14 sites, room for an
 ``sg13g2_dlygate4sd3_1`` with a diode or for an ``sg13g2_buf_8``, and every
 fourth has 26, room for an ``sg13g2_buf_16``. A cell that the routed ECO adds
 or enlarges then finds a slot within 50 um in its own row and nearer in the
-rows around it. R23's routed ECO added 9 buffers in the bank; at the top it
-added 137 hold buffers, 131 repair buffers and 82 diodes and resized 287
+rows around it. In R24 the top's shift pass moved its 470 new and grown
+cells 26 um on average and at most 149 um (R23 6 um and 115 um). R23's routed ECO added 9 buffers in the bank; at the top it
+added 137 hold buffers, 134 repair buffers and 82 diodes and resized 291
 cells, about a quarter of the top's slots.
 
 The bank's need does not fit: its free area holds 1.291 nF, which with the
