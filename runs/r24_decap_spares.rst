@@ -104,9 +104,19 @@ legalization moved its cells 12,126 um in all and at most 148.6 um, against
 nearest reserve slot. The hard spots therefore lie in the band's densest
 logic, where those cells went into slots away from the pins that they
 serve. Denser slots in the band would shorten those moves at the cost of
-decap. The passes
-after it (func, the trims and the capacitance and slew pass) were still
-running when this record was written.
+decap. The func pass then changed 76 cells, the second trim removed 34 of 402
+hold buffers, and the capacitance and slew pass followed. On the database
+after that pass, the utilization report passed at the top::
+
+   decap: 60862 sg13g2_decap_8 and 7514 sg13g2_decap_4, 827529.7 um2, 2.295 nF at typ, plan at least 2.25 nF
+   spares: 1156 cells in 68 clusters (plan 68), 15422.4 um2: ...
+   greatest distance from a row to the nearest spare cluster 170.3 um (at 4.8, 504.6), limit 200 um
+   PASS: utilization and floorplan of tsr_top
+
+so every decap cell and spare came through six ECO passes. The top then
+held 368 hold buffers (R23 359, limit 450). The last trim, the final
+database, its timing and its own reports were still running when this
+record was written, and the top was not signed off in R24.
 
 Final bank
 ----------

@@ -372,7 +372,9 @@ corners, from the extracted layout, and overflow is that of global routing.
      - bank GDS, sign-off without ``--record``: FAIL on grid and IR (spare
        supply pins on no net), every other check passed; top routed, its
        routed ECO's shift pass clean after one routing iteration of 65
-       minutes on 8 violations, the later passes unfinished at this record
+       minutes on 8 violations; utilization report passed after the sixth
+       ECO pass (decap and spares kept, 368 hold buffers); last trim and
+       final database unfinished at this record
      - bank +0.337
      - 0
      - bank +0.0983 (fast)

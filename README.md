@@ -159,7 +159,8 @@ R24, the trial, and R24b, its bank again with the fixes
 | figure | R23 (release 1.1) | R24, R24b |
 |---|---|---|
 | bank decap | none | R24b 1.291 nF |
-| top decap | none | R24 2.295 nF (from R23's bank views) |
+| top decap | none | R24 2.295 nF (from R23's bank views), all of it kept through six ECO passes |
+| top hold buffers | 359 | R24 368 before the last trim (limit 450) |
 | droop within a cycle, first-order (plan) | | bank 268 mV (22.4%), top 127 mV (10.6%), against 120 mV aimed at |
 | spares | none | bank 816 cells in 48 clusters, top 1,156 in 68 |
 | bank utilization | 56.22% | R24b 57.07% |
@@ -228,7 +229,7 @@ Open:
   legalized its 470 cells in the reserve and routed clean, but one
   iteration spent 65 minutes on its last 8 violations, signal shorts in
   the band's densest logic and over the recorder memories (R23: under a
-  minute). The top's figures with decap and spares (hold buffers, skew and
+  minute). The top's final figures with decap and spares (timing, skew and
   insertion with the spare flops, power and drop) are not yet measured
 - the bank's hold buffers stand at 299 in R24b against a limit of 300
 - the bank's free area holds 1.29 nF of decap, against the 3.13 nF that a
