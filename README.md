@@ -237,7 +237,7 @@ Open:
   top's 2.3 nF gives 127 mV (doc/plan.rst)
 - the locked decap makes detailed routing about twice as slow and the
   routed ECO's incremental routing up to six times (R24), so a whole
-  `make signoff` of release 1.2 is expected to take longer than one session
+  `make signoff` of release 1.2 is expected to take nine to ten hours
 - the top's full sign-off takes three to three and three quarter hours,
   most of it two single-threaded decks of the kit's extra DRC rules (R23:
   13,173 s of DRC), so a whole `make signoff` runs six to six and a half
