@@ -394,3 +394,18 @@ corners, from the extracted layout, and overflow is that of global routing.
      - clean, the kit's extra rules included (1,144 s)
      - 595,911 with spares; decap 467,437
      - r24_decap_spares.rst
+   * - R25
+     - ``make signoff SIGNOFF_JOBS=12`` of 64be513 in a fresh clone, flows
+       at eight threads
+     - bank GDS, SIGNOFF PASS recorded in the clone and ``--release`` PASS,
+       databases equal to R24b's; top routed clean, its routed ECO stopped
+       in the shift pass's routing after antenna repair (one guide-tile
+       iteration on one thread for over two hours on 50 markers in the
+       band south of the banks); no top sign-off
+     - bank +0.337
+     - 0
+     - bank +0.1136 (fast)
+     - 0 at both levels
+     - bank clean, the kit's extra rules included (1,014 s)
+     - bank 595,910.6 with spares; decap 467,436.6
+     - r25_clean_run.rst

@@ -13,10 +13,14 @@ is hardened once and placed four times in the top (`tsr_top`).
 
 Status at this commit: **release 1.1 is the signed-off release** (tag
 v1.1, commit 6647e3b). This commit carries release 1.2's decap and spare
-stages at both levels (see "Release 1.2, in progress"), which no clean run
-has signed off yet: R24 tried them on both levels and found three faults,
-each fixed here, and the clean `make signoff` of release 1.2 has not run.
-The targets table below gives R23's figures, the clean run of release 1.1:
+stages at both levels (see "Release 1.2, in progress"), which are signed
+off for the bank but not for the top. R25, the clean `make signoff` of
+commit 64be513 (runs/r25_clean_run.rst), gave the bank SIGNOFF PASS and
+`signoff run --release` PASS with decap and spares; the top's routed ECO
+then stopped in its detailed routing after antenna repair, with the locked
+decap in place, so the top has no final database of release 1.2 and v1.2 is
+not tagged. The targets table below gives R23's figures, the clean run of
+release 1.1:
 `make signoff SIGNOFF_JOBS=12` of commit 79397e6 in a fresh clone, which
 gave SIGNOFF PASS for `tsr_bank` and `tsr_top` (the top's sign-off run a
 second time on the same build), with every own check passing, the figures
@@ -154,22 +158,28 @@ RTL and the testbench unchanged (doc/plan.rst, "Decoupling capacitance" and
   threads.
 
 R24, the trial, and R24b, its bank again with the fixes
-(runs/r24_decap_spares.rst), give:
+(runs/r24_decap_spares.rst), and R25, the clean run of 64be513
+(runs/r25_clean_run.rst), give:
 
-| figure | R23 (release 1.1) | R24, R24b |
-|---|---|---|
-| bank decap | none | R24b 1.291 nF |
-| top decap | none | R24 2.295 nF (from R23's bank views), all of it kept through six ECO passes |
-| top hold buffers | 359 | R24 368 before the last trim (limit 450) |
-| droop within a cycle, first-order (plan) | | bank 268 mV (22.4%), top 127 mV (10.6%), against 120 mV aimed at |
-| spares | none | bank 816 cells in 48 clusters, top 1,156 in 68 |
-| bank utilization | 56.22% | R24b 57.07% |
-| bank hold buffers | 284 | R24b 299 (limit 300) |
-| bank setup / hold at sign-off | +0.338 / +0.102 ns | R24 +0.337 / +0.0983 ns; R24b +0.337 / +0.1136 ns |
-| bank power on the workload | 56.46 mW | R24b 56.98 mW |
-| bank static IR drop | 0.050% | R24b 0.063% |
-| bank DRC, the kit's extra rules included | clean, 1,765 s | R24b clean, 1,144 s |
-| bank detailed routing | 22 min 32 s at four threads | R24 50 min 50 s at four, R24b 23 min at eight |
+| figure | R23 (release 1.1) | R24, R24b | R25 |
+|---|---|---|---|
+| bank decap | none | R24b 1.291 nF | 1.291 nF, 467,437 um2 (plan at least 1.25 nF) |
+| top decap | none | R24 2.295 nF (from R23's bank views), all of it kept through six ECO passes | 2.284 nF inserted (plan at least 2.25 nF); no final database |
+| top hold buffers | 359 | R24 368 before the last trim (limit 450) | not reached |
+| droop within a cycle, first-order (plan) | | bank 268 mV (22.4%), top 127 mV (10.6%), against 120 mV aimed at | |
+| spares | none | bank 816 cells in 48 clusters, top 1,156 in 68 | the same |
+| bank utilization | 56.22% | R24b 57.07% | 57.07% |
+| bank hold buffers | 284 | R24b 299 (limit 300) | 299 (limit 300), 0.835% |
+| bank setup / hold at sign-off | +0.338 / +0.102 ns | R24 +0.337 / +0.0983 ns; R24b +0.337 / +0.1136 ns | +0.337 / +0.1136 ns, SIGNOFF PASS and `--release` PASS |
+| bank power on the workload | 56.46 mW | R24b 56.98 mW | 56.98 mW |
+| bank static IR drop | 0.050% | R24b 0.063% | 0.063% |
+| bank clock skew at slow | 0.257 ns | | 0.262 ns, farthest sink 334.4 um (a spare flop) |
+| bank DRC, the kit's extra rules included | clean, 1,765 s | R24b clean, 1,144 s | clean, 1,014 s |
+| bank detailed routing | 22 min 32 s at four threads | R24 50 min 50 s at four, R24b 23 min at eight | 22 min 15 s at eight |
+| top detailed routing, routed ECO | 38 min at four; ECO 1 h 38 min | R24 66 min at four; one ECO routing iteration of 65 min | 39 min at eight; the ECO's shift pass stopped in one routing iteration for over two hours |
+
+R25's bank databases are byte for byte R24b's: the flow and thread count
+were the same.
 
 R24's bank failed sign-off's grid and IR checks on 768 spare cells whose
 supply pins were on no net, and read hold at +0.0983 ns; R24b, with both
@@ -201,6 +211,9 @@ Closed:
   corners, bad cases
 - hand-off views (`make handoff`) of release 1.1, written from R23's
   databases in R23's own build
+- release 1.2's bank, decap and spares in place: SIGNOFF PASS recorded in
+  R25's clone and `signoff run --release` PASS (R25); its own utilization,
+  clock and hold-buffer reports pass on R25's final database
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side)
 
 Open:
@@ -219,19 +232,21 @@ Open:
 - no metal fill is drawn at either level and the kit's density rules were
   not run (they apply after fill); density is left to the receiver's fill
   (doc/integration.rst)
-- release 1.2 (decap and spares) has had no clean run: its flow is in this
-  commit, tried by R24, whose top ran from R23's bank views and had not
-  finished its routed ECO at this commit; the release 1.2 figures of the
-  specification's targets, the hold-buffer account (runs/hold_repair.rst
-  still gives R23's), the `--release` runs, the hand-off views and the tag
-  v1.2 wait for that run
-- the top's routed ECO with the decap in place is slow: R24's shift pass
-  legalized its 470 cells in the reserve and routed clean, but one
-  iteration spent 65 minutes on its last 8 violations, signal shorts in
-  the band's densest logic and over the recorder memories (R23: under a
-  minute). The top's final figures with decap and spares (timing, skew and
-  insertion with the spare flops, power and drop) are not yet measured
-- the bank's hold buffers stand at 299 in R24b against a limit of 300
+- release 1.2 (decap and spares) is not signed off at the top. R25, the
+  clean run of 64be513, signed off the bank (SIGNOFF PASS recorded in its
+  clone, `--release` PASS), but the top's routed ECO stopped: after the
+  shift pass's antenna repair (78 diodes), one iteration of its detailed
+  routing stayed on one thread for over two hours on 50 markers in the
+  band just south of the banks (R24 had stopped the same way for 65
+  minutes on 8). Repair diodes stood up to 104 um from their gates there,
+  since the locked decap leaves only reserve slots; that is the likely
+  cause, not yet tested. The top's figures with decap and spares (timing,
+  hold buffers, skew and insertion with the spare flops, power and drop),
+  the hold-buffer account (runs/hold_repair.rst still gives R23's), the
+  top's `--release` run, the hand-off views and the tag v1.2 wait for a
+  flow whose routed ECO converges with the decap in place, and a clean run
+  of it
+- the bank's hold buffers stand at 299 (R24b, R25) against a limit of 300
 - the bank's free area holds 1.29 nF of decap, against the 3.13 nF that a
   droop of 120 mV asks by the plan's first-order model (268 mV with it); the
   top's 2.3 nF gives 127 mV (doc/plan.rst)
