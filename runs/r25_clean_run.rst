@@ -114,11 +114,27 @@ after the antenna repair and after two iterations of the second routing:
   not yet tested: with every other site of a row held by locked decap, the
   legalizer can put a diode only in a reserve slot, up to 50 um along the
   row or in another row, so its net grows a branch through that crowded
-  strip. No run without decap was measured in the same way.
+  strip. Measured the same way on R23's final database (no decap), the
+  top's 125 repair diodes stand 6.4 um from their nearest gate on average,
+  one of them 35 um or more away (248 um). R23's shift pass had found 55
+  antenna nets and added 72 diodes, and its routing after them went from
+  1,506 markers to 75, 44 and 0 in four iterations.
+- Antenna repair with jumpers only (``repair_antennas -jumper_only``) on
+  the copy's database after the first routing routed clean in 13 minutes
+  but left all 60 antenna nets, so jumpers alone do not replace the
+  diodes.
 - Destroying the wires of the 71 nets in the markers and routing them
-  again gave 966, 51 and 34 markers, and the guide-tile iteration then
-  stopped on one thread again, at 50%.
+  again gave 966, 51 and 34 markers; the guide-tile iteration then spent
+  25 min 32 s, most of it on one thread at 50%, and ended with none (the
+  copy's run, 02:36 to 03:01).
 
+- With the 2,219 decap cells within 20 um of the banks' edge removed from
+  the copy's database after the first routing (a test of the cause, not a
+  step that the ECO may take), the same antenna repair added 78 diodes and
+  the routing went from 611 markers to 38, 26 and 0; its guide-tile
+  iteration took 17 min 7 s, and the whole routing 26.5 minutes. One
+  antenna net was left after it, which the flow's pass, with its one round
+  of antenna repair, would leave to sign-off's antenna check.
 - The decap in the rows just south of the banks, in the same database:
   within 20 um of the banks' edge 2,190 ``decap_8`` and 29 ``decap_4``
   (0.078 nF at typ), within 30 um 0.143 nF, within 45 um 0.243 nF, within

@@ -238,9 +238,14 @@ Open:
   shift pass's antenna repair (78 diodes), one iteration of its detailed
   routing stayed on one thread for over two hours on 50 markers in the
   band just south of the banks (R24 had stopped the same way for 65
-  minutes on 8). Repair diodes stood up to 104 um from their gates there,
-  since the locked decap leaves only reserve slots; that is the likely
-  cause, not yet tested. The top's figures with decap and spares (timing,
+  minutes on 8). Its repair diodes stood 17.8 um from their gates on
+  average and up to 104 um (R23: 6.4 um on average), since the locked
+  decap leaves them only the reserve slots; that is the likely
+  cause, not yet tested. On a copy of the build, destroying the wires of
+  the 71 nets in the markers and routing them again ended clean after one
+  iteration of 26 minutes; with the decap within 20 um of the banks'
+  edge taken out before the antenna repair, the routing ended clean in
+  26.5 minutes with one antenna net left. The top's figures with decap and spares (timing,
   hold buffers, skew and insertion with the spare flops, power and drop),
   the hold-buffer account (runs/hold_repair.rst still gives R23's), the
   top's `--release` run, the hand-off views and the tag v1.2 wait for a
