@@ -89,8 +89,8 @@ cells, added 150 slew buffers and 80 hold buffers (374 cells, displacement
 clean after four iterations. Antenna repair then found 60 nets and added 78
 diodes, and the routing after it went from 2,009 markers to 101 and 50 in
 three iterations. At 00:54 its fourth iteration, the first in guide-tile
-mode, started on the 50 markers and stayed at 10% on one thread: at 03:00,
-after 2 h 6 min, it had not moved on, and the run was still there when the
+mode, started on the 50 markers and stayed at 10% on one thread: at 03:50,
+after 2 h 56 min, it had not moved on, and the run was still there when the
 session that ran it ended. The flow's remaining ECO passes (func, the last
 trims and the capacitance and slew pass), the top's final database, its
 sign-off and the own reports of the top did not run.
