@@ -492,8 +492,9 @@ Resets
 - ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
   requires. It resets the slave directly and is timed as an ``hclk`` input
   with the ``ahb_`` budget.
-- Every clock must run while its reset is asserted, and each reset must be
-  held for at least the length below.
+- Every clock must run while its reset is asserted, and each reset should be
+  held for at least the length below. A shorter one is allowed; its crossings
+  restart after the release and are not used until then.
 - When all four resets are asserted together, as at power-up, the crossings
   are cleared at once and only the synchronizers need clock edges after
   release.

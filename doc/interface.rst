@@ -181,8 +181,9 @@ on, wrapping at 2,048, and then one status beat with ``rp_tlast``:
 
 While recording is active, the next beat of the replay is checked against
 the writer's word pointer as seen in ``clk_rp``, in every cycle while data
-beats remain and not only when the beat is read. With w\ :sub:`b` the beat
-being written (word pointer >> 1), beat b passes only if
+beats remain and not only when the beat is read. With w\ :sub:`b` = REC_WPTR
+>> 2 as seen in ``clk_rp``, the beat that holds the next sample to be stored,
+beat b passes only if
 4 <= (b - w\ :sub:`b`) mod 2048 <= 2044 (REC_GUARD_BEATS = 4). A beat that fails
 is not read: the status beat follows the beats already read with overrun set,
 the overrun count steps and RP_STATUS[1] is set until the next start.
@@ -190,7 +191,8 @@ Recording counts as active from before the first write after REC_CTRL[0] is
 set until after the last write once it is cleared. With recording frozen,
 every beat is read.
 
-With ``rp_tready`` high the replay sends one beat per cycle. A start sampled
+With ``rp_tready`` high the replay sends one beat per cycle, except one idle
+cycle before the status beat of a replay that ends on overrun. A start sampled
 at edge 0 sets RP_STATUS busy at edge 0 and shows the first beat on
 ``rp_tvalid`` at edge 4. Busy falls at the edge that takes the status beat.
 
@@ -290,7 +292,8 @@ Registers
      - TRK_PMAX
      - dsp
      - RW
-     - covariance ceiling, Q7.25, [30:0] used
+     - covariance ceiling, Q7.25; all 32 bits read back, and the tracker uses
+       [30:0]
    * - 0x118
      - REPORT_DROPS
      - dsp
@@ -300,7 +303,8 @@ Registers
      - BLOCK_SEQ
      - dsp
      - RO
-     - sequence number of the last list handed to the report
+     - sequence number of the last list that the tracker has finished,
+       whether or not its packet was dropped
    * - 0x120
      - TRK_FREQ
      - dsp
@@ -362,7 +366,7 @@ Registers
      - rp
      - RW
      - [11:0] data beats; 0 sends the status beat alone, above 2,048 sends
-       2,048
+       2,048 and reads back as written
    * - 0x408
      - RP_CTRL
      - rp
@@ -431,8 +435,9 @@ Where requests meet
        during the stall the replay ends there with overrun, after the queued
        beats
    * - RP_CTRL start while a replay runs
-     - ignored; RP_START and RP_LENGTH written during a replay are used by the
-       next start
+     - ignored, and so is a start that arrives at the edge that takes the
+       status beat; RP_START and RP_LENGTH written during a replay are used by
+       the next start
    * - results of several banks in one cycle
      - inserted into the list bank 0 first
    * - equal peak powers in the merge
@@ -638,7 +643,8 @@ COUNT = 0 gives ``res_valid`` in cycle k+3, or eight cycles after the last
 result of the block before if that is still in the pipeline (after a swap
 during the flush frame of the block before) or left less than eight cycles
 earlier, so results leave in block order and are at least eight cycles
-apart. A swap that
+apart. A swap presented at the ports in cycle k cuts the block when slot 0 of
+its last hypothesis falls in cycle k + 2 or later. A swap that
 arrives after the last hypothesis has started is not an overrun: that
 hypothesis and the flush frame complete, and the new block starts after them.
 Swaps must be at least 289 cycles apart (2 x FRAME_CYCLES + 1), which the
@@ -685,7 +691,9 @@ cannot make a live domain see a false pointer, a partial count or half-loaded
 data. Crossing registers are cleared asynchronously only when all four resets
 are asserted together. A reset held for its minimum length in the plan
 completes the sequence before it ends. A shorter one lets the sequence finish
-after it, and the crossing is not used until then.
+after it, and the crossing is not used until then. Samples that arrive after
+a short ``rst_fe_n``, before its crossings restart, may be dropped by the
+search and the recorder.
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +727,8 @@ after it, and the crossing is not used until then.
        kept; REC_CTRL returns to 1, so recording restarts at sample 0
    * - 
      - sample FIFO into ``clk_dsp``
-     - cleared on both sides; the block count in ``clk_dsp`` restarts, the
+     - cleared on both sides; every sample taken before the assertion
+       reaches the search; the block count in ``clk_dsp`` restarts, the
        partial block is dropped without a swap and the next sample is index 0;
        the banks finish their current block undisturbed
    * - 
@@ -743,7 +752,9 @@ after it, and the crossing is not used until then.
      - sample FIFO from ``clk_fe``
      - cleared on both sides; samples arriving meanwhile are recorded but
        dropped from the search, and after release the next sample is index 0
-       of a new block
+       of a new block; a sample taken at the ``fe_`` port within 40 ns of the
+       release may be index 0 or be dropped, earlier ones are dropped and
+       later ones are in the new block
    * - 
      - dsp registers
      - return to their reset values; ERROR while STATUS[0] is set
