@@ -1454,11 +1454,19 @@ cells 26 um on average and at most 149 um (R23 6 um and 115 um). R23's routed EC
 added 137 hold buffers, 134 repair buffers and 82 diodes and resized 291
 cells, about a quarter of the top's slots.
 
+At the top the rows within 20 um of a bank get no decap. The routed ECO puts
+most of its hold and slew buffers and antenna diodes in the band just south
+of the banks, and with that band filled R25's routing after antenna repair
+did not converge: the diodes found room only in reserve slots up to 104 um
+from their gates. In R25's database the decap within 20 um of the banks was
+2,219 cells, 0.078 nF, so the top holds about 2.21 nF and its droop by this
+model is 132 mV (11.0%).
+
 The bank's need does not fit: its free area holds 1.291 nF, which with the
 intrinsic 0.20 nF gives a droop of 268 mV by this model, against the
 120 mV aimed at. Every row of the bank is filled, so the decap stands beside
-the FFT stages, the rotators and the memories. The top's free area holds 2.295 nF, a little
-under the 2.46 nF that 120 mV asks, and gives 127 mV. It stands beside the
+the FFT stages, the rotators and the memories. The top's free area outside the banks' halo holds about 2.21 nF, under the
+2.46 nF that 120 mV asks. It stands beside the
 merge, the tracker and the recorder interface in the band and in the region
 east of the memories.
 
@@ -1468,7 +1476,8 @@ R24's bank, filled so, passed the kit's DRC with its extra rules. Each cell is n
 and locked, so no later step moves it, and the routed ECO removes and places
 ``sg13g2_fill_*`` only. Filler takes every site that is left. The
 utilization report counts the decap cells, their area and capacitance in the
-final database and fails under 1.25 nF in the bank and 2.25 nF at the top.
+final database and fails under 1.25 nF in the bank and 2.15 nF at the top,
+where 2.15 nF gives 135 mV (11.2%).
 
 Area and cells
 --------------

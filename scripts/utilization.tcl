@@ -56,7 +56,7 @@ if {[dict get $count unplaced]} {
 # scripts/decap_capacitance.cir). The plan's figure is the least that the
 # final database must hold.
 set decap_farads [dict create sg13g2_decap_8 35.5e-15 sg13g2_decap_4 17.9e-15]
-set decap_plan_nf [dict get {tsr_bank 1.25 tsr_top 2.25} $level]
+set decap_plan_nf [dict get {tsr_bank 1.25 tsr_top 2.15} $level]
 set decap_count [dict create sg13g2_decap_8 0 sg13g2_decap_4 0]
 set decap_area 0.0
 set decap_farad 0.0

@@ -29,6 +29,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# KEEP-OUT
+# The rows within DECAP_HALO_UM of an instance of DECAP_HALO_MASTERS get no
+# decap. The top's routed ECO puts most of its hold and slew buffers and
+# antenna diodes just south of the banks, and with that band filled its
+# routing did not converge (R25).
+if {[info exists ::env(DECAP_HALO_MASTERS)]} {
+  set halo [ord::microns_to_dbu $::env(DECAP_HALO_UM)]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::env(DECAP_HALO_MASTERS) [[$inst getMaster] getName]] < 0} continue
+    set box [$inst getBBox]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] > [$box yMin] - $halo && [$row_box yMin] < [$box yMax] + $halo} {
+        lappend occupied([$row_box yMin]) [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+      }
+    }
+  }
+}
+
 # FILL
 set count [dict create sg13g2_decap_8 0 sg13g2_decap_4 0]
 set reserved 0

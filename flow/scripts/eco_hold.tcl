@@ -122,14 +122,72 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-# A few markers beside locked cells can stay for dozens of passes; the
-# router stops after 20, and what is left stands in the sign-off's routing
-# check.
 global_route -end_incremental
-detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-if {[check_antennas]} {
+
+# The router's later iterations work tile by tile around the locked decap,
+# and in R25 one of them ran for hours on 50 markers. Each routing therefore
+# stops after ECO_ROUTE_ITERATIONS, and the nets in the markers left lose
+# their wires and are routed again, up to three times. Only the last routing
+# runs to 20 iterations, and what it leaves stands in sign-off's routing
+# check. Antenna repair gets up to three rounds, each routed the same way.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "detailed_route wrote no marker report $report"
+  }
+  set markers 0
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return [list $markers [lsort -unique $names]]
+}
+
+proc route_touched {report} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 3} {incr round} {
+    file delete $report
+    detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -output_drc $report
+    lassign [marker_nets $report] markers names
+    puts "ECO routing round $round: $markers markers on [llength $names] nets"
+    if {$markers == 0} {
+      return
+    }
+    global_route -start_incremental
+    set ripped 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    puts "ECO routing round $round: $ripped nets routed again"
+    global_route -end_incremental
+  }
+  file delete $report
+  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report
+  lassign [marker_nets $report] markers names
+  puts "ECO routing, last: $markers markers on [llength $names] nets"
+}
+
+route_touched $drc_report
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  route_touched $drc_report
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -79,6 +79,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # The routed ECO repairs hold to 0.11 ns: sign-off read R24's bank 1.7 ps
 # under the 0.1 ns that the ECO had repaired an SRAM address path to.
 export ECO_HOLD_MARGIN = 0.11
+# The routed ECO's routings stop after three iterations, before the
+# router's slow tile-by-tile passes, and route the nets in their markers again.
+export ECO_ROUTE_ITERATIONS = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

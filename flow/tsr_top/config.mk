@@ -113,6 +113,9 @@ export ECO_SETUP_MARGIN = 0.05
 # the ECO had repaired them to 0.1 ns on its own extraction, under the 0.1 ns
 # that the release keeps at sign-off.
 export ECO_HOLD_MARGIN = 0.12
+# The routed ECO's routings stop after three iterations, before the
+# router's slow tile-by-tile passes, and route the nets in their markers again.
+export ECO_ROUTE_ITERATIONS = 3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bank_diodes.tcl
@@ -124,6 +127,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 # fourth, of 26 sites, an sg13g2_buf_16.
 export DECAP_RESERVE_SITES = 14 14 14 26
 export DECAP_RESERVE_SPACING_UM = 100
+export DECAP_HALO_MASTERS = tsr_bank
+export DECAP_HALO_UM = 20
 
 # FINISHING
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_exit.tcl
