@@ -163,7 +163,7 @@ module tsr_ahb_slave (
       hrdata <= '0;
     end else begin
       state <= state_next;
-      if (transfer && hit_local && !hwrite) begin
+      if (transfer && hit_local && !hwrite && !bad) begin
         hrdata <= local_rdata;
       end else if (complete && !write_q) begin
         hrdata <= target_rdata;
