@@ -76,6 +76,7 @@ module tsr_control
 );
 
   // RESETS AND CROSSINGS
+  logic       fe_rst_n;
   logic       dsp_quiet_rst_n;
   logic       fe_quiet_rst_n;
   logic       rp_quiet_rst_n;
@@ -109,6 +110,7 @@ module tsr_control
     .rst_rp_n(rst_rp_n),
     .hresetn(hresetn),
     .dsp_rst_n(dsp_rst_n),
+    .fe_rst_n(fe_rst_n),
     .rp_rst_n(rp_rst_n),
     .dsp_quiet_rst_n(dsp_quiet_rst_n),
     .fe_quiet_rst_n(fe_quiet_rst_n),
@@ -323,6 +325,7 @@ module tsr_control
   tsr_sample_input u_sample_input (
     .clk(clk_fe),
     .quiet_rst_n(fe_quiet_rst_n),
+    .domain_rst_n(fe_rst_n),
     .live(fe_live),
     .fe_valid(fe_valid),
     .fe_i(fe_i),

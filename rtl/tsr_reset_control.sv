@@ -12,6 +12,7 @@ module tsr_reset_control (
 
   // DOMAIN RESETS
   output logic       dsp_rst_n,
+  output logic       fe_rst_n,
   output logic       rp_rst_n,
   output logic       dsp_quiet_rst_n,
   output logic       fe_quiet_rst_n,
@@ -43,7 +44,6 @@ module tsr_reset_control (
   output logic       rec_rp_clear
 );
 
-  logic       fe_rst_n;
   logic       any_rst_n;
   logic       ahb_live;
   logic       rp_live;

@@ -2,6 +2,7 @@
 module tsr_sample_input (
   input  logic        clk,
   input  logic        quiet_rst_n,
+  input  logic        domain_rst_n,         // synchronized reset of clk_fe
   input  logic        live,
   input  logic        fe_valid,
   input  logic [15:0] fe_i,
@@ -12,12 +13,15 @@ module tsr_sample_input (
 );
 
   // The valid flag feeds the FIFO and recorder pointers, so it stops at a clock
-  // edge through the live flag instead of the domain's asynchronous reset.
+  // edge instead of at the domain's asynchronous reset. The synchronized reset
+  // closes the port at the first edge after the assertion, and the live flag
+  // opens it after the release. The assertion reaches this flop alone
+  // asynchronously, and it has a whole cycle to settle before the pointers use it.
   always_ff @(posedge clk or negedge quiet_rst_n) begin
     if (!quiet_rst_n) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= fe_valid & live;
+      sample_valid <= fe_valid & domain_rst_n & live;
     end
   end
 
