@@ -753,8 +753,15 @@ after it, and the crossing is not used until then.
        ``rp_tlast``, RP_STATUS returns to 0
    * - 
      - recorder pointer from ``clk_fe``
-     - cleared on both sides: the writer returns to sample 0 as for
-       ``rst_fe_n``; memory contents are kept
+     - cleared on both sides, and memory contents are kept. The writer goes on
+       storing samples and returns to sample 0 at one ``clk_fe`` edge, 120 to
+       190 ns after the assertion. A sample steps the pointer at the second
+       ``clk_fe`` edge after the ``fe_`` port takes it. Samples that step it
+       before the return are stored at the old pointer and later ones from
+       sample 0. A sample that steps it at the return completes its word at
+       the old pointer if its index is odd and becomes sample 0 if it is even.
+       An even sample still waiting for its partner at the return is lost, so
+       at one sample per ``clk_fe`` cycle every sample is stored.
    * - 
      - rp registers
      - return to their reset values; ERROR while STATUS[2] is set

@@ -421,7 +421,9 @@ synchronized into the other side:
    moves to isolate: it stops using the crossing.
 2. The other side sees that and moves to isolate too.
 3. Each side moves to clear when it sees the other isolated, and holds its
-   pointers, handshake flops and held data at their reset values.
+   pointers, handshake flops and held data at their reset values. The
+   recorder writer instead clears only its pointers, at the edge after it
+   enters clear, and goes on storing samples.
 4. Each side moves to release once it has held clear for an edge and sees the
    other in clear, and back to run when it sees the other leave clear. The
    crossing is used one edge after run, so that its data synchronizers have

@@ -15,6 +15,7 @@ module tsr_control
   output logic                           dsp_rst_n,
   output logic                           rp_rst_n,
   output logic                           rec_rst_n,
+  output logic                           rec_restart,
 
   // FRONT-END SAMPLES
   input  logic                           fe_valid,
@@ -131,10 +132,14 @@ module tsr_control
     .reg_fe_clear(reg_fe_clear),
     .reg_rp_run(reg_rp_run),
     .reg_rp_clear(reg_rp_clear),
-    .rec_fe_rst_n(rec_rst_n),
+    .rec_fe_restart(rec_restart),
     .rec_rp_run(rec_rp_run),
     .rec_rp_clear(rec_rp_clear)
   );
+
+  // The writer feeds the pointer crossing, so only the quiet reset clears it
+  // asynchronously.
+  assign rec_rst_n = fe_quiet_rst_n;
 
   // AHB SLAVE AND HCLK REGISTERS
   logic [9:0]       local_addr;

@@ -7,7 +7,7 @@ module tsr_crossing_side (
   output logic [1:0] state,
   output logic       run,                  // crossing may be used
   output logic       clear,                // hold the crossing registers at their reset value
-  output logic       clear_rst_n           // clear as a registered reset, for units that only have a reset pin
+  output logic       clear_start           // first cycle of clear, for units that clear once and keep running
 );
 
   // STATES
@@ -71,12 +71,10 @@ module tsr_crossing_side (
       state <= RUN;
       cleared <= 1'b0;
       run_delayed <= 1'b1;
-      clear_rst_n <= 1'b0;
     end else begin
       state <= state_next;
       cleared <= (state == CLEAR);
       run_delayed <= (state == RUN);
-      clear_rst_n <= !state[1];
     end
   end
 
@@ -97,5 +95,6 @@ module tsr_crossing_side (
   // synchronizers have settled behind the state synchronizer.
   assign run = run_delayed & (state == RUN);
   assign clear = state[1];
+  assign clear_start = (state == CLEAR) & !cleared;
 
 endmodule

@@ -4,6 +4,7 @@ module tsr_recorder_write
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       restart,           // pointers back to sample 0 at this edge
 
   // SAMPLES
   input  logic                       sample_valid,
@@ -53,6 +54,9 @@ module tsr_recorder_write
 
   // PAIR INTO WORDS
   // An even sample waits in the half word until its odd partner arrives, also across a freeze.
+  // At a restart the sample in hand completes an open word at the old pointer,
+  // or else becomes sample 0, so samples that keep arriving are never dropped.
+  // An open word with no sample in hand is lost.
   logic [15:0]                half_word;
   logic [REC_WORD_ADDR_W:0]   wptr_next;
 
@@ -77,6 +81,10 @@ module tsr_recorder_write
         end else begin
           half_word <= {held_i, held_q};
         end
+      end
+      if (restart) begin
+        rec_wptr <= {REC_WORD_ADDR_W'(0), held_valid && !rec_wptr[0]};
+        rec_word_gray <= '0;
       end
     end
   end

@@ -39,7 +39,7 @@ module tsr_reset_control (
   output logic       reg_rp_clear,
 
   // RECORDER POINTER
-  output logic       rec_fe_rst_n,
+  output logic       rec_fe_restart,
   output logic       rec_rp_run,
   output logic       rec_rp_clear
 );
@@ -163,7 +163,7 @@ module tsr_reset_control (
     .state(fifo_fe_state),
     .run(fifo_fe_run),
     .clear(fifo_fe_clear),
-    .clear_rst_n()
+    .clear_start()
   );
 
   tsr_crossing_side u_fifo_dsp (
@@ -174,7 +174,7 @@ module tsr_reset_control (
     .state(fifo_dsp_state),
     .run(fifo_dsp_run),
     .clear(fifo_dsp_clear),
-    .clear_rst_n()
+    .clear_start()
   );
 
   // REGISTER HANDSHAKE, HCLK TO DSP
@@ -189,7 +189,7 @@ module tsr_reset_control (
     .state(reg_ahb_dsp_state),
     .run(reg_ahb_run[0]),
     .clear(reg_ahb_clear[0]),
-    .clear_rst_n()
+    .clear_start()
   );
 
   tsr_crossing_side u_reg_dsp (
@@ -200,7 +200,7 @@ module tsr_reset_control (
     .state(reg_dsp_state),
     .run(reg_dsp_run),
     .clear(reg_dsp_clear),
-    .clear_rst_n()
+    .clear_start()
   );
 
   // REGISTER HANDSHAKE, HCLK TO FE
@@ -215,7 +215,7 @@ module tsr_reset_control (
     .state(reg_ahb_fe_state),
     .run(reg_ahb_run[1]),
     .clear(reg_ahb_clear[1]),
-    .clear_rst_n()
+    .clear_start()
   );
 
   tsr_crossing_side u_reg_fe (
@@ -226,7 +226,7 @@ module tsr_reset_control (
     .state(reg_fe_state),
     .run(reg_fe_run),
     .clear(reg_fe_clear),
-    .clear_rst_n()
+    .clear_start()
   );
 
   // REGISTER HANDSHAKE, HCLK TO RP
@@ -241,7 +241,7 @@ module tsr_reset_control (
     .state(reg_ahb_rp_state),
     .run(reg_ahb_run[2]),
     .clear(reg_ahb_clear[2]),
-    .clear_rst_n()
+    .clear_start()
   );
 
   tsr_crossing_side u_reg_rp (
@@ -252,19 +252,15 @@ module tsr_reset_control (
     .state(reg_rp_state),
     .run(reg_rp_run),
     .clear(reg_rp_clear),
-    .clear_rst_n()
+    .clear_start()
   );
 
   // RECORDER POINTER, FE TO RP
-  // The writer has only a reset pin, so its side of the crossing is cleared
-  // through a registered reset that asserts at a clk_fe edge. Scan mode
-  // bypasses that register, as the synchronizers are bypassed, so that the
-  // writer's flops shift while the register's own scan flop toggles.
+  // The writer keeps taking samples through the sequence and clears only its
+  // pointers, at the clk_fe edge that ends the first cycle of clear. The
+  // replay side has stopped reading the pointer by then.
   logic [1:0] rec_fe_state;
   logic [1:0] rec_rp_state;
-  logic       rec_fe_clear_rst_n;
-
-  assign rec_fe_rst_n = scan_mode ? rst_fe_n : rec_fe_clear_rst_n;
 
   tsr_crossing_side u_rec_fe (
     .clk(clk_fe),
@@ -274,7 +270,7 @@ module tsr_reset_control (
     .state(rec_fe_state),
     .run(),
     .clear(),
-    .clear_rst_n(rec_fe_clear_rst_n)
+    .clear_start(rec_fe_restart)
   );
 
   tsr_crossing_side u_rec_rp (
@@ -285,7 +281,7 @@ module tsr_reset_control (
     .state(rec_rp_state),
     .run(rec_rp_run),
     .clear(rec_rp_clear),
-    .clear_rst_n()
+    .clear_start()
   );
 
 endmodule

@@ -87,6 +87,7 @@ module tsr_top
   logic                           dsp_rst_n;
   logic                           rp_rst_n;
   logic                           rec_rst_n;
+  logic                           rec_restart;
   logic                           sample_valid;
   logic [15:0]                    sample_i;
   logic [15:0]                    sample_q;
@@ -134,6 +135,7 @@ module tsr_top
     .dsp_rst_n(dsp_rst_n),
     .rp_rst_n(rp_rst_n),
     .rec_rst_n(rec_rst_n),
+    .rec_restart(rec_restart),
     .fe_valid(fe_valid),
     .fe_i(fe_i),
     .fe_q(fe_q),
@@ -409,6 +411,7 @@ module tsr_top
   tsr_recorder_write u_recorder_write (
     .clk(fe_clk),
     .rst_n(rec_rst_n),
+    .restart(rec_restart),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
