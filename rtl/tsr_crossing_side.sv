@@ -7,7 +7,7 @@ module tsr_crossing_side (
   output logic [1:0] state,
   output logic       run,                  // crossing may be used
   output logic       clear,                // hold the crossing registers at their reset value
-  output logic       clear_start           // first cycle of clear, for units that clear once and keep running
+  output logic       clear_start           // clear for units that keep running: first cycle, and every cycle while the own domain is in reset
 );
 
   // STATES
@@ -78,15 +78,17 @@ module tsr_crossing_side (
     end
   end
 
-  // A reset of the own domain is served once, and the crossing restarts while
-  // the domain is still held. Everything was cleared at power-up, so that
-  // reset counts as served.
+  // A reset of the own domain is served once the crossing has been cleared
+  // during it, and the crossing restarts while the domain is still held. A
+  // reset that begins after the clear of another side's sequence gets a
+  // sequence of its own. Everything was cleared at power-up, so that reset
+  // counts as served.
   always_ff @(posedge clk or negedge quiet_rst_n) begin
     if (!quiet_rst_n) begin
       done <= 1'b1;
     end else if (live) begin
       done <= 1'b0;
-    end else if ((state == RELEASE) && (state_next == RUN)) begin
+    end else if (state == CLEAR) begin
       done <= 1'b1;
     end
   end
@@ -95,6 +97,6 @@ module tsr_crossing_side (
   // synchronizers have settled behind the state synchronizer.
   assign run = run_delayed & (state == RUN);
   assign clear = state[1];
-  assign clear_start = (state == CLEAR) & !cleared;
+  assign clear_start = (state == CLEAR) & (!cleared | !live);
 
 endmodule

@@ -257,8 +257,9 @@ module tsr_reset_control (
 
   // RECORDER POINTER, FE TO RP
   // The writer keeps taking samples through the sequence and clears only its
-  // pointers, at the clk_fe edge that ends the first cycle of clear. The
-  // replay side has stopped reading the pointer by then.
+  // pointers, at the clk_fe edge that ends the first cycle of clear, and at
+  // every edge of clear while clk_fe is in reset. The replay side does not
+  // read the pointer while this side is in clear.
   logic [1:0] rec_fe_state;
   logic [1:0] rec_rp_state;
 
