@@ -7,7 +7,7 @@ module tsr_crossing_side (
   output logic [1:0] state,
   output logic       run,                  // crossing may be used
   output logic       clear,                // hold the crossing registers at their reset value
-  output logic       clear_rst_n           // clear as a registered reset, for units that only have a reset pin
+  output logic       clear_start           // clear for units that keep running: first cycle, and every cycle while the own domain is in reset
 );
 
   // STATES
@@ -71,24 +71,24 @@ module tsr_crossing_side (
       state <= RUN;
       cleared <= 1'b0;
       run_delayed <= 1'b1;
-      clear_rst_n <= 1'b0;
     end else begin
       state <= state_next;
       cleared <= (state == CLEAR);
       run_delayed <= (state == RUN);
-      clear_rst_n <= !state[1];
     end
   end
 
-  // A reset of the own domain is served once, and the crossing restarts while
-  // the domain is still held. Everything was cleared at power-up, so that
-  // reset counts as served.
+  // A reset of the own domain is served once the crossing has been cleared
+  // during it, and the crossing restarts while the domain is still held. A
+  // reset that begins after the clear of another side's sequence gets a
+  // sequence of its own. Everything was cleared at power-up, so that reset
+  // counts as served.
   always_ff @(posedge clk or negedge quiet_rst_n) begin
     if (!quiet_rst_n) begin
       done <= 1'b1;
     end else if (live) begin
       done <= 1'b0;
-    end else if ((state == RELEASE) && (state_next == RUN)) begin
+    end else if (state == CLEAR) begin
       done <= 1'b1;
     end
   end
@@ -97,5 +97,6 @@ module tsr_crossing_side (
   // synchronizers have settled behind the state synchronizer.
   assign run = run_delayed & (state == RUN);
   assign clear = state[1];
+  assign clear_start = (state == CLEAR) & (!cleared | !live);
 
 endmodule
