@@ -166,11 +166,37 @@ grid, so that no assertion meets a clock edge exactly.
 
 The unit benches in ``tests/unit`` check each unit against its model or its
 section of the specification: the FFT at L = 7 and 8, the bank, the tracker,
-the merge, the report, the recorder and replay, and the top control. The top
-control bench holds each reset at the plan's minimum length and measures the
-longest crossing sequence of each reset. The bank bench sends its first block
-one sample a cycle from reset, so that the swap reaches the idle bank 131
-cycles after reset, within the time of one frame.
+the merge, the report, the recorder and replay, the top control, and the
+sample path through the whole top. The top control bench holds each reset at
+the plan's minimum length and measures the longest crossing sequence of each
+reset. It requires ``ahb_hrdata`` to be zero outside the last data cycle of a
+read in every cycle of its run, and it reads ID and, while a domain is in
+reset, STATUS with each wrong size and alignment, with zero data required in
+both cycles of the ERROR. The bank bench sends its first block one sample a
+cycle from reset, so that the swap reaches the idle bank 131 cycles after
+reset, within the time of one frame.
+
+The sample path bench (``tests/unit/run_sample_path.sh``) builds ``tsr_top``
+from the design's file list and sends one sample per ``clk_fe`` cycle. Each
+sample carries the number of the edge that takes it, so every beat at the
+banks and every recorder write names its edge. We check:
+
+- ``rst_rp_n`` while recording, for 35 ``clk_rp`` cycles (its minimum) at 16
+  phases against ``clk_fe``, and for 36, 41, 50, 100 and 250 cycles. Every
+  sample must be stored, at the addresses after the old pointer until the
+  writer returns to sample 0 and from sample 0 after that, and the return
+  must come before the release. Only a held half word may be lost.
+- ``rst_rp_n`` held across an ``rst_fe_n`` of 20 or 24 cycles and released
+  10 ns, 200 ns or 1 us after it. The first sample taken after the release
+  must be index 0 at the banks and sample 0 of the recorder.
+- ``rst_fe_n`` for 20 cycles, asserted at five phases between the edges that
+  take samples N-3 and N-2 of a block. No sample of a later edge may reach the
+  banks or the recorder and no swap may follow. The first block after the
+  release must run from index 0, and its report must carry the sequence number
+  after that of the last block before the reset. The run prints the
+  ``clk_fe`` edge after the release at which the port takes its first sample.
+- A frozen replay of all 2,048 beats, compared with the writes seen at the
+  memory ports.
 
 Bank at its own ports
 ~~~~~~~~~~~~~~~~~~~~~

@@ -138,7 +138,7 @@ module topcontrol_tb;
       passed++;
     end else begin
       failed++;
-      $display("FAIL %0t ns: %s", $realtime, what);
+      $display("FAIL %0.1f ns: %s", $realtime, what);
     end
   endtask
 
@@ -326,6 +326,69 @@ module topcontrol_tb;
     end
     @(negedge hclk);
   endtask
+
+  // Both cycles of an ERROR to a read must carry zero data.
+  task automatic error_read_expect(input logic [11:0] addr, input logic [2:0] size, input string what);
+    logic        ready [2];
+    logic        resp [2];
+    logic [31:0] data [2];
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= addr;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= size;
+    @(posedge hclk);
+    #1;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hsize <= 3'd2;
+    for (int c = 0; c < 2; c++) begin
+      if (c > 0) begin
+        @(posedge hclk);
+        #1;
+      end
+      ready[c] = ahb_hreadyout;
+      resp[c] = ahb_hresp;
+      data[c] = ahb_hrdata;
+    end
+    check({ready[0], resp[0], ready[1], resp[1]} == 4'b0111,
+          $sformatf("%s: read 0x%03h size %0d gave (hreadyout, hresp) = (%0d, %0d) then (%0d, %0d), expected (0, 1) then (1, 1)",
+                    what, addr, size, ready[0], resp[0], ready[1], resp[1]));
+    check((data[0] == '0) && (data[1] == '0),
+          $sformatf("%s: read 0x%03h size %0d gave ahb_hrdata 0x%08h then 0x%08h in the ERROR cycles, expected 0 in both",
+                    what, addr, size, data[0], data[1]));
+    @(negedge hclk);
+  endtask
+
+  // READ DATA MONITOR
+  // ahb_hrdata may be nonzero only in the last data cycle of a read with OKAY.
+  bit in_data = 1'b0;
+  bit in_read = 1'b0;
+  int rdata_errors = 0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      in_data <= 1'b0;
+    end else begin
+      if (ahb_hsel && ahb_hreadyout && ahb_htrans[1]) begin
+        in_data <= 1'b1;
+        in_read <= !ahb_hwrite;
+      end else if (ahb_hreadyout) begin
+        in_data <= 1'b0;
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    if ((ahb_hrdata != '0) && !(in_data && in_read && ahb_hreadyout && !ahb_hresp)) begin
+      rdata_errors++;
+      if (rdata_errors <= 8) begin
+        $display("read data %0.1f ns: ahb_hrdata 0x%08h with (hreadyout, hresp) = (%0d, %0d), %s", $realtime,
+                 ahb_hrdata, ahb_hreadyout, ahb_hresp, !in_data ? "outside a data phase" :
+                 !in_read ? "in a write's data phase" : "not the last cycle of an OKAY read");
+      end
+    end
+  end
 
   task automatic write_expect(input logic [11:0] addr, input logic [31:0] wdata, input response_t expected,
                               input string what);
@@ -730,6 +793,28 @@ module topcontrol_tb;
     wait_status_clear(2);
     read_expect(12'h300, 32'h1, "REC_CTRL after every reset");
     #(FFT_LEN * 25.0);
+
+    // ERROR READ DATA
+    // Reads of ID with a bad size or alignment, then of STATUS while it is nonzero
+    error_read_expect(12'h000, 3'd0, "ID byte");
+    error_read_expect(12'h000, 3'd1, "ID halfword");
+    error_read_expect(12'h000, 3'd3, "ID doubleword");
+    error_read_expect(12'h001, 3'd2, "ID misaligned");
+    error_read_expect(12'h002, 3'd2, "ID misaligned");
+    error_read_expect(12'h003, 3'd2, "ID misaligned");
+    rst_rp_n = 1'b0;
+    #100;
+    read_expect(12'h004, 32'h4, "STATUS nonzero for the ERROR reads");
+    error_read_expect(12'h004, 3'd0, "STATUS byte");
+    error_read_expect(12'h004, 3'd1, "STATUS halfword");
+    error_read_expect(12'h005, 3'd2, "STATUS misaligned");
+    error_read_expect(12'h006, 3'd2, "STATUS misaligned");
+    error_read_expect(12'h007, 3'd2, "STATUS misaligned");
+    read_expect(12'h004, 32'h4, "STATUS still nonzero after the ERROR reads");
+    rst_rp_n = 1'b1;
+    wait_status_clear(2);
+    check(rdata_errors == 0, $sformatf("ahb_hrdata nonzero outside the last data cycle of a read in %0d cycles",
+                                       rdata_errors));
 
     check(broadcast_errors == 0, "no broadcast error in the whole run");
     check(gray_jumps == 0, "no Gray pointer jump seen by a running read side");
