@@ -23,6 +23,7 @@ module topcontrol_tb;
   logic                           dsp_rst_n;
   logic                           rp_rst_n;
   logic                           rec_rst_n;
+  logic                           rec_restart;
   logic                           fe_valid = 1'b0;
   logic [15:0]                    fe_i = '0;
   logic [15:0]                    fe_q = '0;
@@ -81,6 +82,7 @@ module topcontrol_tb;
     .dsp_rst_n(dsp_rst_n),
     .rp_rst_n(rp_rst_n),
     .rec_rst_n(rec_rst_n),
+    .rec_restart(rec_restart),
     .fe_valid(fe_valid),
     .fe_i(fe_i),
     .fe_q(fe_q),
@@ -143,11 +145,14 @@ module topcontrol_tb;
   endtask
 
   // RECORDER WRITER MODEL
-  // A sample counter in Gray code, reset by the writer reset that the top drives.
+  // A sample counter in Gray code, reset by the writer reset and restarted by
+  // the restart strobe that the top drives.
   logic [12:0] writer_count;
 
   always_ff @(posedge clk_fe or negedge rec_rst_n) begin
     if (!rec_rst_n) begin
+      writer_count <= '0;
+    end else if (rec_restart) begin
       writer_count <= '0;
     end else if (sample_valid && record_enable) begin
       writer_count <= writer_count + 1'b1;
