@@ -666,7 +666,9 @@ a domain is in reset, no port of that domain takes a transfer:
 
 A domain leaves reset when its reset has passed the synchronizer in its own
 clock, at the second or third rising edge after the reset input rises, so the
-first transfer is taken from the third edge on. ``hresetn`` has no
+first transfer is taken from the third edge on. The ``fe_`` port waits for
+the domain's live flag as well and takes its first sample at the fifth
+``clk_fe`` edge after ``rst_fe_n`` rises. ``hresetn`` has no
 synchronizer: the slave shows ``ahb_hreadyout`` high and OKAY during reset and
 samples a transfer at the first ``hclk`` edge with ``hresetn`` high. A STATUS
 bit is set at most three ``hclk`` cycles after its domain's reset asserts and
@@ -720,7 +722,8 @@ search and the recorder.
      - effect
    * - ``rst_fe_n``
      - ``fe_`` port
-     - samples ignored until the domain leaves reset
+     - samples ignored from the first ``clk_fe`` edge after the assertion
+       until the fifth edge after ``rst_fe_n`` rises
    * - 
      - recorder
      - REC_WPTR returns to 0, a held half word is lost, memory contents are
@@ -764,7 +767,8 @@ search and the recorder.
        ``rp_tlast``, RP_STATUS returns to 0
    * - 
      - recorder pointer from ``clk_fe``
-     - cleared on both sides, and memory contents are kept. The writer goes on
+     - cleared on both sides; memory contents are kept and REC_CTRL keeps its
+       value. The writer goes on
        storing samples and returns to sample 0 at one ``clk_fe`` edge, 120 to
        190 ns after the assertion. A sample steps the pointer at the second
        ``clk_fe`` edge after the ``fe_`` port takes it. Samples that step it

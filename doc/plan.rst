@@ -423,14 +423,17 @@ synchronized into the other side:
 3. Each side moves to clear when it sees the other isolated, and holds its
    pointers, handshake flops and held data at their reset values. The
    recorder writer instead clears only its pointers, at the edge after it
-   enters clear, and goes on storing samples.
+   enters clear and at every edge of clear while ``clk_fe`` is in reset, and
+   goes on storing samples.
 4. Each side moves to release once it has held clear for an edge and sees the
    other in clear, and back to run when it sees the other leave clear. The
    crossing is used one edge after run, so that its data synchronizers have
    settled behind the state synchronizer.
 
 The crossing restarts while the reset is still held, and the reset is served
-once, so a long reset does not restart it. Each domain has a live flag, its
+once the crossing has been in clear during it, so a long reset does not
+restart it, and a reset that begins after the clear of the other side's
+sequence gets a sequence of its own. Each domain has a live flag, its
 synchronized reset taken through two more flops of its own clock, so that
 logic feeding a crossing stops at an edge of its own clock rather than when
 the reset asserts. Registers that feed or end a crossing are never cleared by
