@@ -1553,19 +1553,38 @@ reason from a report, a review or a failing test. The changes since then:
 
    * - change
      - reason
-   * - the recorder writer's reset, a register of the crossing sequence,
-       is bypassed by ``rst_fe_n`` in scan mode, as the synchronizers are
-     - the shift simulation of R09 found chain 21 (clk_fe) stuck at 0: the
-       register toggles while it shifts and clears the writer's flops
    * - the bank sequencer's swap-spacing assertion is armed once
        ``rst_dsp_n`` has been seen low
      - the gate-level bench from all ones (R08, R09) tripped it at the first
        clock edge, before reset had acted
 
-The second change leaves the bank's synthesized netlist unchanged, byte for
-byte, so the routed bank of R07 stands.
+That change leaves the bank's synthesized netlist unchanged, byte for byte,
+so the routed bank of R07 stands.
 
-The RTL is frozen as it stands at commit e416442, with the bank's outline
-held at 56% utilization (die of 1,059.84 x 1,330.56 um, at most
-1,410,500 um2). No RTL change has been made since; any later one is listed
-here with the report, review or failing test that asks for it.
+The RTL was frozen at commit e416442, with the bank's outline held at 56%
+utilization (die of 1,059.84 x 1,330.56 um, at most 1,410,500 um2). The
+changes since then, each with the test that fails without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason and test
+   * - the tracker gates each detection against S and restarts on the third
+       rejected one (Tracker)
+     - a false detection 60 bins away, noise detections before a tone or a
+       long fade left r at its limit for good; the tracker unit bench's
+       sequences of those cases
+   * - the recorder writer clears only its pointers in the crossing sequence,
+       and a reset is served only by a clear during it (Resets)
+     - ``rst_rp_n`` lost 7 or 8 samples at one sample per ``clk_fe`` cycle;
+       the sample path unit bench
+   * - the ``fe_`` port closes at the first ``clk_fe`` edge after
+       ``rst_fe_n`` asserts
+     - two samples after the assertion completed and swapped the block; the
+       sample path unit bench
+   * - ``ahb_hrdata`` is zero in both cycles of a decode ERROR
+     - ID and STATUS data showed in the first ERROR cycle; the top control
+       unit bench
+
+The bank's RTL is unchanged by them.

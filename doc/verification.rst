@@ -606,10 +606,10 @@ models as they are, which is the lost bit described above.
      - pass
      - 21 s compile, 181 s simulation
 
-Chain 21 of R09 was stuck because the recorder writer's reset came from a
-register of the crossing sequence, which toggled as it shifted and cleared
-the writer's flops. Scan mode now bypasses that register with ``rst_fe_n``,
-as it bypasses the reset synchronizers.
+Chain 21 of R09 was stuck because the recorder writer's reset then came from
+a register of the crossing sequence, which toggled as it shifted. The
+writer's asynchronous reset is now the quiet reset of ``clk_fe``, like every
+other register at a crossing, and its pointers are cleared synchronously.
 
 What is not covered
 -------------------
