@@ -144,8 +144,9 @@ The packet buffer holds one packet. It counts as empty once beat 10 has moved
 into the output register, so a new packet can be taken while beat 10 still
 waits for ``trk_tready``. A packet that finds the buffer holding beats is
 dropped and REPORT_DROPS counts it. A packet is built when the tracker has
-finished its update for the list, which takes 118 cycles for a detection
-without halving and fewer than 900 in the worst case. With
+finished its update for the list, which takes 118 cycles for an accepted
+detection without halving, 29 to 52 for a miss, a rejection or a restart, and
+fewer than 900 in the worst case. With
 ``trk_tready`` high a packet takes 11 cycles, beat 0 one cycle after the
 build.
 
@@ -734,7 +735,8 @@ after it, and the crossing is not used until then.
      - banks, merge, tracker, report
      - cleared; every bank register returns to zero, the list and the packet
        buffer are emptied, REPORT_DROPS and the sequence number return to 0,
-       and the tracker starts again with P = TRK_PMAX I
+       and the tracker state is zero until the first detection restarts the
+       track at its bin with P = TRK_PMAX I
    * - 
      - ``trk_`` port
      - ``trk_tvalid`` low at once; a packet in flight is cut without

@@ -930,9 +930,10 @@ Tracker
 The tracker is a three-state Kalman filter with a time step of one block. Its
 state is the frequency f in bins, the rate r in bins per block and the rate of
 change a in bins per block squared. The top starts one update per closed list.
-If the strongest candidate passes the detection test, the update is a
-prediction followed by a measurement update with the candidate's bin, and
-otherwise a prediction only:
+Every update begins with a prediction. If the strongest candidate passes the
+detection test, its bin z is then tested against a gate and either updates the
+state, is rejected or restarts the track. Without a detection the update is a
+prediction only:
 
 .. code-block:: text
 
@@ -941,8 +942,9 @@ otherwise a prediction only:
        | 0  0  1   |
 
    predict:  x = F x,  P = F P F' + Q
-   update:   S = P00 + max(TRK_R, Rmin),  K = P H' / S,
-             x = x + K (z - f),  P = (I - K H) P
+   gate:     y = z - f,  S = P00 + max(TRK_R, Rmin),  outside if y^2 > 16 S
+   update:   K = P H' / S,  x = x + K y,  P = (I - K H) P
+   restart:  x = (z, 0, 0),  P = TRK_PMAX I
 
 Every state, covariance and noise value is Q(L).(32-L): a signed 32-bit word
 with 32 - L fraction bits, whose integer range is one transform, [-N/2, N/2)
@@ -991,8 +993,71 @@ by the whole innovation, from which the filter does not recover.
 
 Rmin lies below the quantization noise of an integer bin (1/12 bin squared),
 so it never limits a sensible setting, and it keeps S at or above 1/16, which
-bounds the reciprocal and the gains. The first update after reset loads
-P00 = P11 = P22 = TRK_PMAX before its prediction.
+bounds the reciprocal and the gains.
+
+The gate is four standard deviations of the innovation. A detection far
+outside it, such as a false candidate 60 bins away, would move r by tens of
+bins at full gain, and a state with r near N/2 sees wrapped innovations that
+alternate in sign and never bring it back. The test is exact in the state
+format: round(y^2 / 64), a multiplier window with a shift of 32 - L + 6, is
+compared with floor(floor(S / 2) / 2), and the detection is outside when it
+is greater. The window can saturate only where y^2 / 64 reaches N / 2, while
+floor(S / 4) stays below N / 8, so saturation never changes the outcome at
+any FFT length.
+
+Three bits of track state are kept beside x and P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - after reset
+   * - lost
+     - no track since reset
+     - 1
+   * - rejected (2 bits)
+     - rejections since the last two accepted detections in a row
+     - 0
+   * - accepted
+     - the last detection was accepted or restarted the track
+     - 0
+
+A detection is handled by these rules, and a miss changes none of the three
+bits:
+
+- While lost, the detection restarts the track.
+- Inside the gate, it is accepted and the measurement update runs. It clears
+  the count when the detection before it was accepted too.
+- Outside the gate, it is rejected and the update stays a prediction only.
+  The count steps, and the third rejection restarts the track instead.
+
+A restart sets f = z, r = a = 0 and P = TRK_PMAX I with zero off-diagonal
+elements, clears lost and the count, and sets accepted. The count needs two
+acceptances in a row to clear, because a state with r at N/2 meets a steady
+tone every second block and would otherwise clear the count between its
+rejections.
+
+A state whose prediction misses a tone's gate is restarted at the tone by its
+third detection at the latest. From a restart a steady tone gives y = 0, so f
+stays exactly at its bin. A state whose prediction falls inside the gate
+converges as the filter does. We simulated the model from 48,000 random
+histories (false and noise detections, ramps, fades of up to 150 blocks and
+mixtures of these), 1,000 at each of 48 settings with TRK_R from 1/16 to 1/4
+bin squared, TRK_PMAX from 1/2 to 32 bin squared and TRK_Q from 2^-15 to 1/64
+bin squared. After every history, a steady tone that then leads every list was
+within one bin from its 18th detection on, and after at least 93.5% of them
+at each setting from its third. A single false detection 59 or 61 bins away,
+three to five blocks after reset, is rejected and f stays within one bin of
+the tone. After 60 to 120 blocks without detections, a tone moving by up to
+0.4 bins a block (TRK_Q = 1/64, TRK_R = 1/8, TRK_PMAX = 1/4 bin squared) was
+within one bin from its sixth detection on.
+
+Recovery is slower outside these settings. With TRK_R of 1/2 or 1 bin squared
+it took up to 32 detections. Where TRK_PMAX lies below the steady-state
+predicted P00, for example TRK_Q = 1/64, TRK_R = 1/4 and TRK_PMAX = 1/8 bin
+squared, the ceiling keeps the gains from settling, and f swung by more than a
+bin around a steady tone for the whole 100 blocks of some histories.
 
 The detection test forms M = min(floor(THRESHOLD x mean / 256), 2^32 - 1) on
 the multiplier and detects when the list has a candidate and peak > M. That
@@ -1026,17 +1091,20 @@ no interlock.
      - cycles from start to done
    * - prediction only
      - 29
-   * - detection
+   * - accepted detection
      - 118
-   * - first after reset, prediction only
-     - 34
-   * - first after reset, detection
-     - 123
+   * - rejected detection
+     - 43
+   * - restart while lost
+     - 39
+   * - restart on the third rejection
+     - 52
 
-Each halving pass adds 12 cycles. The first update after reset takes two
+Each halving pass adds 12 cycles. The update after a restart takes two
 passes, because the prediction of TRK_PMAX I gives P00 = 2.25 TRK_PMAX, and a
-long fade takes one now and then. There are at most 31 passes per bound, so
-the worst update stays below 900 cycles.
+long fade takes one now and then. There are at most 31 passes per bound, and
+only an accepted detection bounds P twice, so the worst update stays below
+900 cycles.
 
 The fixed update sequence is a microprogram with its microcode as a case
 table in logic. It follows the compositional microprogram control unit with
@@ -1048,12 +1116,20 @@ a chain. The condition and target of a transition are held in spare bits of
 the microinstruction itself, a second source of the state code as in "Two
 sources of code and natural encoding in a compositional microprogram control
 unit" (section 3), so the transition logic is a multiplexer. The branch
-conditions are STEADY (not the first update after reset), MISS (no
-detection), FIT (no diagonal element above TRK_PMAX) and ALWAYS. The datapath
-controls are grouped into encoded fields (operation, sources and window) and
-direct bits, after "Method of encoding fragment sets of variables". The case
-table is read at the next address and its word registered, so the datapath
-starts each cycle from flops.
+conditions, in a three-bit field, are MISS (no detection), FIT (no diagonal
+element above TRK_PMAX), OUTSIDE (the innovation is outside the gate), LOST,
+LIMIT (the count stands at two, so this rejection is the third) and ALWAYS. A
+two-bit field updates the track state at the word that decides (accept,
+reject or restart). The datapath controls are grouped into encoded fields
+(operation, sources and window) and direct bits, after "Method of encoding
+fragment sets of variables". The case table is read at the next address and
+its word registered, so the datapath starts each cycle from flops.
+
+The gate takes words of the gain chain that the normalization and the
+reciprocal seed leave free, so an accepted detection pays no cycle for it. The
+square issues at 38, floor(S / 2) is formed at 41 and the comparison at 44,
+and its flag decides the branch at 46. The seed product issued at 45 still
+lands in T4 after a branch to the rejection, where no word reads T4.
 
 .. list-table::
    :header-rows: 1
@@ -1061,23 +1137,30 @@ starts each cycle from flops.
    * - address
      - chain
    * - 0
-     - entry: detection product; to 6 unless this is the first update after
-       reset
-   * - 1 to 5
-     - initial covariance; falls into the prediction
-   * - 6 to 30
-     - prediction; to 38 when no diagonal element exceeds TRK_PMAX
-   * - 31 to 37
-     - halving; back to the ceiling test at 26
-   * - 38
-     - detection branch; to 135 without a detection
-   * - 39 to 127
-     - measurement update, Newton-Raphson written out; to 135 when within
-       the ceiling
-   * - 128 to 134
-     - halving; back to the ceiling test at 123
-   * - 135
-     - end: done, first-update flag cleared
+     - entry: detection product; falls into the prediction
+   * - 1 to 25
+     - prediction; to 33 when no diagonal element exceeds TRK_PMAX
+   * - 26 to 32
+     - halving; back to the ceiling test at 21
+   * - 33
+     - detection branch; to 130 without a detection
+   * - 34
+     - floor of TRK_R; to 133 while lost
+   * - 35 to 46
+     - innovation, S, gate, normalization and seed; to 131 outside the gate
+   * - 47 to 122
+     - acceptance, Newton-Raphson written out, gains and measurement update;
+       to 130 when within the ceiling
+   * - 123 to 129
+     - halving; back to the ceiling test at 118
+   * - 130
+     - end
+   * - 131
+     - rejection; to 133 on the third
+   * - 132
+     - end, count stepped
+   * - 133 to 142
+     - restart at the measurement; end, lost and count cleared
 
 The tracker holds its inputs (the strongest candidate and the four tracker
 registers) from start to done, and its outputs are valid from done to the next

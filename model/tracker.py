@@ -14,11 +14,18 @@ SEED1 = 0x78787878  # 32/17 in Q2.30
 TWO = 0x80000000    # 2.0 in Q2.30, wraps
 ITERATIONS = 3
 
+GATE_SHIFT = 6      # y^2 / 64 against S / 4
+REJECT_LIMIT = 3
+
+# TRK_Q, TRK_R, TRK_PMAX in bins squared
+FAULT_SETTINGS = [(2 ** -13, 0.25, 2.0), (2 ** -11, 1.0, 0.5), (2 ** -15, 0.125, 8.0)]
+
 CYCLES = {
-    (False, False): 29,
-    (False, True): 118,
-    (True, False): 34,
-    (True, True): 123,
+    "miss": 29,
+    "accept": 118,
+    "reject": 43,
+    "limit": 52,
+    "lost": 39,
 }
 PASS_CYCLES = 12
 
@@ -92,7 +99,10 @@ class Tracker:
         self.a = 0
         self.p = {"00": 0, "01": 0, "02": 0, "11": 0, "12": 0, "22": 0}
         self.detected = False
-        self.fresh = True
+        self.lost = True
+        self.rejected = 0
+        self.accepted = False
+        self.path = None
 
     def mul_q(self, x, y):
         return window(x * y, self.frac, True)
@@ -139,11 +149,25 @@ class Tracker:
             x = window(x * t, 30, True)
         return x, e
 
-    def measure(self, z, r_noise):
-        p = self.p
+    def innovation(self, z, r_noise):
         r = r_noise if r_noise >= self.r_min else self.r_min
-        y = sub_wrap(z, self.f)
-        s = add(p["00"], r)
+        return sub_wrap(z, self.f), add(self.p["00"], r)
+
+    def outside(self, y, s):
+        """Gate: y^2 > 16 S, as round(y^2 / 64) > floor(floor(S / 2) / 2) in the state format."""
+        return window(y * y, self.frac + GATE_SHIFT, True) > half(add(0, half(s)))
+
+    def restart(self, z, p_max):
+        self.f = z
+        self.r = 0
+        self.a = 0
+        self.p = {"00": p_max, "01": 0, "02": 0, "11": p_max, "12": 0, "22": p_max}
+        self.lost = False
+        self.rejected = 0
+        self.accepted = True
+
+    def measure(self, y, s):
+        p = self.p
         x, e = self.reciprocal(s)
         shift = 30 + self.log2 - e
         k0 = window(p["00"] * x, shift, True)
@@ -170,28 +194,40 @@ class Tracker:
         q_noise = signed32(q_noise)
         r_noise = signed32(r_noise)
         p_max = p_max & MAX32
-        fresh = self.fresh
 
         # ENTRY
         product = window(threshold * mean, 8, False, unsigned=True)
-        if fresh:
-            self.p["00"] = p_max
-            self.p["11"] = p_max
-            self.p["22"] = p_max
 
         # PREDICTION
         self.predict(q_noise)
         self.detected = bool(cand_valid) and peak > product
         passes = self.bound(p_max)
 
-        # MEASUREMENT
-        if self.detected:
-            z = signed32(bin_index << self.frac)
-            self.measure(z, r_noise)
-            passes += self.bound(p_max)
+        # GATE, RESTART OR MEASUREMENT
+        z = signed32(bin_index << self.frac)
+        if not self.detected:
+            self.path = "miss"
+        elif self.lost:
+            self.restart(z, p_max)
+            self.path = "lost"
+        else:
+            y, s = self.innovation(z, r_noise)
+            if not self.outside(y, s):
+                if self.accepted:
+                    self.rejected = 0
+                self.accepted = True
+                self.measure(y, s)
+                passes += self.bound(p_max)
+                self.path = "accept"
+            elif self.rejected == REJECT_LIMIT - 1:
+                self.restart(z, p_max)
+                self.path = "limit"
+            else:
+                self.rejected += 1
+                self.accepted = False
+                self.path = "reject"
 
-        self.fresh = False
-        cycles = CYCLES[(fresh, self.detected)] + PASS_CYCLES * passes
+        cycles = CYCLES[self.path] + PASS_CYCLES * passes
         return self.detected, self.f, self.r, self.a, cycles
 
 
@@ -206,6 +242,7 @@ class Sequence:
         self.name = name
         self.tracker = Tracker(log2)
         self.records = []
+        self.paths = []
         self.pending_reset = True
         self.threshold = 0x0400  # 4.0
         self.q_noise = self.q(1e-6)
@@ -223,6 +260,7 @@ class Sequence:
         flags = (1 if self.pending_reset else 0) | (2 if cand_valid else 0) | (4 if detected else 0)
         self.records.append([flags, peak, mean, bin_index, self.threshold, self.q_noise,
                              self.r_noise, self.p_max, f & MASK32, r & MASK32, a & MASK32, cycles])
+        self.paths.append(self.tracker.path)
         self.pending_reset = False
         return detected, f, r, a
 
@@ -238,6 +276,7 @@ class Sequence:
     def write(self, folder):
         path = os.path.join(folder, self.name + ".hex")
         with open(path, "w") as handle:
+            handle.write("// written by model/tracker.py\n")
             for record in self.records:
                 handle.write(" ".join("%08x" % word for word in record) + "\n")
             handle.write(" ".join(["ffffffff"] * 12) + "\n")
@@ -360,6 +399,76 @@ def limits(log2):
     return seq
 
 
+def false_detection(log2):
+    seq = Sequence(log2, "false")
+    tone = seq.size // 4 + 1
+    for q_noise, r_noise, p_max in FAULT_SETTINGS:
+        seq.q_noise = seq.q(q_noise)
+        seq.r_noise = seq.q(r_noise)
+        seq.p_max = seq.q(p_max)
+        for position, offset in ((0, 59), (2, -59), (3, 61), (4, -61)):
+            seq.reset()
+            for _ in range(position):
+                seq.tone(tone)
+            seq.tone(tone + offset)
+            for _ in range(20):
+                seq.tone(tone)
+    return seq
+
+
+def descent(log2):
+    seq = Sequence(log2, "descent")
+    rng = random.Random(4101)
+    for trial in range(9):
+        q_noise, r_noise, p_max = FAULT_SETTINGS[trial % 3]
+        seq.q_noise = seq.q(q_noise)
+        seq.r_noise = seq.q(r_noise)
+        seq.p_max = seq.q(p_max)
+        seq.reset()
+        for _ in range(rng.randint(3, 14)):
+            if rng.random() < 0.6:
+                seq.step(bin_index=rng.randrange(seq.size))
+            else:
+                seq.miss()
+        tone = rng.randrange(seq.size)
+        for _ in range(30):
+            seq.step(bin_index=tone)
+    return seq
+
+
+def long_fade(log2):
+    seq = Sequence(log2, "longfade")
+    rng = random.Random(4102)
+    seq.q_noise = seq.q(1.0 / 64)
+    seq.r_noise = seq.q(1.0 / 8)
+    seq.p_max = seq.q(1.0 / 4)
+    for _ in range(4):
+        seq.reset()
+        frequency = rng.uniform(-seq.size / 2, seq.size / 2)
+        rate = rng.uniform(-0.4, 0.4)
+        tracked = rng.randint(6, 15)
+        faded = rng.randint(60, 120)
+        for k in range(tracked + faded + 30):
+            if tracked <= k < tracked + faded:
+                seq.miss()
+            else:
+                seq.tone(frequency)
+            frequency += rate
+
+    # r reaches N/2 in the fade, and the prediction meets the tone every second block
+    seq.q_noise = seq.q(2 ** -13)
+    seq.r_noise = seq.q(0.25)
+    seq.p_max = seq.q(8.0)
+    seq.reset()
+    for offset in (0, 0, 4, 10):
+        seq.step(bin_index=20 + offset)
+    for _ in range(60):
+        seq.miss()
+    for _ in range(30):
+        seq.step(bin_index=50)
+    return seq
+
+
 def random_sequence(log2):
     seq = Sequence(log2, "random")
     rng = random.Random(20240611)
@@ -382,7 +491,7 @@ def random_sequence(log2):
     return seq
 
 
-SEQUENCES = [steady, ramp, fade, rfloor, edges, detect, limits, random_sequence]
+SEQUENCES = [steady, ramp, fade, rfloor, edges, detect, limits, false_detection, descent, long_fade, random_sequence]
 
 
 def main():
@@ -396,7 +505,10 @@ def main():
         seq = make(log2)
         seq.write(args.folder)
         detections = sum(1 for record in seq.records if record[0] & 4)
-        print("%-8s %4d updates %4d detections" % (seq.name, len(seq.records), detections))
+        rejected = seq.paths.count("reject") + seq.paths.count("limit")
+        restarts = seq.paths.count("lost") + seq.paths.count("limit")
+        print("%-8s %4d updates %4d detections %4d rejected %4d restarts" % (
+            seq.name, len(seq.records), detections, rejected, restarts))
     return 0
 
 

@@ -1,4 +1,4 @@
-// Tracker microinstruction counter with natural addressing, branches at chain outputs and a microinstruction register.
+// Tracker microinstruction counter with natural addressing, branches at chain outputs, track state and a microinstruction register.
 module tsr_tracker_control
   import tsr_tracker_pkg::*;
 (
@@ -15,17 +15,21 @@ module tsr_tracker_control
 );
 
   logic [ADDRESS_W-1:0] address;
-  logic                 fresh;                        // no update since reset
+  logic                 lost;                         // no track since reset
+  logic                 accepted;                     // last detection accepted or restarted at
+  logic [1:0]           rejected;                     // rejections since two consecutive acceptances
   logic                 taken;
   logic                 finish;
 
   // BRANCH CONDITION
   always_comb begin
     case (word.cond)
-      COND_STEADY: taken = !fresh;
-      COND_MISS:   taken = !detected;
-      COND_FIT:    taken = !over;
-      default:     taken = 1'b1;
+      COND_MISS:    taken = !detected;
+      COND_FIT:     taken = !over;
+      COND_OUTSIDE: taken = over;
+      COND_LOST:    taken = lost;
+      COND_LIMIT:   taken = rejected == 2'd2;
+      default:      taken = 1'b1;
     endcase
   end
 
@@ -50,15 +54,40 @@ module tsr_tracker_control
       word <= '0;
       busy <= 1'b0;
       done <= 1'b0;
-      fresh <= 1'b1;
     end else begin
       address <= next_address;
       word <= next_word;
       busy <= busy ? !finish : start;
       done <= finish;
-      if (finish) begin
-        fresh <= 1'b0;
-      end
+    end
+  end
+
+  // TRACK STATE
+  // An acceptance clears the count only after another acceptance, so a prediction that meets the tone every other block still reaches the limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= 1'b1;
+      accepted <= 1'b0;
+      rejected <= '0;
+    end else if (busy) begin
+      case (word.track)
+        TRACK_ACCEPT: begin
+          accepted <= 1'b1;
+          if (accepted) begin
+            rejected <= '0;
+          end
+        end
+        TRACK_REJECT: begin
+          accepted <= 1'b0;
+          rejected <= rejected + 1'b1;
+        end
+        TRACK_RESTART: begin
+          lost <= 1'b0;
+          accepted <= 1'b1;
+          rejected <= '0;
+        end
+        default: ;
+      endcase
     end
   end
 

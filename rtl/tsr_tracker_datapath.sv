@@ -88,6 +88,7 @@ module tsr_tracker_datapath
       WIN_R:   window_shift = 6'd30;
       WIN_K:   window_shift = 6'(30 + FFT_LOG2) - 6'(norm_shift);
       WIN_N:   window_shift = 6'd2;
+      WIN_G:   window_shift = 6'(FRAC + 6);
       default: window_shift = 6'd8;
     endcase
   end
@@ -124,7 +125,7 @@ module tsr_tracker_datapath
       add_norm <= issue && word.norm;
       mul_dst <= issue && is_mul ? word.dst : REG_NONE;
       mul_shift <= window_shift;
-      mul_rounding <= word.window == WIN_Q || word.window == WIN_R || word.window == WIN_K;
+      mul_rounding <= word.window == WIN_Q || word.window == WIN_R || word.window == WIN_K || word.window == WIN_G;
       mul_unsigned <= word.window == WIN_D;
     end
   end

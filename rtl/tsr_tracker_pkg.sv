@@ -79,16 +79,25 @@ package tsr_tracker_pkg;
   localparam logic [2:0] WIN_K = 3'd2;
   localparam logic [2:0] WIN_N = 3'd3;
   localparam logic [2:0] WIN_D = 3'd4;
+  localparam logic [2:0] WIN_G = 3'd5;                // y^2 / 64 for the gate
 
   // SEQUENCING
   localparam logic [1:0] SEQ_NEXT = 2'd0;
   localparam logic [1:0] SEQ_BRANCH = 2'd1;
   localparam logic [1:0] SEQ_END = 2'd2;
 
-  localparam logic [1:0] COND_STEADY = 2'd0;          // not the first update after reset
-  localparam logic [1:0] COND_MISS = 2'd1;            // not detected
-  localparam logic [1:0] COND_FIT = 2'd2;             // no diagonal element above the ceiling
-  localparam logic [1:0] COND_ALWAYS = 2'd3;
+  localparam logic [2:0] COND_ALWAYS = 3'd0;
+  localparam logic [2:0] COND_MISS = 3'd1;            // not detected
+  localparam logic [2:0] COND_FIT = 3'd2;             // no diagonal element above the ceiling
+  localparam logic [2:0] COND_OUTSIDE = 3'd3;         // innovation outside the gate
+  localparam logic [2:0] COND_LOST = 3'd4;            // no track since reset
+  localparam logic [2:0] COND_LIMIT = 3'd5;           // this rejection is the third
+
+  // TRACK STATE ACTIONS
+  localparam logic [1:0] TRACK_KEEP = 2'd0;
+  localparam logic [1:0] TRACK_ACCEPT = 2'd1;
+  localparam logic [1:0] TRACK_REJECT = 2'd2;
+  localparam logic [1:0] TRACK_RESTART = 2'd3;
 
   typedef struct packed {
     logic [3:0]           op;
@@ -99,7 +108,8 @@ package tsr_tracker_pkg;
     logic [2:0]           window;
     logic                 norm;
     logic [1:0]           seq;
-    logic [1:0]           cond;
+    logic [1:0]           track;
+    logic [2:0]           cond;
     logic [ADDRESS_W-1:0] target;
   } micro_t;
 

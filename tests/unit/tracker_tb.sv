@@ -159,6 +159,9 @@ module tracker_tb;
     run_sequence("edges");
     run_sequence("detect");
     run_sequence("limits");
+    run_sequence("false");
+    run_sequence("descent");
+    run_sequence("longfade");
     run_sequence("random");
 
     $display("%0d passed, %0d failed", passed, failed);
