@@ -1059,6 +1059,16 @@ predicted P00, for example TRK_Q = 1/64, TRK_R = 1/4 and TRK_PMAX = 1/8 bin
 squared, the ceiling keeps the gains from settling, and f swung by more than a
 bin around a steady tone for the whole 100 blocks of some histories.
 
+The gate also bounds the rate at which a tone can be acquired. A restart
+leaves r = 0, and its next prediction and two halvings give
+P00 = 0.5625 TRK_PMAX. A tone whose bin moves by more than
+sqrt(9 TRK_PMAX + 16 TRK_R) bins from one block to the next therefore lies
+outside the gate at the first detection after every restart and is never
+tracked. That is 4.5 bins a block at TRK_PMAX = 2 and TRK_R = 1/8 bin squared,
+and the figure holds for TRK_PMAX up to 16 bin squared. With TRK_R at most
+TRK_PMAX / 2 the model acquired every steady-rate tone at least one bin a
+block slower than the bound.
+
 The detection test forms M = min(floor(THRESHOLD x mean / 256), 2^32 - 1) on
 the multiplier and detects when the list has a candidate and peak > M. That
 equals peak x 256 > THRESHOLD x mean exactly for every input, so an equal
