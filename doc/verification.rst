@@ -295,7 +295,7 @@ These points are not reached:
      - The scan ports are held at 0. The scan shift simulation uses it.
    * - ``tsr_tracker_datapath``: default read sources
      - No microinstruction selects the unused source codes.
-   * - ``tsr_tracker_microcode``: addresses 128 to 134, the halving after a
+   * - ``tsr_tracker_microcode``: addresses 123 to 129, the halving after a
        measurement update
      - Cannot be reached. The bound before the update leaves no diagonal
        element of P above TRK_PMAX, and the update subtracts K\ :sub:`i`
