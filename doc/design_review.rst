@@ -267,3 +267,69 @@ began. C1 to C5 are its findings, each folded into the flow and the plan.
      - the clock report on the final database, which counts the spare flops
        as sinks of their tree
 
+
+Faults found after freeze
+-------------------------
+
+F1 to F5 were found against the requirements and the interface with the
+design laid out, each with a failing case. Each is mended at its cause and
+covered by a test that fails without the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - F1
+     - Bins 33, 33, 33, 102, then 33 for 65 blocks (N = 128) left the
+       tracker at r = -64 bins a block, its frequency alternating between
+       about 53 and 4 bins. Noise detections before a tone and a long fade
+       did the same. Every innovation was applied at full gain, and the
+       first update started from x = 0.
+     - serious
+     - The tracker gates each detection at y^2 > 16 S, and restarts the
+       state at the detected bin on the first detection after reset and on
+       the third rejected detection in a row.
+     - tracker unit bench, sequences ``false``, ``descent`` and ``longfade``
+       against the model; plan, "Tracker", for the recovery stated
+   * - F2
+     - An ``rst_rp_n`` of 35 ``clk_rp`` cycles during recording, one sample
+       a ``clk_fe`` cycle, lost 7 or 8 samples: the crossing's clear held
+       the whole recorder writer in reset.
+     - moderate
+     - The writer keeps running and clears only its pointers in the
+       crossing sequence. A reset counts as served only once its crossing
+       has been in clear during it.
+     - sample path unit bench (21 resets at several lengths and phases, and
+       ``rst_rp_n`` held across ``rst_fe_n``)
+   * - F3
+     - ``rst_fe_n`` asserted between samples 125 and 126 of a block: both
+       were still taken, completed the block and swapped it during the
+       reset.
+     - moderate
+     - The ``fe_`` port's valid register is gated by the synchronized reset
+       as well as the live flag, so it closes at the first ``clk_fe`` edge
+       after the assertion.
+     - sample path unit bench (five phases of the assertion)
+   * - F4
+     - A read of ID with ``ahb_hsize`` 0 returned 0x5453_5201 in the first
+       cycle of its ERROR response.
+     - minor
+     - The read data register does not load for a transfer that decodes to
+       ERROR.
+     - top control unit bench (ID and STATUS at every bad size and
+       misaligned address, and a monitor of ``ahb_hrdata`` in every cycle)
+   * - F5
+     - Each bank chain was entered through a latch open while ``clk_dsp`` is
+       low, into the bank's falling-edge head flops: a same-edge hold race
+       in shift, repaired with ten delay cells on every bank ``scan_in``.
+     - moderate
+     - The lockup latch is open while ``clk_dsp`` is high, and the bank's
+       ``scan_in`` is timed from the rising edge, so the hop has half a
+       ``scan_clk`` period of hold margin.
+     - flat timing in shift, which reports the hop's hold slack and fails
+       under the plan's bar
