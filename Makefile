@@ -2,6 +2,8 @@
 # into build/, which holds nothing that a target may assume.
 
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 SIGNOFF ?= signoff
 # Runs repeat exactly at a fixed thread count: the release runs at eight.
 # The locked decap makes detailed routing two to six times slower (R24).
@@ -211,7 +213,7 @@ pictures:
 CI_WORK = $(CURDIR)/build/ci
 CI_LOGS = $(CI_WORK)/logs
 CI_BANK = $(MAKE) --no-print-directory BANK_WORK=$(CI_WORK)/tsr_bank TOP_WORK=$(CI_WORK)/tsr_top
-CI_CHECKS = ci-signoff-bank ci-signoff-top
+CI_CHECKS = ci-signoff-bank ci-signoff-top unit-tests
 CI_FLOW = ci-flow ci-early-bank ci-early-top ci-floorplan
 CI_STEPS = $(CI_CHECKS) $(CI_FLOW)
 CI_JOBS = 10
@@ -230,6 +232,16 @@ ci:
 	failed=$$((flow_failed + checks_failed)); \
 	echo "$$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Every unit bench in tests/unit, each with its log in build/unit
+UNIT_BENCHES = $(sort $(notdir $(basename $(wildcard tests/unit/run_*.sh))))
+.PHONY: unit-tests
+unit-tests:
+	mkdir -p build/unit
+	failed=0; for bench in $(UNIT_BENCHES); do \
+	  if sh tests/unit/$$bench.sh > build/unit/$$bench.log 2>&1; then echo "$$bench passed"; \
+	  else echo "$$bench FAILED"; tail -n 20 build/unit/$$bench.log; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
 
 ci-signoff-bank:
 	$(SIGNOFF) run signoff/tsr_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/ci/signoff-bank
