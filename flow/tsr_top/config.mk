@@ -41,6 +41,10 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
+# Yosys takes the tracker's microcode case table for a 256 x 37 ROM (9,472
+# bits), which synthesis then maps to logic. The limit only guards against
+# memories left to flops by mistake.
+export SYNTH_MEMORY_MAX_BITS = 9472
 
 # FLOORPLAN
 # Core 4340.16 x 1984.50 um (9042 sites by 525 rows): four banks in a row
