@@ -98,7 +98,17 @@ MASK32 = tm.MASK32
 N = tm.FFT_LEN
 DSP_NS = 8.51
 FE_NS = 25.0
+HCLK_NS = 20.0
 WRITE_NS = 400.0            # allowance for one register write to reach its domain
+
+
+def off_edge(ns):
+    """A wait of at least ns that ends a quarter hclk period after an edge.
+
+    Every bench operation ends at a rising edge of hclk, and an AHB access
+    that starts on an edge races the slave's sampling of that edge.
+    """
+    return int(math.ceil(ns / HCLK_NS) * HCLK_NS + HCLK_NS / 4)
 STEP = 1 << (32 - 2 * tm.FFT_LOG2)   # one bin of drift over a block
 
 
@@ -196,7 +206,7 @@ class Case:
         self.op(OP_ERROR, address, size, write)
 
     def wait_ns(self, ns):
-        self.op(OP_WAIT_NS, int(ns))
+        self.op(OP_WAIT_NS, off_edge(ns))
 
     def configure(self, sets, commit=True):
         for bank, (base, step, count) in sets.items():
@@ -613,7 +623,7 @@ def recorder(seed):
         (9600, "ops", [(OP_WAIT_REPLAY,), (OP_REPLAY, 5, 7, RP_NO_SETUP | RP_MAY_OVERRUN)]),
         # full window from the oldest end with a long stall: the writer laps the read
         (9700, "ops", [(OP_RP_READY, 2, 0), (OP_REPLAY, 24, 2048, RP_FROM_WRITER | RP_BACKGROUND | RP_EXPECT_OVERRUN),
-                       (OP_WAIT_NS, 6000), (OP_RP_READY, 0, 0), (OP_WAIT_REPLAY,)]),
+                       (OP_WAIT_NS, off_edge(6000)), (OP_RP_READY, 0, 0), (OP_WAIT_REPLAY,)]),
         # reading towards the writer ends at the guard of the newest end
         (9950, "ops", [(OP_REPLAY, 2048 - 40, 100, RP_FROM_WRITER | RP_EXPECT_OVERRUN)]),
     ]

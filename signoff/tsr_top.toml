@@ -277,10 +277,3 @@ text = [
 ]
 reason = "twiddle addresses are multiples of 4 at FFT_LOG2 = 7; the other octant entries serve only FFT_LOG2 = 8 and 9"
 
-# Flattened into the netlist as Yosys reads it, the slave's flops took the
-# bench's AHB inputs of the same hclk edge under Verilator: with no mutant on,
-# the first write after rst_dsp_n in run report stored the bus data of the
-# cycle before. The RTL and the standard's event order sample them after.
-[[mutants.keep]]
-module = "tsr_ahb_slave"
-reason = "flattened, its flops sampled the bench's AHB inputs of the same hclk edge under Verilator and the first write after rst_dsp_n in run report stored the bus data of the cycle before; kept as written it samples them as the RTL does"
