@@ -302,15 +302,20 @@ scan-sim-top:
 
 # The hand-stitched cases must pass with the lengths their structure gives.
 # Chain 1 of the bank case crosses a three-buffer clock branch, where the
-# kit's zero-delay models would drop a bit and give 3. The crossed copy must
-# fail on chain 1 alone.
+# kit's zero-delay models would drop a bit and give 2. The top case's lockup
+# latches hold no bit, so its bank chains measure the bank's lengths plus the
+# exit flop. The crossed copy must fail on chain 1 alone.
 scan-sim-bad:
 	mkdir -p $(SIMS)
 	sh scripts/scan_shift.sh bank $(SCAN_CASES)/bank.v 2 > $(SIMS)/scan_case_bank.log 2>&1; \
 	status=$$?; cat $(SIMS)/scan_case_bank.log; test $$status -eq 0 && \
-	grep -q "chain 0: length 6 " $(SIMS)/scan_case_bank.log && grep -q "chain 1: length 4 " $(SIMS)/scan_case_bank.log || \
+	grep -q "chain 0: length 6 " $(SIMS)/scan_case_bank.log && grep -q "chain 1: length 3 " $(SIMS)/scan_case_bank.log || \
 	  { echo "the scan shift simulation failed the good bank case"; exit 1; }
-	sh scripts/scan_shift.sh top $(SCAN_CASES)/top.v 6 $(SCAN_CASES)/bank.v
+	sh scripts/scan_shift.sh top $(SCAN_CASES)/top.v 6 $(SCAN_CASES)/bank.v > $(SIMS)/scan_case_top.log 2>&1; \
+	status=$$?; cat $(SIMS)/scan_case_top.log; test $$status -eq 0 && \
+	for chain in 0:7 1:4 2:7 3:4 4:2 5:3; do \
+	  grep -q "chain $${chain%:*}: length $${chain#*:} " $(SIMS)/scan_case_top.log || status=1; done; \
+	test $$status -eq 0 || { echo "the scan shift simulation failed the good top case"; exit 1; }
 	sh scripts/scan_shift.sh bank $(SCAN_CASES)/bank_crossed.v 2 > $(SIMS)/scan_case_crossed.log 2>&1; \
 	status=$$?; cat $(SIMS)/scan_case_crossed.log; test $$status -eq 1 && \
 	grep -q "chain 1: FAIL, carries the pattern of chain 0" $(SIMS)/scan_case_crossed.log && \

@@ -44,10 +44,16 @@ set result_out [get_ports {res_*}]
 set_output_delay {*}$outside -max 2.8 $result_out
 set_output_delay {*}$outside -min 0.0 $result_out
 
-# Scan ports in functional mode, with the same budgets. scan_in comes from a
-# lockup latch at the top, which opens on the falling edge.
-set_input_delay {*}$outside -clock_fall -max 1.0 [get_ports scan_in*]
-set_input_delay {*}$outside -clock_fall -min -2.0 [get_ports scan_in*]
+# Scan ports in functional mode, scan_out with the budgets of res_. scan_in
+# comes from a lockup latch at the top's scan port that is open while clk_dsp
+# is high, so it launches on the rising edge like the broadcast registers and
+# the falling-edge flops at the head of each chain capture it half a period
+# later. The latch stands at the top's south edge, so the launch is at most
+# 3.0 ns after the mean clock arrival (gate to output 0.5 ns and up to 2.5 ns
+# of buffered route at slow, bank and top flops in step). The earliest change
+# is that of the broadcast, -2.0 ns.
+set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min -2.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2.8 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 

@@ -25,11 +25,14 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# Scan chains. Each chain is entered from a lockup latch at the top, which opens
-# on the falling edge, and left into a top flop next to the bank. The figures
-# are those of the functional ports, whose paths have the same structure.
-set_input_delay {*}$outside -clock_fall -max 1.0 [get_ports scan_in*]
-set_input_delay {*}$outside -clock_fall -min -2.0 [get_ports scan_in*]
+# Scan chains. Each chain is entered from a lockup latch at the top, open while
+# the clock is high, and left into a top flop next to the bank. The latch opens
+# on the rising edge and the falling-edge flops at the head of each chain
+# capture half a period later. The figures are those of the functional mode,
+# whose paths have the same structure. Tester data that the open latch passes
+# later in the high phase is timed at the top, through the latch.
+set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min -2.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2.8 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 2.0 [get_ports scan_en]

@@ -546,7 +546,7 @@ The 24 chains, counted on R15's netlists of both levels:
      - ``clk_dsp``
      - chains 0 to 3 of bank b, each entered through a lockup latch and left
        through a top flop
-     - 964, 965, 964, 966
+     - 963, 964, 963, 965
    * - 16 to 20
      - ``clk_dsp``
      - the top's own ``clk_dsp`` flops
@@ -565,18 +565,25 @@ The 24 chains, counted on R15's netlists of both levels:
      - 672
 
 A chain's length is the number of ``scan_clk`` cycles from ``scan_in`` to
-``scan_out`` and equals its flop count. The 20,846 scan flops (15,420 of them
-in the banks) and 16 lockup latches load in 966 cycles, 38.64 us at 25 MHz.
-A shift simulation of R15's top netlist with its banks passed through all
-24 chains with these lengths (``make scan-sim-top``).
+``scan_out``. A chain of the top's own equals its flop count. A bank chain
+measures one less than its flops, exit flop included, because its
+falling-edge head flop takes each bit in the cycle in which the tester
+applies it, and the lockup latch holds no bit. The 20,846 scan flops (15,420
+of them in the banks) and 16 lockup latches load in 965 cycles, 38.60 us at
+25 MHz. A shift simulation of R15's top netlist with its banks passed through
+all 24 chains (``make scan-sim-top``). Its lockup latches were of the other
+phase and held one bit each, so the bank chains' lengths above are counted
+from R15's flops and have not yet been simulated.
 
 Every chain stays inside one clock tree and one level. Each bank chain enters
-its bank through a lockup latch (``sg13g2_dllrq``) on the top's ``clk_dsp``
-tree, open while the clock is low. That gives the hop into the bank half a
-``scan_clk`` period (20 ns) of hold margin against the bank's later tree. The
-bank's falling-edge flops stand first in its chains. Every register on a scan port path
-is a top register, and the balanced top trees keep them within the port skew
-check in shift.
+its bank through a lockup latch (``sg13g2_dlhrq``) beside its ``scan_in``
+port, on the top's ``clk_dsp`` tree and open while the clock is high. The
+bank's falling-edge flops stand first in its chains. The latch passes the
+tester's bit during the high phase and holds it across the falling edge, at
+which the bank's head flop takes it, so the hop into the bank has half a
+``scan_clk`` period (20 ns) of hold margin less the bank's later tree, at
+least 17.3 ns. Every register on a scan port path is a top register, and the
+balanced top trees keep them within the port skew check in shift.
 
 Spare cells and metal-only changes
 ----------------------------------

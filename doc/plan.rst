@@ -259,8 +259,8 @@ on the nearest register-tree leaf with a spare load. The tree builder splits
 each level by sink count, so the registers at the western banks' pins hung
 on branch points over a millimetre east of them (R09 to R11). ``clk_dsp`` is
 therefore split at its multiplexer into two trees: the sinks in the band
-between the recorder row and the banks (about 440 registers and lockup
-latches west of the recorder's east edge) below a tap at their centroid, fed
+between the recorder row and the banks (about 440 registers west of the
+recorder's east edge) below a tap at their centroid, fed
 by a trunk of repeaters every 600 um, and the rest below a tap beside the
 multiplexer. Buffers ahead of the earlier tap match their mean arrivals
 within half a buffer. A leaf that is still more than 0.15 ns late and over
@@ -310,8 +310,10 @@ becomes a path of one clock, skewed by the difference of their arrivals:
 
 - no chain changes trees at the top: each of the top's own chains stays
   inside one tree, and a bank's chain enters the bank through a lockup latch
-  open while ``clk_dsp`` is low, which gives that hop half a ``scan_clk``
-  period (20 ns) of hold margin against the bank's tree;
+  open while ``clk_dsp`` is high. The latch opens on the rising edge and the
+  bank's falling-edge head flop captures half a ``scan_clk`` period (20 ns)
+  later, so that hop keeps 20 ns of hold margin less the bank's lateness
+  (see Scan);
 - inside a tree, the hops see at most the domain's skew, 0.6 ns;
 - the functional crossings are timed in shift like any path of one clock.
   The top has 370 capture registers whose launch lies in another synchronous
@@ -1160,17 +1162,45 @@ Scan
 Flops become ``sg13g2_sdfrbpq`` before the power grid is built. Each chain
 stays inside one clock tree and one level, falling-edge flops first. Each bank
 has 4 chains. At the top each bank chain is entered through a lockup latch
-(``sg13g2_dllrq``) and left through one top flop, both on the top's
-``clk_dsp`` tree, and its ends are ``scan_in[15:0]`` and ``scan_out[15:0]``
-(bank b on bits 4b to 4b+3). Every register on a scan port path is therefore
-a top register. The top's own flops form 8 chains, at least one per domain, on
-``scan_in[23:16]`` and ``scan_out[23:16]``. The chains are shared out by flop
-count: 16 to 20 on ``clk_dsp``, 21 on ``clk_fe``, 22 on ``hclk`` and 23 on
-``clk_rp``. In functional mode the top's SDC times each scan port against the
-clock of its chain. Clock gates are ``sg13g2_slgcp``
-with ``scan_en`` on the test enable. In shift, half a ``scan_clk`` period is
-20 ns, so the falling-edge flops at the head of a bank chain take their data
-from the lockup latch with wide margins.
+(``sg13g2_dlhrq``, open while ``clk_dsp`` is high, its reset tied inactive)
+placed beside its ``scan_in`` port and left through one top flop beside the
+bank, both on the top's ``clk_dsp`` tree, and its ends are ``scan_in[15:0]``
+and ``scan_out[15:0]`` (bank b on bits 4b to 4b+3). Every register on a scan
+port path is therefore a top register. The top's own flops form 8 chains, at
+least one per domain, on ``scan_in[23:16]`` and ``scan_out[23:16]``. The
+chains are shared out by flop count: 16 to 20 on ``clk_dsp``, 21 on
+``clk_fe``, 22 on ``hclk`` and 23 on ``clk_rp``. In functional mode the top's
+SDC times each scan port against the clock of its chain. Clock gates are
+``sg13g2_slgcp`` with ``scan_en`` on the test enable.
+
+The latch passes the tester's bit while ``clk_dsp`` is high and holds it across
+the falling edge, at which the bank's head flop takes it. It therefore holds
+no bit of its own, and it launches on the rising edge, half a period before
+the head flop captures. The hop into the bank is then timed like the broadcast
+(see Top to bank interface). With the bank's flops up to s = 2.7 ns behind
+the latch, hold has T/2 - s plus the route, which is at least 1.56 ns in
+functional mode (T = 8.51 ns) and 17.3 ns in shift (T = 40 ns). Both bank SDCs
+time ``scan_in`` from the rising edge, with the broadcast's earliest change
+(-2.0 ns against the bank's mean arrival) and a latest one of 3.0 ns (the
+latch's gate to output and the route across the top at slow), so hold repair
+puts no delay cell on it. A latch open while the clock is low would open on
+the head flop's own edge, and the hop would race the bank's later tree by up
+to s.
+
+The latch stands at its port because of setup at its own input in functional
+mode. ``scan_in`` may change 2.0 ns after the top's mean arrival and the latch
+closes half a period after it, which leaves T/2 - 2.0 ns less 0.256 ns of
+uncertainty and about 0.3 ns of setup, 1.7 ns at slow. The scan ports lie on
+the south edge east of the recorder, up to 4.5 mm from bank 0's pins. A
+placement estimate of that route took 2.0 ns at slow after the flow's
+buffering and setup repair, so a latch beside the bank would miss by 0.32 ns.
+Beside the port the latch keeps about 1.5 ns, and the route behind it, 2.6 ns
+from the latch's gate, has T/2 + s to the head flop's capture. In shift the
+latch closes 20 ns after the mean and the tester's data comes at most 10 ns
+after it. Data reaches the open latch in both modes and borrows from the path
+behind it, so timing reports give each latch input zero slack and show the
+margin at the head flop, and a setup repair with a margin lists those inputs
+as not repaired (RSZ-0062).
 
 Spare cells
 -----------

@@ -528,16 +528,17 @@ chain loses a bit. The script therefore compiles a copy of the models in
 cells. The SRAMs are the kit's models. Compared with the traced flop count, a
 chain that starts with falling-edge flops measures one less, because the last
 falling-edge flop and the first rising-edge flop hold the same bit. A lockup
-latch open while the clock is low adds one, because the falling-edge flop
-behind it samples before the latch opens in this zero-delay model. A top chain
-through a bank therefore measures the bank chain plus 2 (latch and exit flop).
+latch open while the clock is high adds none, because it passes the pattern
+during the high phase and holds it across the falling edge at which the flop
+behind it samples. A top chain through a bank therefore measures the bank
+chain plus 1, for the exit flop.
 
 The hand-stitched cases in ``tests/cases/scan`` have falling-edge flops behind
 a clock inverter, a clock gate, a lockup latch, a three-buffer clock branch and
 hold and input buffers on the scan path. ``make scan-sim-bad`` requires both
-to pass, the bank case with the lengths that its structure gives, and the
-crossed copy to fail on chain 1 alone. Chain 1 of ``bank.v`` measures 3 instead of 4 with the kit's
-models as they are, which is the lost bit described above.
+to pass with the lengths that their structure gives, and the crossed copy to
+fail on chain 1 alone. Chain 1 of ``bank.v`` measures 2 instead of 3 with the
+kit's models as they are, which is the lost bit described above.
 
 .. list-table::
    :header-rows: 1
@@ -549,12 +550,12 @@ models as they are, which is the lost bit described above.
      - run time
    * - ``tests/cases/scan/bank.v``
      - 2
-     - 6, 4 (7 and 4 flops, one latch)
+     - 6, 3 (7 and 4 flops, one latch)
      - pass
      - under 1 s
    * - ``tests/cases/scan/top.v`` with ``bank.v``
      - 6
-     - 8, 5, 8, 5, 2, 3
+     - 7, 4, 7, 4, 2, 3
      - pass
      - under 1 s
    * - ``tests/cases/scan/bank_crossed.v``
@@ -580,10 +581,12 @@ models as they are, which is the lost bit described above.
      - pass
      - 21 s compile, 181 s simulation
 
-Chain 21 of R09 was stuck because the recorder writer's reset came from a
-register of the crossing sequence, which toggled as it shifted and cleared
-the writer's flops. Scan mode now bypasses that register with ``rst_fe_n``,
-as it bypasses the reset synchronizers.
+The routed tops of R09 and R10f had lockup latches open while the clock was
+low, which added one bit to each bank chain. Chain 21 of R09 was stuck
+because the recorder writer's reset came from a register of the crossing
+sequence, which toggled as it shifted and cleared the writer's flops. Scan
+mode now bypasses that register with ``rst_fe_n``, as it bypasses the reset
+synchronizers.
 
 What is not covered
 -------------------

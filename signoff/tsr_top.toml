@@ -160,7 +160,7 @@ reason = "the bank scan inputs are tied low in the RTL and driven by the top's l
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches at the entry of each bank chain, open while clk_dsp is low, so that the bank's later clock cannot race the shift data"
+reason = "lockup latches at the entry of each bank chain, open while clk_dsp is high, so that the shift data changes on the rising edge, half a period away from the bank's falling-edge head flops and their later clock"
 
 [[allow]]
 what = "unread_input"

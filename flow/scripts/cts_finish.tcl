@@ -303,7 +303,7 @@ if {[info exists ::env(TREE_INSERTION_NS)]} {
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {![regexp {^(sg13g2_sdfrbp|sg13g2_dllrq|RM_IHPSG13_|tsr_bank)} [[[$iterm getInst] getMaster] getName]]} continue
+      if {![regexp {^(sg13g2_sdfrbp|sg13g2_dlhrq|RM_IHPSG13_|tsr_bank)} [[[$iterm getInst] getMaster] getName]]} continue
       lassign [lrange [$iterm getAvgXY] 1 2] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_wire_limit} {
         lappend far [list $iterm $x $y]

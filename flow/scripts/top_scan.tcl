@@ -58,20 +58,23 @@ foreach bank_name $banks {
   for {set chain 0} {$chain < $bank_chains} {incr chain} {
     set index [expr {$bank_chains * $bank + $chain}]
 
-    # Lockup latch, open while clk_dsp is low, its reset tied inactive
+    # Lockup latch, open while clk_dsp is high, its reset tied inactive. It
+    # stands at its scan_in port: in functional mode its input has half a
+    # period less the port's 2.0 ns budget, too little for the route across
+    # the top, so the route follows the latch.
     set scan_in [$bank_inst findITerm "scan_in\[$chain\]"]
-    lassign [pin_xy $scan_in] x y
-    set latch [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_dllrq_1] "scan_lockup_$index"]
+    set port_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    set latch [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_dlhrq_1] "scan_lockup_$index"]
     set tie [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_tiehi] "scan_lockup_tie_$index"]
     set tie_net [odb::dbNet_create $block "scan_lockup_high_$index"]
     set latch_net [odb::dbNet_create $block "scan_lockup_out_$index"]
     foreach inst [list $latch $tie] {
-      $inst setLocation [expr {int($x)}] [expr {int($y) - 10000}]
+      $inst setLocation [$port_box xMin] [expr {[$port_box yMax] + [ord::microns_to_dbu 10.0]}]
       $inst setPlacementStatus PLACED
     }
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
-    [$latch findITerm GATE_N] connect $dsp_root
+    [$latch findITerm GATE] connect $dsp_root
     [$latch findITerm D] connect [port_net $block "scan_in\[$index\]"]
     [$latch findITerm Q] connect $latch_net
     move_to_net $scan_in $latch_net

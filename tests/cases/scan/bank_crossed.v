@@ -61,9 +61,9 @@ module tsr_bank (bb_valid,
     .S(scan_mode));
  sg13g2_buf_1 input1 (.X(net1),
     .A(scan_in[0]));
- sg13g2_dllrq_1 lockup_1 (.Q(lockup_q),
+ sg13g2_dlhrq_1 lockup_1 (.Q(lockup_q),
     .D(scan_in[1]),
-    .GATE_N(clk_dsp),
+    .GATE(clk_dsp),
     .RESET_B(one));
  sg13g2_sdfrbpq_1 \stage1$_DFF_PN0_  (.Q(\stage1 ),
     .CLK(clk_dsp),

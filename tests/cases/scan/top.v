@@ -77,21 +77,21 @@ module tsr_top (clk_dsp,
     .A(clknet_dsp_0));
  sg13g2_buf_4 clkbuf_fe_0 (.X(clknet_fe_0),
     .A(fe_clk));
- sg13g2_dllrq_1 \lockup[0]  (.Q(net1),
+ sg13g2_dlhrq_1 \lockup[0]  (.Q(net1),
     .D(scan_in[0]),
-    .GATE_N(clknet_dsp_1),
+    .GATE(clknet_dsp_1),
     .RESET_B(one));
- sg13g2_dllrq_1 \lockup[1]  (.Q(net2),
+ sg13g2_dlhrq_1 \lockup[1]  (.Q(net2),
     .D(scan_in[1]),
-    .GATE_N(clknet_dsp_1),
+    .GATE(clknet_dsp_1),
     .RESET_B(one));
- sg13g2_dllrq_1 \lockup[2]  (.Q(net3),
+ sg13g2_dlhrq_1 \lockup[2]  (.Q(net3),
     .D(scan_in[2]),
-    .GATE_N(clknet_dsp_0),
+    .GATE(clknet_dsp_0),
     .RESET_B(one));
- sg13g2_dllrq_1 \lockup[3]  (.Q(net4),
+ sg13g2_dlhrq_1 \lockup[3]  (.Q(net4),
     .D(scan_in[3]),
-    .GATE_N(clknet_dsp_0),
+    .GATE(clknet_dsp_0),
     .RESET_B(one));
  tsr_bank u_bank0 (.bb_valid(\sample_valid ),
     .clk_dsp(clknet_dsp_1),
