@@ -403,7 +403,8 @@ flat-timing:
 # step's placement estimates a far clk_fe flop alone broke the spread (R13).
 # The flat case takes the top's final netlist, or one written from its latest
 # database (3_place before the tree), and must report the slow read path among
-# its worst paths.
+# its worst paths. The lockup case turns the top's latches to the phase open
+# while clk_dsp is low and must fail the lockup hold in shift.
 BAD = $(REPORTS)/bad
 REPORT_CASES = $(CURDIR)/tests/cases/reports
 CASE_EDIT = openroad -exit -no_init -no_splash -threads $(REPORT_THREADS)
@@ -468,6 +469,14 @@ reports-bad:
 	  echo "flat timing passed a bank with a slow read path"; exit 1; fi
 	grep -q '^FAIL: setup WNS .* register to register' $(BAD)/slow_path/flat_func_slow.log && grep -q 'slow_path_15' $(BAD)/slow_path/flat_func_slow.rpt || \
 	  { echo "flat timing missed the slow read path"; exit 1; }
+	mkdir -p $(BAD)/lockup_low
+	top_stage=$(call latest_stage,$(TOP_RESULTS),$(TOP_LOGS)); \
+	SOURCE_ODB=$(TOP_RESULTS)/$${top_stage:-3_place}.odb BAD_ODB=$(BAD)/lockup_low.odb $(CASE_EDIT) $(REPORT_CASES)/lockup_low.tcl
+	SOURCE_ODB=$(BAD)/lockup_low.odb NETLIST=$(BAD)/lockup_low/tsr_top.v $(CASE_EDIT) $(REPORT_CASES)/write_netlist.tcl
+	if $(call flat_session,shift,fast,$(BAD)/lockup_low/tsr_top.v,$(FLAT_BANK_NETLIST),$(BAD)/lockup_low,--no-spef); then \
+	  echo "flat timing passed a top whose lockup latches open while clk_dsp is low"; exit 1; fi
+	grep -q '^FAIL: lockup hold .* from scan_lockup_[0-9]* to u_bank' $(BAD)/lockup_low/flat_shift_fast.log || \
+	  { echo "flat timing missed the lockup latches open while clk_dsp is low"; exit 1; }
 	SOURCE_ODB=$(TOP_RESULTS)/6_final.odb BAD_ODB=$(BAD)/late_tree.odb $(CASE_EDIT) $(REPORT_CASES)/late_tree.tcl
 	if $(TOP_FLOW) NUM_CORES=$(REPORT_THREADS) REPORT_STAGE=6_final run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=late_tree_shift REPORT_MODE=shift REPORT_ODB=$(BAD)/late_tree.odb BANK_CLOCK_DIR=$(REPORTS)/tsr_bank \

@@ -1202,6 +1202,15 @@ behind it, so timing reports give each latch input zero slack and show the
 margin at the head flop, and a setup repair with a margin lists those inputs
 as not repaired (RSZ-0062).
 
+Flat timing judges the hop in shift at every corner: the hold slack from each
+``scan_lockup_*`` latch into its bank chain's head flop must be at least a
+quarter of the ``scan_clk`` period, 10 ns. The hop as built keeps at least
+17.3 ns. A hop that races on one edge keeps the latch's gate to output and the
+route less s, at most about 1.3 ns at fast before repair, and hold repair
+lifts it only to its margin. Reaching the bar at fast would take over 8 ns of
+delay cells, about 30 ``sg13g2_dlygate4sd3_1`` on one path, so the bar lies
+7 ns under the hop as built and out of reach of a repaired race.
+
 Spare cells
 -----------
 

@@ -248,6 +248,62 @@ foreach check $checks {
 }
 report_check_types -max_slew -max_capacitance -violators >> $report
 
+# LOCKUP LATCHES
+# Each bank chain's lockup latch opens half a period away from the bank's
+# falling-edge head flop. A latch that opens on the head flop's own edge races
+# the bank's later tree, and its hold slack stays far under a quarter of the
+# scan_clk period even where delay cells have repaired it.
+if {$mode eq "shift"} {
+  set lockup_bar [expr {[get_property [get_clocks scan_clk] period] / 4.0}]
+  set bank_names [lmap bank $banks {get_full_name $bank}]
+  set bank_inputs 0
+  foreach bank $bank_names {
+    incr bank_inputs [llength [get_pins $bank/scan_in*]]
+  }
+  set lockup_names {}
+  foreach cell [all_registers -level_sensitive -cells] {
+    if {[string match scan_lockup_* [get_full_name $cell]]} {
+      lappend lockup_names [get_full_name $cell]
+    }
+  }
+  set lockup_names [lsort -dictionary $lockup_names]
+  lappend lines [format "lockup latches into the bank chains, hold judged at %.1f ns" $lockup_bar]
+  lappend lines [format "  %-16s %10s  %s" latch "slack ns" "head flop"]
+  if {[llength $lockup_names] != $bank_inputs || !$bank_inputs} {
+    lappend failures "[llength $lockup_names] lockup latches for $bank_inputs bank scan inputs"
+  }
+  foreach name $lockup_names {
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay min -from [get_cells $name] \
+        -group_path_count 10 -endpoint_path_count 1] {
+      set endpoint [get_full_name [$path_end pin]]
+      if {[lindex [split $endpoint /] 0] ni $bank_names} continue
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack $endpoint]
+      }
+    }
+    if {![llength $worst]} {
+      lappend lines [format "  %-16s %10s  none" $name -]
+      lappend failures "$name reaches no bank flop at $corner in shift"
+      continue
+    }
+    lassign $worst slack endpoint
+    lappend lines [format "  %-16s %10.3f  %s" $name $slack $endpoint]
+    if {$slack < $lockup_bar} {
+      lappend failures [format "lockup hold %.3f ns from %s to %s at %s in shift, under %.1f ns" \
+        $slack $name $endpoint $corner $lockup_bar]
+    }
+  }
+  if {[llength $lockup_names]} {
+    set file [open $report a]
+    puts $file "\nhold, lockup latches into the bank chains"
+    close $file
+    report_checks -path_delay min -from [get_cells $lockup_names] -group_path_count 4 -endpoint_path_count 1 \
+      -sort_by_slack -fields {input_pin slew capacitance fanout} -digits 3 >> $report
+  }
+}
+
 # VERDICT
 foreach line [concat $lines $port_lines] {
   puts $line
@@ -268,6 +324,6 @@ if {[llength $failures]} {
 if {[dict get $options --no-spef]} {
   puts "PASS without parasitics: flat timing in $mode at $corner, a development figure only"
 } else {
-  puts "PASS: flat timing in $mode at $corner, register to register"
+  puts "PASS: flat timing in $mode at $corner, register to register[expr {$mode eq "shift" ? " and lockup latches" : ""}]"
 }
 exit 0
