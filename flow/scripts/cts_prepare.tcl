@@ -34,7 +34,7 @@ if {[info exists ::env(CLOCK_LAYERS)]} {
 
 # WESTERN BAND
 # At the top, the band between the recorder row and the banks holds the
-# western banks' pin registers and lockup latches, a few hundred sinks up to
+# western banks' pin registers, a few hundred sinks up to
 # 2 mm west of the rest of clk_dsp's sinks. The tree builder splits by sink count, so it hung
 # them on branch points east of the recorder, and R10 and R11 fed them through
 # repeaters, up to 0.7 ns after the earliest flop. clk_dsp is therefore split
