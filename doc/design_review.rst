@@ -293,7 +293,8 @@ covered by a test that fails without the mend.
      - serious
      - The tracker gates each detection at y^2 > 16 S, and restarts the
        state at the detected bin on the first detection after reset and on
-       the third rejected detection in a row.
+       the third rejected detection; only two accepted detections in a row
+       clear the count of rejections.
      - tracker unit bench, sequences ``false``, ``descent`` and ``longfade``
        against the model; plan, "Tracker", for the recovery stated
    * - F2
