@@ -1595,14 +1595,13 @@ At the top the rows within 20 um of a bank get no decap. The routed ECO puts
 most of its hold and slew buffers and antenna diodes in the band just south
 of the banks, and with that band filled R25's routing after antenna repair
 did not converge: the diodes found room only in reserve slots up to 104 um
-from their gates. In R25's database the decap within 20 um of the banks was
-2,219 cells, 0.078 nF, so the top holds about 2.21 nF and its droop by this
-model is 132 mV (11.0%).
+from their gates. The halo takes about 0.13 nF: R27's top holds 2.157 nF
+(R25 2.284 nF without it), and its droop by this model is 134 mV (11.2%).
 
 The bank's need does not fit: its free area holds 1.291 nF, which with the
 intrinsic 0.20 nF gives a droop of 268 mV by this model, against the
 120 mV aimed at. Every row of the bank is filled, so the decap stands beside
-the FFT stages, the rotators and the memories. The top's free area outside the banks' halo holds about 2.21 nF, under the
+the FFT stages, the rotators and the memories. The top's free area outside the banks' halo holds 2.157 nF, under the
 2.46 nF that 120 mV asks. It stands beside the
 merge, the tracker and the recorder interface in the band and in the region
 east of the memories.
