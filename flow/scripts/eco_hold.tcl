@@ -155,14 +155,24 @@ proc marker_nets {report} {
 
 proc route_touched {report} {
   set block [ord::get_db_block]
+  set before -1
   for {set round 0} {$round < 3} {incr round} {
     file delete $report
     detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -output_drc $report
     lassign [marker_nets $report] markers names
     puts "ECO routing round $round: $markers markers on [llength $names] nets"
+    if {$markers > 0 && $markers <= 20} {
+      puts "  nets: $names"
+    }
     if {$markers == 0} {
       return
     }
+    # Markers that routing their nets again did not reduce stay for the last
+    # routing: each round costs the router's first passes again.
+    if {$before >= 0 && $markers >= $before} {
+      break
+    }
+    set before $markers
     global_route -start_incremental
     set ripped 0
     foreach name $names {
@@ -182,6 +192,9 @@ proc route_touched {report} {
   detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report
   lassign [marker_nets $report] markers names
   puts "ECO routing, last: $markers markers on [llength $names] nets"
+  if {$markers > 0} {
+    file copy -force $report [file rootname $report]_left_[incr ::eco_left_reports].rpt
+  }
 }
 
 route_touched $drc_report
