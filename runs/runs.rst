@@ -409,3 +409,30 @@ corners, from the extracted layout, and overflow is that of global routing.
      - bank clean, the kit's extra rules included (1,014 s)
      - bank 595,910.6 with spares; decap 467,436.6
      - r25_clean_run.rst
+   * - R26
+     - ``make bank top`` of 37a311d (R25's flow) on a new machine, stopped
+       at the top's routed ECO; a trial of the bounded ECO routing and the
+       banks' decap halo on a copy of its routed top
+     - bank GDS (R25's figures); top routed clean; the trial's shift pass
+       passed R25's stopping point in minutes, with two Metal2 spacing
+       markers left
+     - 
+     - 
+     - 
+     - 0 at both levels
+     - top routed clean
+     - 
+     - r26_eco_trial.rst
+   * - R27
+     - ``make signoff SIGNOFF_JOBS=12`` of 5da3cd2 (the mends after freeze
+       and the scan latch of the bank chains), the routed ECO's script
+       from 2eebac6
+     - bank GDS, SIGNOFF PASS recorded in the clone and ``--release``
+       PASS; top in its routed ECO when recorded
+     - bank +0.409
+     - 0
+     - bank +0.1049 (fast)
+     - 0 at both levels
+     - bank clean, the kit's extra rules included (1,184 s)
+     - bank 594,950.8 with spares; decap 470,307.0
+     - r27_clean_run.rst

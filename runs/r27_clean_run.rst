@@ -1,0 +1,101 @@
+R27: the mended RTL and scan latch, laid out
+============================================
+
+R27 is ``make signoff SIGNOFF_JOBS=12`` of commit 5da3cd2 in a fresh clone,
+with ``build/`` a link to an empty folder and an empty home folder, flows at
+eight threads, started at 14:46 UTC. It carries the four RTL mends after
+freeze (tracker gate and restart, recorder writer restart, ``fe_`` port
+closed in reset, no read data in a decode ERROR), the bank chains' lockup
+latch open while ``clk_dsp`` is high with the bank's ``scan_in`` timed from
+the rising edge, the top's decap halo around the banks and the bounded
+routing of the routed ECO. At 16:46, while the top was in detailed routing
+and before its routed ECO started, the clone was brought to commit 2eebac6,
+whose only flow change is in the routed ECO's routing (a round of routing the
+marker nets again that does not reduce them ends the rounds); no step before
+the routed ECO reads that file.
+
+Bank
+----
+
+The bank's step took about 50 minutes. Its sign-off, beside the top's flow,
+gave SIGNOFF PASS and recorded its figures into the clone's runs/signoff.csv::
+
+   PASS  routing      6 of 6 items passed, 599 s
+   PASS  drc          3 of 3 items passed, 1184 s
+   figures: bench_transform_cycles=144 synth_cells=38304 die_area_um2=1.4102e+06
+            core_area_um2=1.3815e+06 cell_area_um2=5.9495e+05 wire_length_um=1.1967e+06
+            power_mw=57.029 period_ns=8.51 setup_slack_ns=0.40938 hold_slack_ns=0.10493
+            timed_endpoints=22736 exceptions=6 excepted_endpoints=3094 max_delays_ns=8.51
+   SIGNOFF PASS tsr_bank: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/tsr_bank.toml --release -j 4 --out build/release-bank``
+on the same build then passed (30 checks, record 16 of 16)::
+
+   SIGNOFF PASS tsr_bank: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The bank's own reports on its final database, run in the clone with the
+targets of ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R25
+     - R27
+   * - hold buffers (limit 300)
+     - 299: tree step 275, global routing 6, routed ECO 18
+     - 259 (0.724%): tree step 247, shift-hold session 1, global routing 1,
+       routed ECO 10
+   * - hold buffers on paths over 0.5 ns in every mode
+     - 5
+     - 3
+   * - hold cells on each bank ``scan_in``
+     - 10
+     - 0
+   * - setup / hold at sign-off
+     - +0.337 / +0.1136 ns
+     - +0.409 / +0.1049 ns
+   * - decap
+     - 1.291 nF
+     - 1.300 nF (33,444 ``decap_8``, 6,275 ``decap_4``, 1,790 slots)
+   * - utilization without fill, decap and taps
+     - 57.07%
+     - 57.00%
+   * - clock skew at slow / farthest sink
+     - 0.262 ns / 334.4 um
+     - 0.252 ns / 317.9 um (a spare flop)
+   * - power on the workload
+     - 56.98 mW
+     - 57.03 mW
+   * - DRC with the kit's extra rules
+     - clean, 1,014 s
+     - clean, 1,184 s
+
+The bank's hold buffers fall by 40: the tree step's functional repair had put
+ten delay cells on each ``scan_in``, which the old SDCs timed from the falling
+edge against the falling-edge head flops. Layout picture:
+runs/r27_tsr_bank_routed.png.
+
+Top
+---
+
+- Decap 2.157 nF at typ (56,971 ``decap_8``, 7,539 ``decap_4``, 2,400
+  slots); the halo of 20 um around the banks takes about 0.13 nF (R25
+  2.284 nF). The utilization report's floor is 2.15 nF.
+- Spares: 68 clusters, the spare flops on ``dsp_clk`` (4,165 flops).
+- Detailed routing 31 min 40 s, clean.
+- Hold buffers before the routed ECO: tree step 122, shift-hold session 256
+  (R25 87), global routing 58: 436, of which 223 sit on hold paths with more
+  than 0.5 ns of slack in every mode (the own report on ``5_3_fillcell``).
+  By cause: shift crossings of trees of unequal depth 126, shift port inputs
+  104, held port outputs 96, SRAM inputs 81. The shift-hold session picked
+  ``u_merge.capture_bin[14]`` as the shift port reference, 2.347 ns against a
+  mean of 2.712 ns at slow (R25: 3.446 against 3.469 ns), which puts the
+  shift port budgets 0.37 ns earlier; why the pick moved is not found yet.
+  The routed ECO's trim passes remove buffers that keep 0.1 ns over the
+  margin.
+- The routed ECO's edit pass routed clean in one bounded routing (55
+  markers, then 0) and one antenna round (15, then 0).
+
+The top's routed ECO, its final database, its sign-off and the own reports
+of the top were still to run when this record was written.
