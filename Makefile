@@ -52,14 +52,17 @@ bank-route: bank-cts
 	$(BANK_FLOW) route
 
 # Hold misses left after routing are repaired on the routed database, one
-# session a mode, before the finish step writes 6_final.
+# session a mode, before the finish step writes 6_final. Each pass replaces
+# 5_route.odb, so an ECO that did not finish, and left no 5_4_eco.done,
+# starts again from the routed 5_3_fillcell.odb.
 BANK_ECO_MODES = func
 bank-eco: bank-route
-	if [ ! $(BANK_RESULTS)/5_4_eco.odb -nt $(BANK_RESULTS)/5_3_fillcell.odb ]; then \
+	if [ ! $(BANK_RESULTS)/5_4_eco.done -nt $(BANK_RESULTS)/5_3_fillcell.odb ]; then \
+	  cp $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_RESULTS)/5_route.odb; \
 	  for mode in $(BANK_ECO_MODES); do \
 	    $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	      ECO_SDC=$(CURDIR)/constraints/tsr_bank.$$mode.sdc || exit 1; \
-	  done; fi
+	  done; touch $(BANK_RESULTS)/5_4_eco.done; fi
 bank-final: bank-eco
 	$(BANK_FLOW) finish
 # Parasitics of each corner, as sign-off scales them, for the views and the
@@ -106,7 +109,8 @@ top-route: top-cts
 # database removed (R21t).
 TOP_ECO_MODES = shift func
 top-eco: top-route
-	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	if [ ! $(TOP_RESULTS)/5_4_eco.done -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb; \
 	  $(TOP_ECO_FIX) || exit 1; \
 	  $(TOP_ECO_TRIM) || exit 1; \
 	  for mode in $(TOP_ECO_MODES); do \
@@ -115,7 +119,8 @@ top-eco: top-route
 	  done; \
 	  $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_last || exit 1; \
 	  $(TOP_ECO_CLEAN) || exit 1; \
-	  $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_final || exit 1; fi
+	  $(TOP_ECO_TRIM) RUN_LOG_NAME_STEM=5_4_eco_trim_final || exit 1; \
+	  touch $(TOP_RESULTS)/5_4_eco.done; fi
 TOP_ECO_CLEAN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_clean \
   ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_DESIGN_ONLY=1
 TOP_ECO_FIX = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_fix \
