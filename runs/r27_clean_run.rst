@@ -94,8 +94,9 @@ Top
   shift port budgets 0.37 ns earlier; why the pick moved is not found yet.
   The routed ECO's trim passes remove buffers that keep 0.1 ns over the
   margin.
-- The routed ECO's edit pass routed clean in one bounded routing (55
-  markers, then 0) and one antenna round (15, then 0).
+- The routed ECO's edit pass (59 cells) routed clean in one bounded routing
+  (55 markers, then 0) and one antenna round (15, then 0). The first trim
+  removed 211 of 433 timed hold buffers and routed clean.
 
 The top's routed ECO, its final database, its sign-off and the own reports
 of the top were still to run when this record was written.
