@@ -98,5 +98,24 @@ Top
   (55 markers, then 0) and one antenna round (15, then 0). The first trim
   removed 211 of 433 timed hold buffers and routed clean.
 
-The top's routed ECO, its final database, its sign-off and the own reports
-of the top were still to run when this record was written.
+- The shift pass resized or added 386 cells: 156 slew buffers in 182 nets
+  and 76 hold buffers (R25 374: 150 and 80). Its first routing left two
+  markers on three nets, which two rounds of routing those nets again and
+  the last routing of 20 iterations did not remove::
+
+     violation type: Metal Spacing
+             srcs: net:net20242
+             bbox = (2222.2950, 453.3250) - (2222.5000, 453.5000) on Layer Metal2
+     violation type: Short
+             srcs: net:_11997_ net:u_control.u_reset_control.u_reg_ahb_dsp.cleared
+             bbox = (2769.2800, 389.6600) - (2769.4800, 389.8600) on Layer Metal5
+
+  The first is a spacing within one repair net in the band, the second a
+  Metal5 short between two nets just above the recorder memories' top edge
+  (y = 393 um). Like the two markers of R26's trial, they do not lie in the
+  band along the banks, and routing only the nets in a marker again does
+  not move them; routing the nets of the cells and wires around a marker
+  again is the next step to try.
+
+The rest of the top's routed ECO, its final database, its sign-off and the
+own reports of the top were still to run when this record was written.
