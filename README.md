@@ -288,9 +288,12 @@ Open:
   of them on paths over 0.5 ns that the trims remove, after the shift-hold
   session picked a port reference 0.37 ns before the mean arrival, which is
   not explained yet
-- two Metal2 spacing markers stayed after the routed ECO's shift pass in the
-  trial on R26's top (runs/r26_eco_trial.rst); their cause is not found, and
-  whether R27's routed ECO ends clean is not known yet
+- the routed ECO's shift pass leaves two markers that routing their nets
+  again does not remove: two Metal2 spacing markers in the trial on R26's
+  top (runs/r26_eco_trial.rst), and in R27 a Metal2 spacing within one
+  repair net and a Metal5 short above the recorder memories
+  (runs/r27_clean_run.rst). Their cause is not found; a top with markers
+  left fails sign-off's routing check
 - the top's setup at the 16 lockup latches' inputs reads zero in func,
   since data from the `scan_in` ports arrives while the latches are open and
   borrows time; the margin of those paths shows at the bank's head flops
