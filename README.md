@@ -280,6 +280,12 @@ Closed:
   included
 
 Open:
+- the routed ECO at the top: R27's shift pass stopped as R25's had, in the
+  guide-tile iteration of its routing after antenna repair (90%, 20
+  markers, one thread, from 17:56), although the banks' halo had let R26's
+  trial pass that iteration in four minutes. The next change bounds the
+  ECO's routing without guide-tile iterations and runs the last routing
+  under a time limit (runs/r27_clean_run.rst)
 - the top of the mended design: R27's top was in its routed ECO when this
   commit was made, so the top has no final database, sign-off, own reports,
   `--release` run or hand-off views with the mends, and runs/signoff.csv
