@@ -18,7 +18,8 @@ recorder writer restart, `fe_` port closed in reset, no read data in a
 decode ERROR) and the bank chains' lockup latch. Their layout is R27, the
 `make signoff SIGNOFF_JOBS=12` of commit 5da3cd2 (runs/r27_clean_run.rst):
 its bank gave SIGNOFF PASS and `signoff run --release` PASS, and its top
-was still in its routed ECO, with no sign-off, when this commit was made.
+had stopped in the routing of its routed ECO's shift pass, with no
+sign-off, when this commit was made.
 This commit also carries release 1.2's decap and spare stages (see
 "Release 1.2, in progress"). The targets table below gives R23's figures,
 the clean run of release 1.1, before the mends:
