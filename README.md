@@ -277,7 +277,7 @@ Closed:
   R25's clone and `signoff run --release` PASS (R25); its own utilization,
   clock and hold-buffer reports pass on R25's final database
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side);
-  a local run of `.ci/run` on 0542d3d passed 7 of 7, `make unit-tests`
+  a local run of `.ci/run` on 837bad0 passed 7 of 7 in 13 min, `make unit-tests`
   included
 
 Open:
