@@ -119,16 +119,23 @@ Top
 
 - Antenna repair then found 39 nets and added 40 diodes, and the routing
   after it went from 1,281 markers to 90 and 45. Its guide-tile iteration
-  (the fourth) reached 90% with 20 markers at 17:56 and stayed there on one
-  thread, its memory rising from 5.4 to 7.0 GB, as R25's had: at 18:06 it
-  had not moved on. In the trial on R26's top the same iteration had ended
-  in four minutes, so the halo around the banks does not by itself keep
-  that iteration short. The routed ECO's routing therefore needs a bound
+  (the fourth) reached 90% with 20 markers within two minutes and then ran
+  on one thread, its memory rising from 5.4 to 7.0 GB, as R25's had, but
+  ended after 28 min 8 s with the same two markers as the first routing::
+
+     Completing 90% with 20 violations.
+     elapsed time = 00:01:50, memory = 7012.80 (MB).
+     Completing 100% with 2 violations.
+     elapsed time = 00:28:08, memory = 5448.20 (MB).
+
+  In the trial on R26's top the same iteration took four minutes, and in
+  R25 it did not end in three hours, so the halo shortens that iteration
+  but does not bound it. The routed ECO's routing therefore needs a bound
   that does not rest on the iteration count alone: routings that stop
   before the guide-tile iterations (``ECO_ROUTE_ITERATIONS`` of 2), with the
   nets around the markers left routed again, and a last routing in a
   session of its own under a time limit, whose database is kept only if it
-  ends.
+  ends. The pass then went on to route the two markers' nets again.
 
 The rest of the top's routed ECO, its final database, its sign-off and the
 own reports of the top did not run before this record was written; the run

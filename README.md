@@ -18,8 +18,9 @@ recorder writer restart, `fe_` port closed in reset, no read data in a
 decode ERROR) and the bank chains' lockup latch. Their layout is R27, the
 `make signoff SIGNOFF_JOBS=12` of commit 5da3cd2 (runs/r27_clean_run.rst):
 its bank gave SIGNOFF PASS and `signoff run --release` PASS, and its top
-had stopped in the routing of its routed ECO's shift pass, with no
-sign-off, when this commit was made.
+was in the routing of its routed ECO's shift pass, with two markers that
+routing their nets again does not remove and no sign-off, when this
+commit was made.
 This commit also carries release 1.2's decap and spare stages (see
 "Release 1.2, in progress"). The targets table below gives R23's figures,
 the clean run of release 1.1, before the mends:
@@ -281,10 +282,10 @@ Closed:
   included
 
 Open:
-- the routed ECO at the top: R27's shift pass stopped as R25's had, in the
-  guide-tile iteration of its routing after antenna repair (90%, 20
-  markers, one thread, from 17:56), although the banks' halo had let R26's
-  trial pass that iteration in four minutes. The next change bounds the
+- the routed ECO at the top: in R27's shift pass the guide-tile iteration
+  of the routing after antenna repair ran 28 minutes, mostly on one thread
+  (R26's trial four minutes, R25 over three hours without an end), so the
+  banks' halo shortens it but does not bound it. The next change bounds the
   ECO's routing without guide-tile iterations and runs the last routing
   under a time limit (runs/r27_clean_run.rst)
 - the top of the mended design: R27's top was in its routed ECO when this
