@@ -222,7 +222,7 @@ R24, the trial, and R24b, its bank again with the fixes
 | figure | R23 (release 1.1) | R24, R24b | R25 |
 |---|---|---|---|
 | bank decap | none | R24b 1.291 nF | 1.291 nF, 467,437 um2 (plan at least 1.25 nF) |
-| top decap | none | R24 2.295 nF (from R23's bank views), all of it kept through six ECO passes | 2.284 nF inserted (plan at least 2.25 nF); no final database |
+| top decap | none | R24 2.295 nF (from R23's bank views), all of it kept through six ECO passes | 2.284 nF inserted (the floor was then 2.25 nF); no final database |
 | top hold buffers | 359 | R24 368 before the last trim (limit 450) | not reached |
 | droop within a cycle, first-order (plan) | | bank 268 mV (22.4%), top 127 mV (10.6%), against 120 mV aimed at | |
 | spares | none | bank 816 cells in 48 clusters, top 1,156 in 68 | the same |
