@@ -231,10 +231,13 @@ to = ["u_control.u_reset_control.u_domain_live_ahb.stage1"]
 reason = "each domain's released reset, sampled as a level by a two-flop tsr_sync in hclk for STATUS"
 
 # The top bit of a Gray count equals the binary one, and synthesis keeps one
-# flop for both
+# flop for both, under either name: R23 kept wr_bin[3] and rd_bin[3], R27
+# wr_gray[3] and rd_bin[3]. So each pointer is named by its prefix, which
+# matches the Gray and binary registers and the synchronizer's output net, and
+# 'to' holds the entry to the synchronizers' first stages.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_sample_fifo.wr_gray", "u_control.u_sample_fifo.wr_bin", "u_control.u_sample_fifo.rd_gray", "u_control.u_sample_fifo.rd_bin"]
+from = ["u_control.u_sample_fifo.wr_*", "u_control.u_sample_fifo.rd_*"]
 to = ["u_control.u_sample_fifo.u_wr_gray_sync.stage1", "u_control.u_sample_fifo.u_rd_gray_sync.stage1"]
 reason = "4-bit Gray write and read pointers of the sample FIFO, each through a two-flop tsr_sync"
 

@@ -326,6 +326,255 @@ foreach entry $crowded_pins {
 puts "Memory clock pins moved: [expr {$memory_drivers + $joined + $climbed}] ($memory_drivers on drivers of their own, $joined joining one, $climbed climbing a level)"
 puts "Bank clock pins moved: $pins_moved ($bank_drivers on drivers of their own)"
 
+# CLOCK SPREAD
+# R27's clk_rp came out of routing with its sinks from 2.379 to 3.122 ns at
+# slow (0.743 ns, over the 0.6 ns skew limit, and over the 3.0 ns insertion
+# limit): g_mem[0]'s read clock sat on a driver of its own fed from the
+# tree's root net, 0.48 ns before the tree's mean flop; the flops of two far
+# leaves and g_mem[1]'s read clock sat behind the two repeaters of a far
+# leaf, up to 0.27 ns after it; and the tree's other flops reached 2.991 ns.
+# clk_fe spread over 0.610 ns. The tree step judges the trees on placement
+# estimates, so the routed ECO corrects a tree whose sinks (flops and memory
+# pins) spread over more than 0.55 ns or reach past 2.95 ns at slow, the
+# limits less 0.05 ns, in four steps:
+# - a far leaf whose output comes more than 0.15 ns after the tree's mean
+#   flop loses its buffer, and its repeater drives the leaf's net, where that
+#   stays within the fanout limit and 400 um of every sink; otherwise the
+#   first repeater of its chain climbs a level (climb_driver), which takes
+#   the tree buffer that fed it out of the path of every sink behind the
+#   chain;
+# - a memory clock pin's driver of its own, fed by a far leaf's repeater
+#   and more than 0.1 ns after the mean, goes the same way, where the pin
+#   lies within 400 um of the repeater;
+# - a padded tree whose latest flop, less what those steps take off, still
+#   comes after 2.95 ns loses the pad next to its root buffer;
+# - a memory clock pin on a driver of its own more than 0.5 ns before the
+#   tree's latest flop, as those steps leave it, gets a delay cell in front
+#   of that driver: the first of sg13g2_buf_2 and the sg13g2_dlygate4sd
+#   cells that brings it to 0.45 ns before that flop, timed on the edited
+#   netlist (the cell stands at the driver, so its nets are short).
+# Each removed buffer's output net keeps its name, which ends in the tree's
+# name. The result is judged by the own clock report on the final database.
+proc bypass_to_output {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set moved {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend moved $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  odb::dbNet_destroy $input
+  lappend ::eco_nets $output
+  return $output
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc farthest_load {net x y} {
+  set span 0
+  foreach iterm [input_loads $net] {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return [ord::dbu_to_microns $span]
+}
+
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {![regexp {_([a-z]+_clk)$} [$net getName] -> tree]} continue
+  set arrival [clock_arrival "[$inst getName]/CLK"]
+  if {$arrival ne ""} {
+    dict lappend flop_arrivals $tree [list $arrival [$net getName]]
+  }
+}
+set memory_pins {}
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$sram findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {_([a-z]+_clk)$} [$net getName] -> tree]} continue
+    set arrival [clock_arrival "[$sram getName]/$pin"]
+    if {$arrival ne ""} {
+      dict lappend memory_pins $tree [list $arrival $iterm]
+    }
+  }
+}
+set spread_edits 0
+set delay_cells 0
+foreach tree [lsort [dict keys $flop_arrivals]] {
+  set times {}
+  foreach entry [dict get $flop_arrivals $tree] {
+    lappend times [lindex $entry 0]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set pin_times {}
+  if {[dict exists $memory_pins $tree]} {
+    foreach entry [dict get $memory_pins $tree] {
+      lappend pin_times [lindex $entry 0]
+    }
+  }
+  set first [tcl::mathfunc::min {*}$times {*}$pin_times]
+  set last [tcl::mathfunc::max {*}$times {*}$pin_times]
+  puts "Clock spread of $tree: [format %.3f $first] to [format %.3f $last] ns, mean flop [format %.3f $mean] ns"
+  if {$last - $first <= 0.55 && $last <= 2.95} continue
+
+  # Far leaves
+  set gain {}
+  set climbed_heads {}
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set output [[$leaf findITerm X] getNet]
+    if {![string match *_$tree [$output getName]]} continue
+    set input [[$leaf findITerm A] getNet]
+    set repeater [[$input getFirstOutput] getInst]
+    if {![string match clkfar_* [$repeater getName]]} continue
+    set leaf_out [clock_arrival "[$leaf getName]/X"]
+    set leaf_in [clock_arrival "[$leaf getName]/A"]
+    if {$leaf_out eq "" || $leaf_out <= $mean + 0.15} continue
+    set fanout [expr {[llength [input_loads $input]] - 1 + [llength [input_loads $output]]}]
+    lassign [$repeater getLocation] repeater_x repeater_y
+    set span [expr {max([farthest_load $output $repeater_x $repeater_y], [farthest_load $input $repeater_x $repeater_y])}]
+    if {$fanout > 8 || $span > 400} {
+      set head $repeater
+      while {1} {
+        set above [[[$head findITerm A] getNet] getFirstOutput]
+        if {$above eq "NULL" || ![string match clkfar_* [[$above getInst] getName]]} break
+        set head [$above getInst]
+      }
+      if {[dict exists $climbed_heads [$head getName]]} {
+        dict set gain [$output getName] [dict get $climbed_heads [$head getName]]
+        continue
+      }
+      set head_in [clock_arrival "[$head getName]/A"]
+      set above [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+      set above_in [clock_arrival "[$above getName]/A"]
+      lassign [climb_driver $head] result feed up
+      if {$result ne "up"} {
+        puts "Far leaf [$leaf getName] at [format %.3f $leaf_out] ns kept: [$repeater getName] would drive $fanout loads up to [format %.0f $span] um away, and [$head getName] stays: $feed"
+        continue
+      }
+      lappend ::eco_nets $feed $up
+      dict set climbed_heads [$head getName] [expr {$head_in - $above_in}]
+      dict set gain [$output getName] [expr {$head_in - $above_in}]
+      incr spread_edits
+      puts "Far leaf [$leaf getName] at [format %.3f $leaf_out] ns, [format %.3f [expr {$leaf_out - $mean}]] ns after the mean: [$repeater getName] would drive $fanout loads up to [format %.0f $span] um away, so [$head getName] climbs from [$feed getName] to [$up getName]"
+      continue
+    }
+    set name [$leaf getName]
+    set kept [bypass_to_output $leaf]
+    dict set gain [$kept getName] [expr {$leaf_out - $leaf_in}]
+    incr spread_edits
+    puts "Far leaf $name at [format %.3f $leaf_out] ns, [format %.3f [expr {$leaf_out - $mean}]] ns after the mean: [$repeater getName] drives [$kept getName]"
+  }
+
+  # Late memory pins behind a far leaf's repeater
+  if {[dict exists $memory_pins $tree]} {
+    foreach entry [dict get $memory_pins $tree] {
+      lassign $entry arrival iterm
+      if {$arrival <= $mean + 0.1} continue
+      set net [$iterm getNet]
+      set source [$net getFirstOutput]
+      if {$source eq "NULL"} continue
+      set driver [$source getInst]
+      if {![regexp {^(clkpin|memclk)_} [$driver getName]]} continue
+      set input [[$driver findITerm A] getNet]
+      set repeater [[$input getFirstOutput] getInst]
+      if {![string match clkfar_* [$repeater getName]]} continue
+      lassign [$repeater getLocation] repeater_x repeater_y
+      set span [expr {max([farthest_load $net $repeater_x $repeater_y], [farthest_load $input $repeater_x $repeater_y])}]
+      set fanout [expr {[llength [input_loads $input]] - 1 + [llength [input_loads $net]]}]
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$fanout > 8 || $span > 400} {
+        puts "Memory clock $pin_name at [format %.3f $arrival] ns kept on [$driver getName]: [$repeater getName] would drive $fanout loads up to [format %.0f $span] um away"
+        continue
+      }
+      set before [clock_arrival "[$driver getName]/A"]
+      set name [$driver getName]
+      set kept [bypass_to_output $driver]
+      dict set gain [$kept getName] [expr {$arrival - $before}]
+      incr spread_edits
+      puts "Memory clock $pin_name at [format %.3f $arrival] ns, [format %.3f [expr {$arrival - $mean}]] ns after the mean: $name goes, [$repeater getName] drives [$kept getName]"
+    }
+  }
+
+  # Insertion: the pad next to the root buffer
+  set latest 0
+  foreach entry [dict get $flop_arrivals $tree] {
+    lassign $entry arrival net_name
+    set taken [expr {[dict exists $gain $net_name] ? [dict get $gain $net_name] : 0}]
+    set latest [expr {max($latest, $arrival - $taken)}]
+  }
+  set pad [$block findInst clkpad_0_$tree]
+  set pad_gain 0
+  if {$latest > 2.95 && $pad ne "NULL"} {
+    set pad_gain [expr {[clock_arrival "clkpad_0_$tree/X"] - [clock_arrival "clkpad_0_$tree/A"]}]
+    set kept [bypass_to_output $pad]
+    incr spread_edits
+    puts "Clock pad clkpad_0_$tree removed: latest flop [format %.3f $latest] ns at slow, [format %.3f $pad_gain] ns earlier"
+    set latest [expr {$latest - $pad_gain}]
+  } elseif {$latest > 2.95} {
+    puts "Latest flop of $tree at [format %.3f $latest] ns, and the tree has no pad"
+  }
+
+  # Early memory pins
+  if {![dict exists $memory_pins $tree]} continue
+  foreach entry [dict get $memory_pins $tree] {
+    lassign $entry arrival iterm
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set expected [expr {$arrival - $pad_gain}]
+    if {$expected >= $latest - 0.5 || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(clkpin|memclk)_} [$driver getName]]} {
+      puts "Memory clock $pin_name at [format %.3f $expected] ns left on [$driver getName], not a driver of its own"
+      continue
+    }
+    set name "clkdly_$delay_cells"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set feed [[$driver findITerm A] getNet]
+    set output [odb::dbNet_create $block "${name}_$tree"]
+    $output setSigType CLOCK
+    [$driver findITerm A] disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $output
+    [$driver findITerm A] connect $output
+    lassign [$driver getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set target [expr {$latest - 0.45}]
+    foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+      if {$master ne "sg13g2_buf_2"} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+      set now [clock_arrival $pin_name]
+      if {$now >= $target} break
+    }
+    lappend ::eco_nets $feed $output
+    incr delay_cells
+    incr spread_edits
+    puts "Memory clock $pin_name at [format %.3f $expected] ns, latest flop [format %.3f $latest] ns: $name ([[$cell getMaster] getName]) in front of [$driver getName], [format %.3f $now] ns"
+  }
+}
+puts "Clock spread edits: $spread_edits ($delay_cells delay cells)"
+
 # MEMORY READ DATA
 # Long read-data nets loaded the memories' outputs with up to 71 fF against
 # their 64 fF limit at sign-off. An sg13g2_buf_4 at the pin drives every
