@@ -1,11 +1,14 @@
 # The bank with 5,000 more hold buffers, two in front of the D pin of each of
-# the first 2,500 registers by name, named as repair_timing names them
+# the first 2,500 registers by name, named as repair_timing names them. The
+# spare flops are dont_touch, and their tied pins take no buffer.
 read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set master [odb::dbDatabase_findMaster [ord::get_db] sg13g2_dlygate4sd3_1]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && [[$inst findITerm D] getNet] ne "NULL"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
     lappend flops [$inst getName]
   }
 }
