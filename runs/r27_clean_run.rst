@@ -248,3 +248,201 @@ The edit pass swaps that buffer for ``sg13g2_buf_8`` and gives each
 multiplexer a driver, so the first trim removed most of them again (211).
 Giving ``scan_clk`` its drivers before the shift-hold session is left for
 the next layout.
+
+Routed ECO, third session, and the final top
+--------------------------------------------
+
+The build was kept; the clone was laid anew at 6590a7e, with its files
+dated before the build's stages, so that make took the routed database and
+the stamps of the edit, first trim, shift and func passes as current. Between
+5da3cd2 and 6590a7e only the routed ECO's scripts, its variables in the two
+config.mk files, the Makefile's ECO chain and documents changed. ``make top`` then went on at the trim after
+the func pass, at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - time (UTC)
+     - cells
+     - routing, markers by iteration (0, 1, 2, 3)
+   * - trim after shift and func
+     - 01:00 to 01:15
+     - 19 of 304 hold buffers removed
+     - 47, 7, 7, 0
+   * - capacitance and slew
+     - 01:15 to 01:36
+     - 2 resized, 8 buffers on 45 nets
+     - 72, 11, 12, 0; antenna repair 1 net, 1 diode; 8, 0
+   * - last trim
+     - 01:36 to 01:48
+     - 0 of 285 removed
+     - 7, 7, 7, 0
+   * - finish, corner parasitics
+     - 01:48 to 01:58
+     -
+     -
+
+The top's final database holds 285 hold buffers (4,653.9 um2, 0.662% of
+its 703,379.4 um2 of standard cells; limit 450): 518 inserted (tree step
+122, shift-hold session 256, global routing 58, the routed ECO's shift pass
+76 and func pass 6), of which the three trims removed 233. None sits on a
+hold path with more than 0.5 ns of slack in every mode. By cause (the own
+hold-buffer report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - mode
+     - buffers
+     - area (um2)
+   * - SRAM inputs
+     - both
+     - 81
+     - 1,322.7
+   * - scan shift paths
+     - func / shift / both
+     - 5 / 13 / 33
+     - 832.8
+   * - port outputs held 0.3 ns
+     - func / shift
+     - 66 / 45
+     - 1,812.6
+   * - crossings of trees of unequal depth
+     - shift
+     - 41
+     - 669.5
+   * - register to register
+     - both
+     - 1
+     - 16.3
+
+Decap 2.157 nF and the 1,156 spares in 68 clusters were all kept (the
+utilization report passes). Layout picture: runs/r27_tsr_top_routed.png.
+
+Own checks on the final databases, run in the clone beside the top's
+sign-off with the targets of ``make signoff``: the reset simulations, the
+three scan simulations, the bank's clock report, both hold-buffer reports,
+the clock-pair report, the utilization report and flat timing passed
+(flat timing in func at slow: setup +0.077 ns and hold +0.333 ns register
+to register; hold +0.105 ns at fast; the lockup latches into the bank
+chains within their 10 ns). Two failed:
+
+- The top's clock report, in both modes::
+
+     u_clock_mux_rp  clk_rp  slow  all              676  2.379  2.857  3.122  0.743
+     u_clock_mux_rp  clk_rp  slow  SRAM clock pins    4  2.379  2.636  3.065  0.686
+     FAIL: skew of u_clock_mux_rp at slow is 0.743 ns, over 0.6 ns (latest u_replay.read_words[0]$_DFF_PN0_/CLK)
+     FAIL: insertion of u_clock_mux_rp at slow is 3.122 ns, over 3.0 ns (u_replay.read_words[0]$_DFF_PN0_/CLK)
+
+  ``clk_fe`` passed at 0.589 ns. The same report on the routed database
+  before the ECO (``5_3_fillcell``, extracted) gives ``clk_rp`` 0.733 ns and
+  3.152 ns and ``clk_fe`` 0.610 ns, and on the tree step's database with
+  placement estimates ``clk_rp`` 0.648 ns and ``clk_fe`` 0.747 ns, so the
+  misses come from the tree step and the ECO did not cause them. Traced on
+  the final database at slow: ``g_mem[0]``'s read clock hangs on
+  ``clkpin_1``, fed from the root net ``clknet_0_rp_clk`` over 1.5 mm, and
+  comes first; the six ``read_words`` flops of ``clkbuf_leaf_85_rp_clk``
+  and four of ``clkbuf_leaf_0_rp_clk`` sit behind the two repeaters of a
+  far leaf each (``clkfar_0_0``, ``clkfar_0_1``; ``clkfar_1_0``,
+  ``clkfar_1_1``) at 3.08 to 3.12 ns, with ``g_mem[1]``'s read clock behind
+  the second chain at 3.065 ns; and the tree's other flops reach 2.991 ns,
+  behind six pads (``clkpad_0`` to ``clkpad_5``) and four levels of
+  buffers.
+- The bad cases of the own reports stopped in
+  ``tests/cases/reports/excess_hold.tcl`` with ODB-0373: the bank's
+  ``4_cts`` database holds spare flops since release 1.2, and the case put
+  delay cells in front of their dont_touch tied pins. With the case taking
+  only flops and nets that are not dont_touch (commit 5d3a9ea), ``make
+  reports-bad`` passed on R27's build: every report failed on its bad case.
+
+The top's sign-off, ``make signoff-top SIGNOFF_JOBS=12`` with ``--record``
+from 01:59, gave::
+
+   FAIL  crossings    17 of 18 items passed, 104 s
+           fail synchroniser/u_control.u_sample_fifo.wr_gray: u_control.u_sample_fifo.wr_bin:
+                matches no crossing that an earlier entry has not taken
+   PASS  lvs          11 of 11 items passed, 1293 s
+   PASS  drc          3 of 3 items passed, 4220 s
+   figures: bench_transform_cycles=144 synth_cells=39676 die_area_um2=8.6979e+06
+            core_area_um2=8.613e+06 cell_area_um2=7.188e+05 wire_length_um=3.2189e+06
+            power_mw=278.01 period_ns=8.51 setup_slack_ns=0 hold_slack_ns=0.10295
+            timed_endpoints=38208 exceptions=35 excepted_endpoints=11612 max_delays_ns=63.51
+   SIGNOFF FAIL tsr_top (not signed off): 29 passed; failed: crossings; not applicable: frozen, rebuilt, faults, record
+
+Every other check passed; DRC with the kit's extra rules took 4,220 s
+(R23 13,173 s). The sample FIFO's Gray and binary pointers agree in their
+top bit, and synthesis keeps one flop for both: R23's netlist kept
+``wr_bin[3]`` and ``rd_bin[3]``, R27's keeps ``wr_gray[3]`` and
+``rd_bin[3]``, so the entry's name ``wr_bin`` matched no crossing. The
+entry now names each pointer by prefix (``wr_*``, ``rd_*``), with ``to``
+holding it to the synchronizers' first stages (commit e5d1d3f); ``signoff
+run --only crossings`` with its own ``--out`` passed on R27's final netlist
+with it (18 of 18 items). The recorded setup slack of 0 is the borrow at
+the lockup latches' D pins (``scan_in[0]`` to ``scan_lockup_0/D`` in every
+mode and corner), which the README lists as open.
+
+The bank's sign-off was run again in the new clone (``make signoff-bank
+SIGNOFF_JOBS=6``, 01:03 to 01:45), since the old clone's runs/signoff.csv
+was gone with it: SIGNOFF PASS with the figures above to the last digit.
+
+The top's sign-off then ran again on the same build in the clone brought to
+5d3a9ea (``make signoff-top SIGNOFF_JOBS=8``, 03:10 to 04:21)::
+
+   PASS  crossings    18 of 18 items passed, 142 s
+   PASS  lvs          11 of 11 items passed, 1226 s
+   PASS  drc          3 of 3 items passed, 4237 s
+   figures: (as above)
+   SIGNOFF PASS tsr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are those of the first run to the last digit, and they are in
+runs/signoff.csv with the bank's. Without the lockup latches, the least
+setup slack in func at slow is +0.074 ns, on ``g_mem[1]``'s read data into
+``u_replay.read_words[45]``: that memory's read clock is the late one
+behind the far repeaters (3.065 ns). So R27's top passes sign-off but
+misses the specification's clock limits on ``clk_rp``, which the own clock
+report holds it to.
+
+Clock spread in the routed ECO (R27e)
+-------------------------------------
+
+The tree step judges the trees on placement estimates, which put
+``clk_rp`` at 0.648 ns of skew; routing added the rest. The routed ECO's
+edit pass now corrects a tree whose sinks, flops and memory pins, spread
+over more than 0.55 ns or reach past 2.95 ns at slow (commit e5d1d3f,
+``eco_fix.tcl``, "CLOCK SPREAD"): a late far leaf loses its buffer where
+its repeater can drive the leaf's sinks within the fanout limit and 400 um,
+and otherwise the first repeater of its chain climbs a level; a late memory
+pin's own driver behind a repeater goes where the pin lies within 400 um of
+it; a tree whose latest flop still comes after 2.95 ns loses the pad next
+to its root buffer; and a memory pin more than 0.5 ns before the tree's
+latest flop gets a delay cell in front of its driver, chosen to bring it to
+0.45 ns before that flop. On R27's final database with its slow and fast
+SPEF (a scratch session; the edited nets keep or lack their parasitics as
+the edit leaves them) the section printed::
+
+   Clock spread of fe_clk: 2.149 to 2.738 ns, mean flop 2.376 ns
+   Far leaf clkbuf_leaf_56_fe_clk at 2.665 ns, 0.289 ns after the mean: clkfar_2_1 drives clknet_leaf_56_fe_clk
+   Far leaf clkbuf_leaf_47_fe_clk at 2.622 ns, 0.246 ns after the mean: clkfar_3_1 drives clknet_leaf_47_fe_clk
+   Memory clock ...g_mem\[2\]...A_CLK at 2.149 ns, latest flop 2.738 ns: clkdly_0 (sg13g2_dlygate4sd1_1) in front of clkpin_6, 2.329 ns
+   Memory clock ...g_mem\[3\]...A_CLK at 2.181 ns, latest flop 2.738 ns: clkdly_1 (sg13g2_dlygate4sd1_1) in front of clkpin_8, 2.327 ns
+   Clock spread of rp_clk: 2.379 to 3.122 ns, mean flop 2.859 ns
+   Far leaf clkbuf_leaf_85_rp_clk at 3.120 ns, 0.261 ns after the mean: clkfar_0_1 would drive 7 loads up to 568 um away,
+      so clkfar_0_0 climbs from clknet_3_0_0_rp_clk to clknet_1_0_0_rp_clk
+   Far leaf clkbuf_leaf_0_rp_clk at 3.073 ns, 0.215 ns after the mean: clkfar_1_1 would drive 6 loads up to 557 um away,
+      so clkfar_1_0 climbs from clknet_3_0_0_rp_clk to clknet_1_0_0_rp_clk
+   Memory clock ...g_mem\[1\]...B_CLK at 3.065 ns kept on clkpin_5: clkfar_1_1 would drive 2 loads up to 533 um away
+   Clock pad clkpad_0_rp_clk removed: latest flop 2.991 ns at slow, 0.146 ns earlier
+   Memory clock ...g_mem\[0\]...B_CLK at 2.233 ns, latest flop 2.845 ns: clkdly_2 (sg13g2_dlygate4sd1_1) in front of clkpin_1, 2.460 ns
+   Clock spread edits: 8 (3 delay cells)
+
+after which the same session timed ``read_words[0]`` at 2.799 ns, and
+``g_mem[0]`` and ``g_mem[1]``'s read clocks at 2.460 and 2.740 ns. The
+edits move clock arrivals, and so hold and setup on every path they touch,
+so they belong before the hold repairs: R27e is the routed ECO run again
+from its edit pass at e5d1d3f, on a copy of R27's build whose ECO stamps
+were removed (clone and build of their own), from 02:23. Its edit pass made
+the same edits on the routed database before the ECO (``rp_clk`` 2.399 to
+3.132 ns there) and ended at 02:57; its first trim removed 213 of 433 timed
+hold buffers.

@@ -426,16 +426,28 @@ corners, from the extracted layout, and overflow is that of global routing.
    * - R27
      - ``make signoff SIGNOFF_JOBS=12`` of 5da3cd2 (the mends after freeze
        and the scan latch of the bank chains), the routed ECO's script
-       from 2eebac6, its shift pass onward from 71d7cd3 to 19aa9cb
-     - bank GDS, SIGNOFF PASS recorded in the clone and ``--release``
-       PASS; top routed clean; its routed ECO's edit and first trim passes
-       ended, the shift and func passes ran in a second session with the
-       ECO routing of 71d7cd3 and 19aa9cb, which cleared their stubborn
-       markers, and ended clean; no top sign-off
-     - bank +0.409
+       from 2eebac6, its shift pass onward from 71d7cd3 to 19aa9cb, its
+       last three passes at 6590a7e, the top's second sign-off at 5d3a9ea
+     - bank GDS, SIGNOFF PASS and ``--release`` PASS; top GDS after all
+       seven ECO passes, first sign-off FAIL on crossings alone (an entry
+       naming a merged register), second SIGNOFF PASS (30 checks); the own
+       clock report fails ``clk_rp`` (0.743 ns skew, 3.122 ns insertion)
+     - bank +0.409; top 0 (latch borrow; +0.074 without it)
      - 0
-     - bank +0.1049 (fast)
+     - bank +0.1049; top +0.10295
      - 0 at both levels
-     - bank clean, the kit's extra rules included (1,184 s)
-     - bank 594,950.8 with spares; decap 470,307.0
+     - clean at both levels, the kit's extra rules included (bank 1,184 s,
+       top 4,237 s)
+     - bank 594,950.8, top 718,802 with spares; top hold buffers 285
+     - r27_clean_run.rst
+   * - R27e
+     - the routed ECO of e5d1d3f (clock spread edits) from its edit pass,
+       on a copy of R27's build
+     - edit and first trim passes ended; running when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
      - r27_clean_run.rst

@@ -17,18 +17,23 @@ v1.1, commit 6647e3b). This commit carries five mends made after freeze
 recorder writer restart, `fe_` port closed in reset, no read data in a
 decode ERROR) and the bank chains' lockup latch. Their layout is R27, the
 `make signoff SIGNOFF_JOBS=12` of commit 5da3cd2 (runs/r27_clean_run.rst):
-its bank gave SIGNOFF PASS and `signoff run --release` PASS. Its top
-routed clean, and its routed ECO, which now clears the two markers that had
-stopped it, had passed its shift and func passes and was in the trim after
-them when this commit was made, so the top is not signed off with the
-mends.
+its bank gave SIGNOFF PASS and `signoff run --release` PASS. Its top ran
+its routed ECO to the end and has a final database, whose second
+sign-off, with the crossings entry mended, gave SIGNOFF PASS (30 checks,
+figures recorded in runs/signoff.csv with the bank's). But the own clock
+report fails it: `clk_rp` spreads over
+0.743 ns at slow (limit 0.6) and reaches 3.122 ns (limit 3.0), a miss of
+the tree step that routing widened. The routed ECO's edit pass now
+corrects such a tree (commit e5d1d3f), and R27e, the routed ECO run again
+from that pass on a copy of R27's build, was running when this commit was
+made, so the mended top does not yet meet its targets.
 This commit also carries release 1.2's decap and spare stages (see
 "Release 1.2, in progress"). The targets table below gives R23's figures,
 the clean run of release 1.1, before the mends:
 `make signoff SIGNOFF_JOBS=12` of commit 79397e6 in a fresh clone, which
 gave SIGNOFF PASS for `tsr_bank` and `tsr_top` (the top's sign-off run a
 second time on the same build), with every own check passing, the figures
-recorded in runs/signoff.csv, `signoff run --release` passing on both levels
+recorded in runs/signoff.csv at tag v1.1, `signoff run --release` passing on both levels
 and `make handoff` writing the views (runs/r23_clean_run.rst). Release 1.0
 (tag v1.0, commit de1d40c, R15) and release 1.1 stay buildable at their
 tags.
@@ -89,7 +94,7 @@ What changes against release 1.0:
 Figures of R23, the clean run of release 1.1 (runs/r23_clean_run.rst),
 against R15 and R19, the clean run of a13714c (runs/r19_clean_run.rst); the
 trials R16 and R18c are in runs/r16_release_trials.rst. R23's figures come
-from its recorded sign-off (runs/signoff.csv) and the own reports:
+from its recorded sign-off (runs/signoff.csv at tag v1.1) and the own reports:
 
 | figure | target | R15 (release 1.0) | R19 | R23 |
 |---|---|---|---|---|
@@ -171,7 +176,7 @@ the netlists as Yosys reads them and the synthesized netlist resolved the
 other way from the RTL.
 
 R27 laid out both levels with the mends (runs/r27_clean_run.rst). Its
-figures so far:
+figures:
 
 | figure | R25 (before the mends) | R27 |
 |---|---|---|
@@ -180,10 +185,15 @@ figures so far:
 | bank hold buffers (limit 300) | 299 | 259 (0.724%), none on `scan_in` |
 | bank power on the workload | 56.98 mW | 57.03 mW |
 | bank decap | 1.291 nF | 1.300 nF |
-| top decap (floor 2.15 nF) | 2.284 nF | 2.157 nF, with the banks' 20 um halo |
+| top decap (floor 2.15 nF), spares | 2.284 nF | 2.157 nF, with the banks' 20 um halo; decap and the 1,156 spares kept through the routed ECO |
 | top hold buffers before the routed ECO | 277 | 436, 223 of them on paths over 0.5 ns |
-| top routed ECO | stopped in the shift pass's routing after antenna repair | edit, first trim, shift and func passes clean (the shift pass 386 cells, 68 min; the func pass 68 cells, 56 min, its seven stubborn markers against `VSS` cleared by a blocked round); the trim after them under way when this commit was made |
-| top sign-off | not reached | not reached when this commit was made |
+| top routed ECO | stopped in the shift pass's routing after antenna repair | all seven passes clean (edit, trim, shift 386 cells in 68 min, func 68 cells in 56 min, trim, capacitance and slew, trim), the last three in 48 min |
+| top hold buffers (limit 450) | not reached | 285 (0.662%), none on paths over 0.5 ns in every mode |
+| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded |
+| top setup / hold at sign-off | | 0 (the lockup latches' borrow; without them +0.074 ns, `g_mem[1]`'s read data, whose clock is 0.2 ns late) / +0.10295 ns |
+| top power on the workload | 274.59 mW (R23) | 278.01 mW |
+| top clock report | | fails: `clk_rp` 0.743 ns of skew and 3.122 ns of insertion at slow; `clk_fe` 0.589 ns |
+| other own checks of the top | | pass: reset and scan simulations, hold buffers, clock pairs, utilization, flat timing, bad cases |
 
 ## Release 1.2, in progress
 
@@ -268,7 +278,7 @@ Closed:
 - release 1.1: both levels from RTL to GDS in one clean `make signoff` of
   one commit: SIGNOFF PASS on `tsr_bank` and `tsr_top` (R23, the top's
   sign-off run a second time on the same build), recorded in
-  runs/signoff.csv; signoff/pending is empty
+  runs/signoff.csv at tag v1.1; signoff/pending is empty
 - `signoff run --release` passes on both levels (R23's build); release 1.1
   is the commit tagged v1.1, release 1.0 (R15) the commit tagged v1.0
 - every target of release 1.1 met in R23: the `clk_fe`/`clk_rp` crossing
@@ -276,6 +286,9 @@ Closed:
   its driver, the routed guard moving no pin, 359 top hold buffers (at most
   450) and none on a hold path over 0.5 ns in every mode, the bank's 284,
   setup and hold margins kept (see "Release 1.1")
+- the own reports' bad cases run again on a design with spares: the
+  excess-hold case leaves dont_touch flops alone (5d3a9ea), and `make
+  reports-bad` passed on R27's build
 - every own check passes on R23: reset and scan simulations, clock,
   clock-pair and hold-buffer reports, utilization, flat timing at all
   corners, bad cases
@@ -285,12 +298,14 @@ Closed:
   R25's clone and `signoff run --release` PASS (R25); its own utilization,
   clock and hold-buffer reports pass on R25's final database
 - CI: 14 min in a fresh clone on a loaded machine (two chains side by side);
-  `make ci CI_JOBS=4` in a fresh clone of fc56225 with an empty home folder,
-  beside a routed ECO, passed 7 of 7 in 17 min 39 s, `make unit-tests`
-  included
+  `make ci CI_JOBS=4` in a fresh clone of 5d3a9ea with an empty home folder,
+  beside a routed ECO and the top's sign-off, passed 7 of 7 in 20 min 21 s,
+  `make unit-tests` included
 
 Open:
-- the routed ECO at the top takes longer than a working session: R27's
+- the routed ECO at the top takes about four hours over its seven passes
+  (R27: edit 34 and first trim 25 minutes, shift 68, func 56, and the last
+  three 48), longer than what a working session leaves after the flow: the
   shift pass took 68 minutes, 31 of them in one guide-tile iteration after
   antenna repair (43 markers to none), mostly on one thread. That iteration
   is what clears the markers after antenna repair: stopping those routings
@@ -299,14 +314,25 @@ Open:
   antenna repair adds find room only in the decap's reserve slots, every
   100 um along a row, so their wires are long; letting a diode take the
   decap beside its gate is not built
-- the top of the mended design: R27's top has its routed ECO's edit, first
-  trim, shift and func passes done (stamped in its build), and was in the
-  trim after them when this commit was made. It has no final database, sign-off, own
-  reports, `--release` run or hand-off views with the mends, and
-  runs/signoff.csv and runs/hold_repair.rst still give R23's figures. It
-  came to its routed ECO with 436 hold buffers (limit 450 after the ECO),
-  and the first trim removed 211 of them. In its build, `make top` goes on
-  at that trim, and `make signoff-top` and the own checks follow
+- the top of the mended design: R27's top misses the specification's
+  clock limits on `clk_rp` (skew 0.743 ns and insertion 3.122 ns at slow,
+  limits 0.6 and 3.0 ns), as its tree step's database already did on
+  placement estimates (0.648 ns). The routed ECO's edit pass now corrects
+  such a tree (e5d1d3f; on R27's final database its edits gave `clk_rp`
+  2.399 to 2.845 ns in a scratch session). R27e runs the routed ECO again
+  from that pass on a copy of R27's build (`make top` in a clone of
+  e5d1d3f or later whose build is that copy goes on at the first pass
+  without a stamp); its final database, sign-off, own reports, `--release`
+  run and hand-off views are not made. runs/signoff.csv holds R27's figures
+  (the bank's and R27's top), and runs/hold_repair.rst still gives R23's. The tree step itself still
+  judges the trees on placement estimates and does not hold them to the
+  limits
+- the top's recorded setup slack is 0 in every mode and corner: data from
+  the `scan_in` ports reaches the 16 lockup latches while they are open and
+  borrows time there. Flat timing gives the register-to-register margin
+  (+0.077 ns in func at slow in R27); a functional constraint that takes
+  the `scan_in` ports out of func timing would need a proof and is not
+  written
 - the shift-hold session times the trees before `scan_clk` has the drivers
   that the routed ECO's edit pass gives it. In R27 an `sg13g2_buf_1` drove
   0.33 pF to the `clk_rp` and `clk_fe` multiplexers (slew 2.07 ns), which
@@ -315,9 +341,6 @@ Open:
   256 buffers, 211 of which the first trim removed. Giving `scan_clk` its
   drivers before that session is left for the next layout
   (runs/r27_clean_run.rst, "Routed ECO, second session")
-- the top's setup at the 16 lockup latches' inputs reads zero in func,
-  since data from the `scan_in` ports arrives while the latches are open and
-  borrows time; the margin of those paths shows at the bank's head flops
 - a memory clock pin below a far leaf's repeaters stays late: R23's
   `g_mem[3]` write clock comes 0.39 ns after its tree's mean at slow (2.667
   against 2.274 ns), the latest SRAM pin but inside the 0.6 ns skew, since
@@ -349,15 +372,14 @@ Open:
   droop of 120 mV asks by the plan's first-order model (268 mV with it); the
   top's 2.157 nF with the banks' halo gives 134 mV (R27, doc/plan.rst)
 - the locked decap makes detailed routing about twice as slow and the
-  routed ECO's incremental routing up to six times (R24), so a whole
-  `make signoff` with it is expected to take eight to ten hours, more than
-  a working session: R27's bank took about 50 minutes and its top reached
-  the routed ECO two hours after the start
-- the top's full sign-off takes three to three and three quarter hours,
-  most of it two single-threaded decks of the kit's extra DRC rules (R23:
-  13,173 s of DRC), so a whole `make signoff` runs six to six and a half
-  hours; R15's and R23's first top sign-offs were stopped in the DRC, and
-  each was run a second time on the same build
+  routed ECO's incremental routing up to six times (R24): R27's bank took
+  about 50 minutes and its top reached the routed ECO two hours after the
+  start
+- the top's full sign-off took three to three and three quarter hours up
+  to R23, most of it two single-threaded decks of the kit's extra DRC rules
+  (R23: 13,173 s of DRC); R27's took 1 h 11 min, its DRC 4,220 s, on the
+  same kind of machine. With the routed ECO, a whole `make signoff` is
+  expected to take nine to eleven hours, more than a working session
 
 ## Use
 
