@@ -400,9 +400,17 @@ Its figures are those of the first run to the last digit, and they are in
 runs/signoff.csv with the bank's. Without the lockup latches, the least
 setup slack in func at slow is +0.074 ns, on ``g_mem[1]``'s read data into
 ``u_replay.read_words[45]``: that memory's read clock is the late one
-behind the far repeaters (3.065 ns). So R27's top passes sign-off but
-misses the specification's clock limits on ``clk_rp``, which the own clock
-report holds it to.
+behind the far repeaters (3.065 ns). ``signoff run signoff/tsr_top.toml --release -j 6`` with its own ``--out``
+then passed on the same build (04:26 to 04:52)::
+
+   PASS  lvs          11 of 11 items passed, 1516 s
+   PASS  drc          3 of 3 items passed, 1639 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tsr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+So R27's top passes sign-off and the release run but misses the
+specification's clock limits on ``clk_rp``, which the own clock report
+holds it to. ``make handoff`` was not run on it.
 
 Clock spread in the routed ECO (R27e)
 -------------------------------------

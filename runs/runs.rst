@@ -430,7 +430,8 @@ corners, from the extracted layout, and overflow is that of global routing.
        last three passes at 6590a7e, the top's second sign-off at 5d3a9ea
      - bank GDS, SIGNOFF PASS and ``--release`` PASS; top GDS after all
        seven ECO passes, first sign-off FAIL on crossings alone (an entry
-       naming a merged register), second SIGNOFF PASS (30 checks); the own
+       naming a merged register), second SIGNOFF PASS (30 checks) and
+       ``--release`` PASS (31 checks); the own
        clock report fails ``clk_rp`` (0.743 ns skew, 3.122 ns insertion)
      - bank +0.409; top 0 (latch borrow; +0.074 without it)
      - 0

@@ -20,7 +20,8 @@ decode ERROR) and the bank chains' lockup latch. Their layout is R27, the
 its bank gave SIGNOFF PASS and `signoff run --release` PASS. Its top ran
 its routed ECO to the end and has a final database, whose second
 sign-off, with the crossings entry mended, gave SIGNOFF PASS (30 checks,
-figures recorded in runs/signoff.csv with the bank's). But the own clock
+figures recorded in runs/signoff.csv with the bank's), and `signoff run
+--release` passed on it (31 checks, record 16 of 16). But the own clock
 report fails it: `clk_rp` spreads over
 0.743 ns at slow (limit 0.6) and reaches 3.122 ns (limit 3.0), a miss of
 the tree step that routing widened. The routed ECO's edit pass now
@@ -189,7 +190,7 @@ figures:
 | top hold buffers before the routed ECO | 277 | 436, 223 of them on paths over 0.5 ns |
 | top routed ECO | stopped in the shift pass's routing after antenna repair | all seven passes clean (edit, trim, shift 386 cells in 68 min, func 68 cells in 56 min, trim, capacitance and slew, trim), the last three in 48 min |
 | top hold buffers (limit 450) | not reached | 285 (0.662%), none on paths over 0.5 ns in every mode |
-| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded |
+| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded; `--release` PASS, 31 checks, record 16 of 16 |
 | top setup / hold at sign-off | | 0 (the lockup latches' borrow; without them +0.074 ns, `g_mem[1]`'s read data, whose clock is 0.2 ns late) / +0.10295 ns |
 | top power on the workload | 274.59 mW (R23) | 278.01 mW |
 | top clock report | | fails: `clk_rp` 0.743 ns of skew and 3.122 ns of insertion at slow; `clk_fe` 0.589 ns |
@@ -323,7 +324,8 @@ Open:
   from that pass on a copy of R27's build (`make top` in a clone of
   e5d1d3f or later whose build is that copy goes on at the first pass
   without a stamp); its final database, sign-off, own reports, `--release`
-  run and hand-off views are not made. runs/signoff.csv holds R27's figures
+  run and hand-off views are not made, and R27's hand-off views were not
+  written. runs/signoff.csv holds R27's figures
   (the bank's and R27's top), and runs/hold_repair.rst still gives R23's. The tree step itself still
   judges the trees on placement estimates and does not hold them to the
   limits
