@@ -452,5 +452,18 @@ so they belong before the hold repairs: R27e is the routed ECO run again
 from its edit pass at e5d1d3f, on a copy of R27's build whose ECO stamps
 were removed (clone and build of their own), from 02:23. Its edit pass made
 the same edits on the routed database before the ECO (``rp_clk`` 2.399 to
-3.132 ns there) and ended at 02:57; its first trim removed 213 of 433 timed
-hold buffers.
+3.132 ns there) and ended at 02:57 (62 cells, clean after one antenna
+round); its first trim removed 213 of 433 timed hold buffers and ended at
+03:45, clean after an antenna round of 6 nets.
+
+The shift pass resized or added 454 cells (R27 386): 157 resized, 156 slew
+buffers on 182 nets and 141 hold buffers (R27 76), the difference being the
+shift crossings out of ``clk_rp``, which is 0.146 ns earlier without its
+pad. Its first routing went 4,009, 609, 496, 5 markers; four rounds, two of
+them blocked in new sessions, left four Metal2 markers on ``net14600`` at
+the ``B`` pin of ``_44528_`` (2,033.1 to 2,033.2, 451.75 to 452.0 um), and
+the pass went on to antenna repair (37 nets, 42 diodes). The routing after
+it went 1,179, 90, 65 markers and was in its guide-tile iteration at 06:10,
+when the session's landing stopped R27e. Its build keeps the stamps of the
+edit and first trim passes, so ``make top`` there goes on at the shift
+pass.

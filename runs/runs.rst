@@ -444,7 +444,9 @@ corners, from the extracted layout, and overflow is that of global routing.
    * - R27e
      - the routed ECO of e5d1d3f (clock spread edits) from its edit pass,
        on a copy of R27's build
-     - edit and first trim passes ended; running when this row was written
+     - edit and first trim passes ended; the shift pass (454 cells) left
+       four Metal2 markers on one net after four rounds and was in its
+       routing after antenna repair when the session ended
      -
      -
      -

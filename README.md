@@ -26,8 +26,9 @@ report fails it: `clk_rp` spreads over
 0.743 ns at slow (limit 0.6) and reaches 3.122 ns (limit 3.0), a miss of
 the tree step that routing widened. The routed ECO's edit pass now
 corrects such a tree (commit e5d1d3f), and R27e, the routed ECO run again
-from that pass on a copy of R27's build, was running when this commit was
-made, so the mended top does not yet meet its targets.
+from that pass on a copy of R27's build, had passed its edit and first
+trim passes and was in its shift pass when this commit was made, so the
+mended top does not yet meet its targets.
 This commit also carries release 1.2's decap and spare stages (see
 "Release 1.2, in progress"). The targets table below gives R23's figures,
 the clean run of release 1.1, before the mends:
@@ -323,7 +324,10 @@ Open:
   2.399 to 2.845 ns in a scratch session). R27e runs the routed ECO again
   from that pass on a copy of R27's build (`make top` in a clone of
   e5d1d3f or later whose build is that copy goes on at the first pass
-  without a stamp); its final database, sign-off, own reports, `--release`
+  without a stamp, the shift pass). Its shift pass (454 cells, 141 hold
+  buffers against R27's 76) left four Metal2 markers on one net at a pin
+  of `_44528_` after its four rounds, blocked ones included, before
+  antenna repair; its final database, sign-off, own reports, `--release`
   run and hand-off views are not made, and R27's hand-off views were not
   written. runs/signoff.csv holds R27's figures
   (the bank's and R27's top), and runs/hold_repair.rst still gives R23's. The tree step itself still
