@@ -464,6 +464,6 @@ them blocked in new sessions, left four Metal2 markers on ``net14600`` at
 the ``B`` pin of ``_44528_`` (2,033.1 to 2,033.2, 451.75 to 452.0 um), and
 the pass went on to antenna repair (37 nets, 42 diodes). The routing after
 it went 1,179, 90, 65 markers and was in its guide-tile iteration at 06:10,
-when the session's landing stopped R27e. Its build keeps the stamps of the
+when R27e was stopped with the working session. Its build keeps the stamps of the
 edit and first trim passes, so ``make top`` there goes on at the shift
 pass.
