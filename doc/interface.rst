@@ -777,8 +777,8 @@ search and the recorder.
        before the return are stored at the old pointer and later ones from
        sample 0. A sample that steps it at the return completes its word at
        the old pointer if its index is odd and becomes sample 0 if it is even.
-       An even sample still waiting for its partner at the return is lost, so
-       at one sample per ``clk_fe`` cycle every sample is stored.
+       An even sample still waiting for its partner at the return becomes
+       sample 0, so every sample is stored.
    * - 
      - rp registers
      - return to their reset values; ERROR while STATUS[2] is set

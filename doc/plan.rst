@@ -426,7 +426,11 @@ synchronized into the other side:
    pointers, handshake flops and held data at their reset values. The
    recorder writer instead clears only its pointers, at the edge after it
    enters clear and at every edge of clear while ``clk_fe`` is in reset, and
-   goes on storing samples.
+   goes on storing samples. An even sample waiting for its partner then
+   becomes sample 0, unless a reset of ``clk_fe`` takes part in the
+   sequence: each side remembers a reset of its own domain until a clear
+   has served it, also when the reset was shorter than its minimum and
+   ended first.
 4. Each side moves to release once it has held clear for an edge and sees the
    other in clear, and back to run when it sees the other leave clear. The
    crossing is used one edge after run, so that its data synchronizers have
@@ -1710,6 +1714,10 @@ changes since then, each with the test that fails without it:
        and a reset is served only by a clear during it (Resets)
      - ``rst_rp_n`` lost 7 or 8 samples at one sample per ``clk_fe`` cycle;
        the sample path unit bench
+   * - at a restart that no reset of ``clk_fe`` takes part in, the writer
+       keeps an even sample waiting for its partner as sample 0 (Resets)
+     - at 100 ksps ``rst_rp_n`` lost that sample in about every second
+       reset; the sample path unit bench
    * - the ``fe_`` port closes at the first ``clk_fe`` edge after
        ``rst_fe_n`` asserts
      - two samples after the assertion completed and swapped the block; the

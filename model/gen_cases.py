@@ -387,9 +387,7 @@ class Case:
             self.top.reset_fe()
             self.recorder.reset()
         if mask & R_RP:
-            enabled = self.recorder.enabled
-            self.recorder.reset()
-            self.recorder.enabled = enabled
+            self.recorder.restart()
 
     def cut_by_reset(self):
         """Entries for packets that may still be on their way when rst_dsp_n comes become optional."""

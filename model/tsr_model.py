@@ -320,9 +320,14 @@ class Recorder:
         self.reset()
 
     def reset(self):
+        """rst_fe_n: the pointer returns to 0, a held half word is lost and recording restarts."""
         self.position = 0
         self.held = None
         self.enabled = True
+
+    def restart(self):
+        """rst_rp_n alone: the pointer returns to 0, and an even sample waiting for its partner becomes sample 0."""
+        self.position = 1 if self.held is not None else 0
 
     def sample(self, i16, q16):
         if not self.enabled:

@@ -16,6 +16,7 @@ module tsr_control
   output logic                           rp_rst_n,
   output logic                           rec_rst_n,
   output logic                           rec_restart,
+  output logic                           rec_restart_keep,
 
   // FRONT-END SAMPLES
   input  logic                           fe_valid,
@@ -133,6 +134,7 @@ module tsr_control
     .reg_rp_run(reg_rp_run),
     .reg_rp_clear(reg_rp_clear),
     .rec_fe_restart(rec_restart),
+    .rec_fe_restart_keep(rec_restart_keep),
     .rec_rp_run(rec_rp_run),
     .rec_rp_clear(rec_rp_clear)
   );

@@ -7,7 +7,8 @@ module tsr_crossing_side (
   output logic [1:0] state,
   output logic       run,                  // crossing may be used
   output logic       clear,                // hold the crossing registers at their reset value
-  output logic       clear_start           // clear for units that keep running: first cycle, and every cycle while the own domain is in reset
+  output logic       clear_start,          // clear for units that keep running: first cycle, and every cycle while the own domain is in reset
+  output logic       own_reset             // the own domain is in reset, or a reset of it waits for the clear that serves it
 );
 
   // STATES
@@ -24,6 +25,7 @@ module tsr_crossing_side (
   logic       far_cleared;
   logic [1:0] state_next;
   logic       done;                        // this reset of the own domain has been served
+  logic       unserved;                    // the own domain has been in reset, and no clear has served that reset yet
   logic       cleared;                     // registers held clear for at least one edge
   logic       run_delayed;
 
@@ -93,10 +95,24 @@ module tsr_crossing_side (
     end
   end
 
+  // A reset shorter than its minimum may end before the clear that serves it,
+  // so the clear still tells a reset of the own domain from one of the other
+  // side's alone.
+  always_ff @(posedge clk or negedge quiet_rst_n) begin
+    if (!quiet_rst_n) begin
+      unserved <= 1'b0;
+    end else if (!live && !done) begin
+      unserved <= 1'b1;
+    end else if (state == CLEAR) begin
+      unserved <= 1'b0;
+    end
+  end
+
   // The crossing is used one edge after RUN is entered, so that data
   // synchronizers have settled behind the state synchronizer.
   assign run = run_delayed & (state == RUN);
   assign clear = state[1];
   assign clear_start = (state == CLEAR) & (!cleared | !live);
+  assign own_reset = !live | unserved;
 
 endmodule

@@ -5,6 +5,7 @@ module tsr_recorder_write
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       restart,           // pointers back to sample 0 at this edge
+  input  logic                       restart_keep,      // the restart keeps an even sample waiting for its partner
 
   // SAMPLES
   input  logic                       sample_valid,
@@ -56,7 +57,9 @@ module tsr_recorder_write
   // An even sample waits in the half word until its odd partner arrives, also across a freeze.
   // At a restart the sample in hand completes an open word at the old pointer,
   // or else becomes sample 0, so samples that keep arriving are never dropped.
-  // An open word with no sample in hand is lost.
+  // With no sample in hand, an even sample waiting in the half word becomes
+  // sample 0 when restart_keep is set (a reset of clk_rp alone), and is lost
+  // when clk_fe's own reset caused the restart.
   logic [15:0]                half_word;
   logic [REC_WORD_ADDR_W:0]   wptr_next;
 
@@ -83,7 +86,7 @@ module tsr_recorder_write
         end
       end
       if (restart) begin
-        rec_wptr <= {REC_WORD_ADDR_W'(0), held_valid && !rec_wptr[0]};
+        rec_wptr <= {REC_WORD_ADDR_W'(0), restart_keep ? held_valid ^ rec_wptr[0] : held_valid && !rec_wptr[0]};
         rec_word_gray <= '0;
       end
     end

@@ -40,6 +40,7 @@ module tsr_reset_control (
 
   // RECORDER POINTER
   output logic       rec_fe_restart,
+  output logic       rec_fe_restart_keep,  // a reset of the other side alone: the writer keeps its waiting sample
   output logic       rec_rp_run,
   output logic       rec_rp_clear
 );
@@ -163,7 +164,8 @@ module tsr_reset_control (
     .state(fifo_fe_state),
     .run(fifo_fe_run),
     .clear(fifo_fe_clear),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   tsr_crossing_side u_fifo_dsp (
@@ -174,7 +176,8 @@ module tsr_reset_control (
     .state(fifo_dsp_state),
     .run(fifo_dsp_run),
     .clear(fifo_dsp_clear),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   // REGISTER HANDSHAKE, HCLK TO DSP
@@ -189,7 +192,8 @@ module tsr_reset_control (
     .state(reg_ahb_dsp_state),
     .run(reg_ahb_run[0]),
     .clear(reg_ahb_clear[0]),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   tsr_crossing_side u_reg_dsp (
@@ -200,7 +204,8 @@ module tsr_reset_control (
     .state(reg_dsp_state),
     .run(reg_dsp_run),
     .clear(reg_dsp_clear),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   // REGISTER HANDSHAKE, HCLK TO FE
@@ -215,7 +220,8 @@ module tsr_reset_control (
     .state(reg_ahb_fe_state),
     .run(reg_ahb_run[1]),
     .clear(reg_ahb_clear[1]),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   tsr_crossing_side u_reg_fe (
@@ -226,7 +232,8 @@ module tsr_reset_control (
     .state(reg_fe_state),
     .run(reg_fe_run),
     .clear(reg_fe_clear),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   // REGISTER HANDSHAKE, HCLK TO RP
@@ -241,7 +248,8 @@ module tsr_reset_control (
     .state(reg_ahb_rp_state),
     .run(reg_ahb_run[2]),
     .clear(reg_ahb_clear[2]),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   tsr_crossing_side u_reg_rp (
@@ -252,15 +260,18 @@ module tsr_reset_control (
     .state(reg_rp_state),
     .run(reg_rp_run),
     .clear(reg_rp_clear),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
   // RECORDER POINTER, FE TO RP
   // The writer keeps taking samples through the sequence and clears only its
   // pointers, at the clk_fe edge that ends the first cycle of clear, and at
-  // every edge of clear while clk_fe is in reset. The replay side does not
-  // read the pointer while this side is in clear.
+  // every edge of clear while clk_fe is in reset. At a clear that no reset of
+  // clk_fe takes part in, an even sample waiting for its partner is kept. The
+  // replay side does not read the pointer while this side is in clear.
   logic [1:0] rec_fe_state;
+  logic       rec_fe_own_reset;
   logic [1:0] rec_rp_state;
 
   tsr_crossing_side u_rec_fe (
@@ -271,8 +282,10 @@ module tsr_reset_control (
     .state(rec_fe_state),
     .run(),
     .clear(),
-    .clear_start(rec_fe_restart)
+    .clear_start(rec_fe_restart),
+    .own_reset(rec_fe_own_reset)
   );
+  assign rec_fe_restart_keep = !rec_fe_own_reset;
 
   tsr_crossing_side u_rec_rp (
     .clk(clk_rp),
@@ -282,7 +295,8 @@ module tsr_reset_control (
     .state(rec_rp_state),
     .run(rec_rp_run),
     .clear(rec_rp_clear),
-    .clear_start()
+    .clear_start(),
+    .own_reset()
   );
 
 endmodule

@@ -88,6 +88,7 @@ module tsr_top
   logic                           rp_rst_n;
   logic                           rec_rst_n;
   logic                           rec_restart;
+  logic                           rec_restart_keep;
   logic                           sample_valid;
   logic [15:0]                    sample_i;
   logic [15:0]                    sample_q;
@@ -136,6 +137,7 @@ module tsr_top
     .rp_rst_n(rp_rst_n),
     .rec_rst_n(rec_rst_n),
     .rec_restart(rec_restart),
+    .rec_restart_keep(rec_restart_keep),
     .fe_valid(fe_valid),
     .fe_i(fe_i),
     .fe_q(fe_q),
@@ -412,6 +414,7 @@ module tsr_top
     .clk(fe_clk),
     .rst_n(rec_rst_n),
     .restart(rec_restart),
+    .restart_keep(rec_restart_keep),
     .sample_valid(sample_valid),
     .sample_i(sample_i),
     .sample_q(sample_q),
