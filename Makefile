@@ -141,6 +141,34 @@ top-eco-clean:
 	$(TOP_ECO_CLEAN)
 top-final: top-eco
 	$(TOP_FLOW) finish
+
+# FUNCTIONAL ECO
+# For a top routed from RTL older than a mend that changes only a few
+# registers' next state: the mended RTL is synthesized in a folder of its own,
+# function_patch.py copies those registers' cones from it, and a pass of the
+# routed ECO (eco_function.tcl) puts them into 5_route.odb, with repair of
+# capacitance, slew and fanout. The finish step then writes 6_final, and the
+# new netlist takes the place of 1_2_yosys.v, against which sign-off proves
+# the final netlist. It keeps the old file's date, so that the flow does not
+# run again from synthesis. A top routed from the mended RTL needs none of it.
+FUNCTION_WORK = $(CURDIR)/build/tsr_top_resynth
+FUNCTION_NETLIST = $(FUNCTION_WORK)/results/$(PLATFORM)/tsr_top/base/1_2_yosys.v
+FUNCTION_REGISTERS = 'u_recorder_write.rec_wptr[0]$$_DFFE_PN0P_' 'u_control.u_reset_control.u_rec_fe.unserved$$_DFFE_PN0P_'
+.PHONY: top-function-eco
+top-function-eco:
+	$(MAKE) --no-print-directory top-synth TOP_WORK=$(FUNCTION_WORK)
+	python3 flow/scripts/function_patch.py --netlist $(FUNCTION_NETLIST) --out $(TOP_RESULTS)/5_4_eco_function.patch \
+	  $(FUNCTION_REGISTERS)
+	if [ ! $(TOP_RESULTS)/5_4_eco_function.done -nt $(TOP_RESULTS)/5_4_eco_trim_final.done ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_function \
+	    ECO_SDC=$(CURDIR)/constraints/tsr_top.func.sdc ECO_EDIT_TCL=$(CURDIR)/flow/scripts/eco_function.tcl ECO_DESIGN_ONLY=1 \
+	    FUNCTION_PATCH=$(TOP_RESULTS)/5_4_eco_function.patch && touch $(TOP_RESULTS)/5_4_eco_function.done; fi
+	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory top-spef
+	cmp -s $(FUNCTION_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || { \
+	  cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys_before_function_eco.v; \
+	  cp $(FUNCTION_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; \
+	  touch -r $(TOP_RESULTS)/1_2_yosys_before_function_eco.v $(TOP_RESULTS)/1_2_yosys.v; }
 top-spef:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/corner_spef.tcl RUN_LOG_NAME_STEM=6_corner_spef \
 	  SPEF_DB=$(TOP_RESULTS)/6_final.odb SPEF_STEM=$(TOP_RESULTS)/6_final
