@@ -177,15 +177,28 @@ cycle from reset, so that the swap reaches the idle bank 131 cycles after
 reset, within the time of one frame.
 
 The sample path bench (``tests/unit/run_sample_path.sh``) builds ``tsr_top``
-from the design's file list and sends one sample per ``clk_fe`` cycle. Each
-sample carries the number of the edge that takes it, so every beat at the
-banks and every recorder write names its edge. We check:
+from the design's file list and sends one sample per ``clk_fe`` cycle, or
+leaves a random number of idle edges after each sample. The gaps come from
+the seed given as ``+seed=N``, which is 1 by default. Each sample carries the
+number of the edge that takes it, so every beat at the banks and every
+recorder write names its edge. We check:
 
 - ``rst_rp_n`` while recording, for 35 ``clk_rp`` cycles (its minimum) at 16
-  phases against ``clk_fe``, and for 36, 41, 50, 100 and 250 cycles. Every
-  sample must be stored, at the addresses after the old pointer until the
-  writer returns to sample 0 and from sample 0 after that, and the return
-  must come before the release. Only a held half word may be lost.
+  phases against ``clk_fe``, and for 36, 41, 50, 100 and 250 cycles. Then
+  16 more phases at 35 cycles with up to two idle edges after each sample, so
+  that the writer often returns while an even sample waits for its partner.
+  Every sample must be stored, at the addresses after the old pointer until
+  the writer returns to sample 0 and from sample 0 after that, and the return
+  must come before the release. No sample may be lost, a waiting even sample
+  included.
+- ``rst_rp_n`` for 35 cycles with samples 12 to 40 ``clk_fe`` cycles apart,
+  asserted 1 to 4 cycles after the edge that takes a sample. The writer then
+  returns to sample 0 before the next sample arrives, as it does at 100 ksps.
+  In 12 trials that sample is even. It still waits in the half word at the
+  return and must become sample 0, with the next sample as sample 1 and
+  REC_WPTR at 21 after 20 more samples. In 4 trials it is odd and must
+  complete its word at the old pointer, and the next sample becomes sample 0.
+  Every sample of a trial must be written once.
 - ``rst_rp_n`` held across an ``rst_fe_n`` of 20 or 24 cycles and released
   10 ns, 200 ns or 1 us after it. The first sample taken after the release
   must be index 0 at the banks and sample 0 of the recorder.
@@ -195,6 +208,12 @@ banks and every recorder write names its edge. We check:
   release must run from index 0, and its report must carry the sequence number
   after that of the last block before the reset. The run prints the
   ``clk_fe`` edge after the release at which the port takes its first sample.
+- ``rst_fe_n`` while an even sample waits in the half word, with samples far
+  apart. It is held for 3 cycles, which ends before its crossing sequence
+  does, and twice for 20 cycles (its minimum), the second time with
+  recording frozen through REC_CTRL. After the release REC_WPTR must read 0
+  and REC_CTRL 1, the waiting sample must never be written, and the first
+  four samples after the release must be samples 0 to 3.
 - A frozen replay of all 2,048 beats, compared with the writes seen at the
   memory ports.
 

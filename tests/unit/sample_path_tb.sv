@@ -114,19 +114,43 @@ module sample_path_tb;
   // The sample offered at clk_fe edge n carries n, so that every recorded and
   // broadcast sample names the edge that took it. I and Q are multiples of 256,
   // which the recorder's requantizer keeps exactly.
+  // After each sample the source stays idle for a random number of edges
+  // between gap_least and gap_most.
   int fe_edge = 0;
   bit source_on = 1'b0;
+  int gap_least = 0;
+  int gap_most = 0;
+  int idle_edges = 0;
+  int seed = 1;
 
   always @(posedge clk_fe) begin
     fe_edge++;
   end
 
+  // Tags offered at the port in order, and the position of each
+  int offered[$];
+  int offered_position[int];
+  int offered_count = 0;
+
   always @(negedge clk_fe) begin
     logic [15:0] tag;
+    if (fe_valid) begin
+      offered_position[fe_edge] = offered.size();
+      offered.push_back(fe_edge);
+      offered_count++;
+    end
+
     tag = 16'(fe_edge + 1);
-    fe_valid <= source_on;
+    fe_valid <= source_on && (idle_edges == 0);
     fe_i <= {tag[15:8], 8'h00};
     fe_q <= {tag[7:0], 8'h00};
+    if (!source_on) begin
+      idle_edges = 0;
+    end else if (idle_edges == 0) begin
+      idle_edges = $urandom_range(gap_most, gap_least);
+    end else begin
+      idle_edges--;
+    end
   end
 
   // SEARCH MONITOR
@@ -156,6 +180,7 @@ module sample_path_tb;
   int shadow[SAMPLES];
   int snap[SAMPLES];
   int written_tags[$];
+  int written_times[int];
 
   initial begin
     foreach (shadow[s]) begin
@@ -171,6 +196,11 @@ module sample_path_tb;
       shadow[2 * word + 1] = int'(dut.mem_wr_data[31:16]);
       written_tags.push_back(int'(dut.mem_wr_data[15:0]));
       written_tags.push_back(int'(dut.mem_wr_data[31:16]));
+      for (int half = 0; half < 2; half++) begin
+        int tag;
+        tag = int'(dut.mem_wr_data[16 * half +: 16]);
+        written_times[tag] = written_times.exists(tag) ? written_times[tag] + 1 : 1;
+      end
     end
   end
 
@@ -260,10 +290,34 @@ module sample_path_tb;
     return -1;
   endfunction
 
+  // Tag offered n places after the given one, -1 if there is none
+  function automatic int offered_after(int tag, int n);
+    int position;
+    if (!offered_position.exists(tag)) begin
+      return -1;
+    end
+    position = offered_position[tag] + n;
+    if ((position < 0) || (position >= offered.size())) begin
+      return -1;
+    end
+    return offered[position];
+  endfunction
+
+  // Position of the last sample offered at or before the edge
+  function automatic int offered_by(int edge_number);
+    for (int position = offered.size() - 1; position >= 0; position--) begin
+      if (offered[position] <= edge_number) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic int run_length(int from);
     int length;
     length = 1;
-    while ((from + length < SAMPLES) && (snap[from + length] == snap[from] + length)) begin
+    while ((from + length < SAMPLES) && (snap[from + length - 1] >= 0) &&
+           (snap[from + length] == offered_after(snap[from + length - 1], 1))) begin
       length++;
     end
     return length;
@@ -280,34 +334,61 @@ module sample_path_tb;
     return count;
   endfunction
 
-  // Sample 0 must start a run of consecutive tags that lasts to the snapshot.
+  // Offered samples from position low to high that are not stored exactly once
+  function automatic int not_stored_once(int low, int high, output string list);
+    int count;
+    count = 0;
+    list = "";
+    for (int position = low; position <= high; position++) begin
+      int tag;
+      tag = offered[position];
+      if (!written_times.exists(tag) || (written_times[tag] != 1)) begin
+        if (count < 4) begin
+          list = {list, $sformatf(" %0d (%0d times)", tag, written_times.exists(tag) ? written_times[tag] : 0)};
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Sample 0 must start a run of consecutive samples that lasts to the snapshot.
   function automatic void check_new_run(string what, int first, int snapshot_edge);
     int length;
+    int last;
+    int expected_last;
     length = run_length(0);
+    last = snap[length - 1];
+    expected_last = offered[offered_by(snapshot_edge - PIPELINE_EDGES)];
     check(snap[0] == first, $sformatf("%s: sample 0 holds the sample of clk_fe edge %0d, expected edge %0d", what,
                                       snap[0], first));
-    check(snap[0] + length - 1 >= snapshot_edge - PIPELINE_EDGES,
+    check(last >= expected_last,
           $sformatf("%s: the samples from sample 0 stop at edge %0d (sample %0d), expected them to run to edge %0d",
-                    what, snap[0] + length - 1, length - 1, snapshot_edge - PIPELINE_EDGES));
+                    what, last, length - 1, expected_last));
   endfunction
 
   // RST_RP_N WHILE RECORDING
   // The writer may return to sample 0 at any edge between the assertion and the
-  // release. Every sample before that must follow the old pointer, every one
-  // after it must run from sample 0, and only a held half word may be lost.
+  // release. Every sample before that must follow the old pointer and every one
+  // after it must run from sample 0. None may be lost, not even an even sample
+  // that waits for its partner at the return.
   task automatic rp_reset_trial(input int cycles, input real phase);
     string what;
     int    asserted_edge;
     int    released_edge;
     int    snapshot_edge;
+    int    before_tag;
     int    before_index;
     int    old_last_index;
     int    old_last;
     int    new_first;
     int    new_length;
     int    lost;
-    int    gaps;
+    int    misplaced;
     what = $sformatf("rst_rp_n for %0d clk_rp cycles, %0.2f ns after a clk_fe edge", cycles, phase);
+    if (gap_most > 0) begin
+      what = {what, $sformatf(", up to %0d idle edges between samples", gap_most)};
+    end
 
     @(posedge clk_fe);
     #(phase);
@@ -323,28 +404,33 @@ module sample_path_tb;
 
     new_first = snap[0];
     new_length = run_length(0);
-    before_index = find_tag(asserted_edge - 2, new_length);
+    before_tag = offered[offered_by(asserted_edge - 2)];
+    before_index = find_tag(before_tag, new_length);
     if (before_index < 0) begin
       check(1'b0, $sformatf("%s: the sample of clk_fe edge %0d, taken before the assertion, is not in the recorder",
-                            what, asserted_edge - 2));
+                            what, before_tag));
       return;
     end
-    gaps = 0;
+    misplaced = 0;
     for (int d = 1; d <= 64; d++) begin
-      if ((before_index - d < new_length) || (snap[before_index - d] != asserted_edge - 2 - d)) begin
-        gaps++;
+      if ((before_index - d < new_length) || (snap[before_index - d] != offered_after(before_tag, -d))) begin
+        misplaced++;
       end
     end
-    check(gaps == 0, $sformatf("%s: %0d of the 64 samples before edge %0d are not at the addresses before it", what,
-                               gaps, asserted_edge - 2));
+    check(misplaced == 0, $sformatf("%s: %0d of the 64 samples before edge %0d are not at the addresses before it",
+                                    what, misplaced, before_tag));
     old_last_index = before_index + run_length(before_index) - 1;
     old_last = snap[old_last_index];
-    lost = new_first - old_last - 1;
+    if (!offered_position.exists(new_first)) begin
+      check(1'b0, $sformatf("%s: sample 0 holds %0d, which is no sample offered", what, new_first));
+      return;
+    end
+    lost = offered_position[new_first] - offered_position[old_last] - 1;
     $display("%s: old pointer up to edge %0d at sample %0d, sample 0 from edge %0d (assertion after edge %0d, release after edge %0d)",
              what, old_last, old_last_index, new_first, asserted_edge, released_edge);
-    check((lost == 0) || (lost == 1),
-          $sformatf("%s: samples of clk_fe edges %0d to %0d (%0d) stored nowhere, the old pointer ends with edge %0d at sample %0d and sample 0 holds edge %0d; expected every sample stored but for a held half word",
-                    what, old_last + 1, new_first - 1, lost, old_last, old_last_index, new_first));
+    check(lost == 0,
+          $sformatf("%s: the old pointer ends with edge %0d at sample %0d and sample 0 holds edge %0d, %0d places later in the order offered; expected the next sample, so that every sample is stored",
+                    what, old_last, old_last_index, new_first, lost + 1));
     check(new_first <= released_edge + 1,
           $sformatf("%s: sample 0 holds edge %0d, expected the writer back at sample 0 by the release, after edge %0d",
                     what, new_first, released_edge));
@@ -500,12 +586,179 @@ module sample_path_tb;
     end
   endtask
 
+  // SAMPLES FAR APART
+  // Waits for the first sample of the wanted parity after at least lead others.
+  // A sample is even when the one before it completed a word, whose write has
+  // long been seen when samples are this far apart.
+  task automatic wait_sample(input int lead, input bit odd, output int tag);
+    int mark;
+    int count;
+    bit tag_odd;
+    mark = offered_count;
+    forever begin
+      count = offered_count;
+      wait (offered_count > count);
+      tag = offered[count];
+      tag_odd = !((count > 0) && (written_tags.size() > 0) &&
+                  (written_tags[written_tags.size() - 1] == offered[count - 1]));
+      if ((count - mark >= lead) && (tag_odd == odd)) begin
+        break;
+      end
+    end
+  endtask
+
+  // RST_RP_N WITH SAMPLES FAR APART
+  // The writer returns to sample 0 before the next sample arrives. An odd
+  // trial sample has completed its word at the old pointer by then, and an
+  // even one still waits in the half word and must become sample 0.
+  task automatic far_rp_trial(input bit odd);
+    string       what;
+    string       parity;
+    int          sample;
+    int          position;
+    int          first_position;
+    int          new_position;
+    int          delay_edges;
+    real         phase;
+    int          old_last;
+    int          old_index;
+    int          misplaced;
+    int          missing;
+    string       list;
+    logic [31:0] rdata;
+    bit          error;
+
+    first_position = offered_count - 1;
+    source_on = 1'b1;
+    wait_sample(3, odd, sample);
+    position = offered_position[sample];
+    delay_edges = $urandom_range(3, 1);
+    phase = 0.37 + real'($urandom_range(23, 0));
+    parity = "even";
+    if (odd) begin
+      parity = "odd";
+    end
+    what = $sformatf("rst_rp_n %0.2f ns after the edge of the %s sample %0d", delay_edges * FE_PERIOD + phase, parity,
+                     sample);
+
+    repeat (delay_edges) @(posedge clk_fe);
+    #(phase);
+    rst_rp_n = 1'b0;
+    #(RP_MIN_CYCLES * RP_PERIOD);
+    rst_rp_n = 1'b1;
+
+    wait (offered_count >= position + 21);
+    source_on = 1'b0;
+    repeat (PIPELINE_EDGES) @(posedge clk_fe);
+    @(negedge clk_fe);
+    snap = shadow;
+
+    // New recording
+    new_position = odd ? position + 1 : position;
+    misplaced = 0;
+    for (int s = 0; s < 20; s++) begin
+      if (snap[s] != offered[new_position + s]) begin
+        misplaced++;
+      end
+    end
+    $display("%s: sample 0 holds edge %0d, sample 1 edge %0d", what, snap[0], snap[1]);
+    check(snap[0] == offered[new_position],
+          $sformatf("%s: sample 0 holds the sample of clk_fe edge %0d, expected edge %0d", what, snap[0],
+                    offered[new_position]));
+    check(misplaced == 0, $sformatf("%s: %0d of samples 0 to 19 are not the 20 samples offered from edge %0d", what,
+                                    misplaced, offered[new_position]));
+
+    // Old pointer
+    old_last = odd ? sample : offered[position - 1];
+    old_index = find_tag(old_last, 20);
+    check((old_index > 0) && (old_index % 2 == 1) && (snap[old_index - 1] == offered_after(old_last, -1)),
+          $sformatf("%s: the sample of edge %0d, the last before the return, is at sample %0d, expected it to complete a word after the sample of edge %0d",
+                    what, old_last, old_index, offered_after(old_last, -1)));
+
+    // Every sample stored
+    missing = not_stored_once(first_position, new_position + 19, list);
+    check(missing == 0, $sformatf("%s: %0d samples offered from edge %0d to edge %0d not stored exactly once, edge%s",
+                                  what, missing, offered[first_position], offered[new_position + 19], list));
+
+    ahb(1'b0, 12'h304, '0, rdata, error);
+    check(!error && (rdata == (odd ? 20 : 21)),
+          $sformatf("%s: REC_WPTR %0d after 20 more samples, expected %0d", what, rdata, odd ? 20 : 21));
+  endtask
+
+  // RST_FE_N WITH A HELD HALF WORD
+  // An even sample waits in the half word when rst_fe_n asserts. It is lost,
+  // REC_WPTR returns to 0 and the first sample after the release is sample 0.
+  // A reset of 3 cycles ends before its crossing sequence does.
+  task automatic fe_half_word_trial(input int cycles, input bit freeze);
+    string       what;
+    int          sample;
+    int          mark;
+    int          delay_edges;
+    real         phase;
+    int          misplaced;
+    logic [31:0] rdata;
+    bit          error;
+
+    source_on = 1'b1;
+    wait_sample(2, 1'b0, sample);
+    source_on = 1'b0;
+    if (freeze) begin
+      write_register(12'h300, 32'h0);
+    end
+    delay_edges = $urandom_range(3, 1);
+    phase = 0.37 + real'($urandom_range(23, 0));
+    what = $sformatf("rst_fe_n for %0d cycles, %0.2f ns after the edge of the even sample %0d", cycles,
+                     delay_edges * FE_PERIOD + phase, sample);
+    if (freeze) begin
+      what = {what, ", recording frozen"};
+    end
+
+    repeat (delay_edges) @(posedge clk_fe);
+    #(phase);
+    rst_fe_n = 1'b0;
+    #(cycles * FE_PERIOD);
+    rst_fe_n = 1'b1;
+    wait_status_clear();
+    repeat (40) @(posedge clk_fe);
+
+    ahb(1'b0, 12'h304, '0, rdata, error);
+    check(!error && (rdata == 0), $sformatf("%s: REC_WPTR %0d after the release, expected 0", what, rdata));
+    ahb(1'b0, 12'h300, '0, rdata, error);
+    check(!error && (rdata == 1), $sformatf("%s: REC_CTRL %0d after the release, expected 1", what, rdata));
+
+    // Four samples after the release
+    mark = offered_count;
+    source_on = 1'b1;
+    wait (offered_count >= mark + 4);
+    source_on = 1'b0;
+    repeat (PIPELINE_EDGES) @(posedge clk_fe);
+    @(negedge clk_fe);
+    snap = shadow;
+
+    misplaced = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (snap[s] != offered[mark + s]) begin
+        misplaced++;
+      end
+    end
+    $display("%s: sample 0 holds edge %0d", what, snap[0]);
+    check(misplaced == 0, $sformatf("%s: samples 0 to 3 hold edges %0d %0d %0d %0d, expected the samples of edges %0d %0d %0d %0d",
+                                    what, snap[0], snap[1], snap[2], snap[3], offered[mark], offered[mark + 1],
+                                    offered[mark + 2], offered[mark + 3]));
+    check(!written_times.exists(sample), $sformatf("%s: the held sample was stored, expected it lost", what));
+    ahb(1'b0, 12'h304, '0, rdata, error);
+    check(!error && (rdata == 4), $sformatf("%s: REC_WPTR %0d after four samples, expected 4", what, rdata));
+  endtask
+
   // SEQUENCE
   int          rp_lengths[5] = '{36, 41, 50, 100, 250};
   logic [31:0] rdata;
   bit          error;
 
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("seed %0d", seed);
     #300;
     rst_dsp_n = 1'b1;
     rst_fe_n = 1'b1;
@@ -529,6 +782,14 @@ module sample_path_tb;
       repeat (300) @(posedge clk_fe);
     end
 
+    // RST_RP_N WITH GAPS OF UP TO TWO EDGES
+    gap_most = 2;
+    for (int k = 0; k < 16; k++) begin
+      rp_reset_trial(RP_MIN_CYCLES, 1.61 + 3.13 * k);
+      repeat (300) @(posedge clk_fe);
+    end
+    gap_most = 0;
+
     // RST_RP_N HELD ACROSS RST_FE_N
     held_across_trial(3.37, FE_MIN_CYCLES, 10.0);
     repeat (300) @(posedge clk_fe);
@@ -541,6 +802,20 @@ module sample_path_tb;
     for (int k = 0; k < 5; k++) begin
       fe_reset_trial(0.37 + 6.1 * k);
     end
+
+    // RST_RP_N WITH SAMPLES FAR APART
+    source_on = 1'b0;
+    repeat (50) @(posedge clk_fe);
+    gap_least = 11;
+    gap_most = 39;
+    for (int k = 0; k < 16; k++) begin
+      far_rp_trial(k % 4 == 3);
+    end
+
+    // RST_FE_N WITH A HELD HALF WORD
+    fe_half_word_trial(3, 1'b0);
+    fe_half_word_trial(FE_MIN_CYCLES, 1'b0);
+    fe_half_word_trial(FE_MIN_CYCLES, 1'b1);
 
     // FROZEN REPLAY AGAINST THE WRITES SEEN
     write_register(12'h300, 32'h0);
