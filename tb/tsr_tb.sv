@@ -767,8 +767,6 @@ module tsr_tb;
   endtask
 
   // RESETS
-  int rec_wptr_after_reset = 0;      // -1 when samples flowed through an rst_rp_n alone
-
   task automatic domain_reset_asserted(input logic [3:0] mask);
     if (mask[R_DSP]) begin
       drops_seen = 0;
@@ -776,20 +774,13 @@ module tsr_tb;
         $display("rst_dsp_n cut a report packet after %0d beats", trk_beats);
       end
     end
-    if (mask[R_FE]) begin
+    if (mask[R_FE] || mask[R_RP]) begin
       rec_pos = 0;
       rec_pending = 1'b0;
       rec_epoch = rec_count;
+    end
+    if (mask[R_FE]) begin
       rec_enabled = 1'b1;
-      rec_wptr_after_reset = 0;
-    end else if (mask[R_RP]) begin
-      // An even sample waiting for its partner becomes sample 0
-      if (rec_pending) begin
-        rec_log_pos[rec_count - 1] = 0;
-      end
-      rec_pos = rec_pending ? 1 : 0;
-      rec_epoch = rec_pending ? rec_count - 1 : rec_count;
-      rec_wptr_after_reset = -1;
     end
     if (mask[R_RP]) begin
       replay_overruns = 0;
@@ -804,26 +795,14 @@ module tsr_tb;
 
   // Asynchronous resets go low and high between clock edges; hresetn follows the AHB rule
   task automatic reset_pulse(input logic [3:0] mask, input int low_ns, input int flags);
-    logic        was_busy;
-    logic        own;
-    logic [31:0] pointer;
-    logic        pointer_read;
+    logic was_busy;
+    logic own;
     was_busy = send_busy;
     own = flags[RS_OWN_LENGTH];
     if (flags[RS_STOP]) begin
       send_busy = 1'b0;
     end
     send_junk = flags[RS_JUNK];
-
-    // REC_WPTR before rst_rp_n alone
-    // The last sample steps the pointer at the third clk_fe edge after the bench
-    // drives it, so the read waits four edges once the sender has stopped.
-    pointer_read = mask[R_RP] && !mask[R_FE] && !send_busy;
-    if (pointer_read) begin
-      repeat (4) @(posedge clk_fe);
-      reg_read(A_REC_WPTR, pointer);
-    end
-
     @(posedge hclk);
     if (mask[R_H]) begin
       hresetn <= 1'b0;
@@ -837,9 +816,6 @@ module tsr_tb;
     if (mask[R_FE]) rst_fe_n = 1'b0;
     if (mask[R_RP]) rst_rp_n = 1'b0;
     domain_reset_asserted(mask);
-    if (pointer_read) begin
-      rec_wptr_after_reset = pointer[0];
-    end
     fork
       begin
         if (mask[R_DSP]) begin
@@ -1295,8 +1271,8 @@ module tsr_tb;
     if (reset_mask[R_FE]) begin
       reg_check(A_REC_CTRL, 32'd1, 32'd1);
     end
-    if ((reset_mask[R_FE] || reset_mask[R_RP]) && rec_wptr_after_reset >= 0) begin
-      reg_check(A_REC_WPTR, rec_wptr_after_reset, 32'h1FFF);
+    if (reset_mask[R_FE] || reset_mask[R_RP]) begin
+      reg_check(A_REC_WPTR, 32'd0, 32'h1FFF);
     end
     if (reset_mask[R_DSP]) begin
       reg_check(A_REPORT_DROPS, 32'd0, '1);
