@@ -454,3 +454,17 @@ corners, from the extracted layout, and overflow is that of global routing.
      -
      -
      - r27_clean_run.rst
+   * - R28
+     - R27's build with ``make top-function-eco`` at 2648e71 (the writer
+       mend of 43c4cfc), sign-off at 1a6c838
+     - top GDS after the functional pass (27 cone cells and ``unserved``,
+       clean after two routings); SIGNOFF OPEN at both levels, open only
+       on the locked bench's resets run at seed 1 and the checks that need
+       it; the own clock report fails ``clk_rp`` as in R27
+     - bank +0.409; top 0 (latch borrow; +0.077 register to register)
+     - 0
+     - bank +0.1049; top +0.1027
+     - 0 at both levels
+     - clean at both levels (top DRC 4,723 s)
+     - bank 594,950.8, top 719,078 with spares; top hold buffers 285
+     - r28_function_eco.rst

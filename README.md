@@ -9,54 +9,57 @@ reports over AXI4-Stream, records the last 8,192 samples and replays them over
 a second stream. Registers sit behind an AHB-Lite slave. The bank (`tsr_bank`)
 is hardened once and placed four times in the top (`tsr_top`).
 
-![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R23)](runs/tsr_top_routed.png)
+![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R28)](runs/tsr_top_routed.png)
 
 Status at this commit: **release 1.1 is the signed-off release** (tag
-v1.1, commit 6647e3b). This commit carries five mends made after freeze
-(see "Mends after freeze"): four in the RTL (tracker gate and restart,
-recorder writer restart, `fe_` port closed in reset, no read data in a
-decode ERROR) and the bank chains' lockup latch. Their layout is R27, the
-`make signoff SIGNOFF_JOBS=12` of commit 5da3cd2 (runs/r27_clean_run.rst):
-its bank gave SIGNOFF PASS and `signoff run --release` PASS. Its top ran
-its routed ECO to the end and has a final database, whose second
-sign-off, with the crossings entry mended, gave SIGNOFF PASS (30 checks,
-figures recorded in runs/signoff.csv with the bank's), and `signoff run
---release` passed on it (31 checks, record 16 of 16). But the own clock
-report fails it: `clk_rp` spreads over
-0.743 ns at slow (limit 0.6) and reaches 3.122 ns (limit 3.0), a miss of
-the tree step that routing widened. The routed ECO's edit pass now
-corrects such a tree (commit e5d1d3f), and R27e, the routed ECO run again
-from that pass on a copy of R27's build, had passed its edit and first
-trim passes and was in its shift pass when this commit was made, so the
-mended top does not yet meet its targets.
+v1.1, commit 6647e3b). This commit carries six mends made after freeze
+(see "Mends after freeze"). Their layout is R28: R27, the `make signoff
+SIGNOFF_JOBS=12` of commit 5da3cd2 with its routed ECO finished at 6590a7e
+(runs/r27_clean_run.rst), which holds the first five, and the sixth, the
+recorder writer keeping a waiting even sample at an `rst_rp_n` restart, put
+into R27's routed top by a functional ECO (`make top-function-eco` at
+commit 2648e71, runs/r28_function_eco.rst). The bank is R27's.
+
+R28's sign-off gives **SIGNOFF OPEN at both levels, not PASS**. Every check
+passes but the locked top bench's resets run at seed 1 and what needs it:
+that bench expects REC_WPTR 0 after every `rst_rp_n`, and the mended
+interface row makes it 1 after an odd pointer, which that run meets. The
+run itself (bench and gatesim), coverage and the mutant draw, which need
+every run to pass, and the top's levels check on the bank's open run stand
+in signoff/pending. With the bench following the row (commit 2697261, taken
+back since the bench is locked) all 19 runs, coverage and the mutant draw
+passed. The own clock report still fails the top's `clk_rp` tree (0.743 ns
+of skew and 3.122 ns of insertion at slow, limits 0.6 and 3.0 ns), as in
+R27; every other own check passes on R28. `signoff run --release` was not
+run on R28, since its open items fail it by definition, and neither was
+`make handoff`.
+
 This commit also carries release 1.2's decap and spare stages (see
-"Release 1.2, in progress"). The targets table below gives R23's figures,
-the clean run of release 1.1, before the mends:
-`make signoff SIGNOFF_JOBS=12` of commit 79397e6 in a fresh clone, which
-gave SIGNOFF PASS for `tsr_bank` and `tsr_top` (the top's sign-off run a
-second time on the same build), with every own check passing, the figures
-recorded in runs/signoff.csv at tag v1.1, `signoff run --release` passing on both levels
-and `make handoff` writing the views (runs/r23_clean_run.rst). Release 1.0
-(tag v1.0, commit de1d40c, R15) and release 1.1 stay buildable at their
-tags.
+"Release 1.2, in progress"). The figures of release 1.1, R23's clean run
+before the mends, are under "Release 1.1" (runs/r23_clean_run.rst, and
+runs/signoff.csv at tag v1.1). Release 1.0 (tag v1.0, commit de1d40c, R15)
+and release 1.1 stay buildable at their tags.
 
 ## Targets and results
 
+Figures of R28 (runs/r28_function_eco.rst), from its recorded sign-off
+(runs/signoff.csv) and the own reports on its final databases:
+
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period, setup at slow | 8.51 ns | bank +0.338 ns; top +0.363 ns | R23 |
-| hold, slow/typ/fast, both modes | no negative slack | bank +0.102 ns; top +0.1065 ns | R23 |
+| clk_dsp period, setup at slow | 8.51 ns | bank +0.409 ns; top 0 in sign-off (the lockup latches borrow at their D pins), +0.077 ns register to register (flat timing) | R28 |
+| hold, slow/typ/fast, both modes | no negative slack | bank +0.1049 ns; top +0.1027 ns | R28 |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
-| top tree insertion | at most 3.0 ns at slow | latest sink 2.934 ns (clk_rp); means 2.27 (clk_fe) to 2.80 ns (clk_rp) | R23 |
-| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.381 / 0.845 ns | R23 |
-| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.51 to 4.81 ns | R23 |
-| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.257 ns; top clk_dsp 0.519, clk_fe 0.482, clk_rp 0.429, hclk 0.064 ns | R23 |
-| hold buffers | at most 8% of cell area | bank 0.79% (284); top 0.83% (359 buffers) | R23 |
-| bank outline | 56% utilization, die at most 1,410,500 um2 | 56.22%, 1,410,181 um2 | R23 |
-| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 274.59 mW at the top, 56.46 mW a bank | R23 |
-| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 13,173 s) | R23 |
-| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,661 at the top; placed 37,691 a bank and 42,039 at the top, 192,803 (four banks and the top) in all (logic, clock, hold and repair cells, without fill; the utilization reports) | R23 |
+| top tree insertion | at most 3.0 ns at slow | **fails**: latest sink 3.122 ns (`clk_rp`, `u_replay.read_words[0]`); means 2.33 (`clk_dsp`) to 2.86 ns (`clk_rp`) | R28 |
+| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.437 / 0.855 ns | R28 |
+| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.23 to 4.45 ns | R28 |
+| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.252 ns; top clk_dsp 0.369, clk_fe 0.589, hclk 0.047 ns, **clk_rp 0.743 ns fails** | R28 |
+| hold buffers | at most 8% of cell area | bank 0.724% (259); top 0.661% (285) | R28 |
+| bank outline | 56% utilization, die at most 1,410,500 um2 | 57.00% (plan 56 +/- 2 points), 1,410,181 um2 | R28 |
+| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 278.01 mW at the top, 57.03 mW a bank | R28 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 4,723 s) | R28 |
+| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,818 at the top; placed 37,667 a bank and 42,108 at the top, 192,776 in all (logic, clock, hold and repair cells, without fill, decap and spares; the hold-buffer reports), and 816 and 1,156 spares | R28 |
 | SRAMs | 12 | per bank two RM_IHPSG13_2P_256x32 (the block buffer, 2N x 32 since the block follows the FFT length, and the first FFT stage's delay); at the top four RM_IHPSG13_2P_1024x32 (the recorder, 8,192 samples of 8-bit I and Q) | design |
 
 ## Release 1.1
@@ -146,7 +149,7 @@ each release is judged on its own clean run.
 
 ## Mends after freeze
 
-Five faults found against the requirements and the interface are mended at
+Six faults found against the requirements and the interface are mended at
 their causes (doc/design_review.rst, F1 to F5; doc/plan.rst, "Outline and
 RTL freeze"), each with a unit test that fails without the mend:
 
@@ -159,6 +162,13 @@ RTL freeze"), each with a unit test that fails without the mend:
 - The recorder writer keeps storing samples through an `rst_rp_n` sequence
   and clears only its pointers, and a reset counts as served only by a
   clear during it (sample path unit bench).
+- At a restart that no reset of `clk_fe` takes part in, the writer keeps
+  an even sample waiting for its partner as sample 0, so an `rst_rp_n`
+  during recording loses no sample at any rate. A reset of `clk_fe` still
+  loses the half word, also one shorter than its minimum whose clear comes
+  after its release: each crossing side remembers a reset of its own
+  domain until a clear has served it (sample path unit bench, 53 of its
+  345 checks fail without the mend).
 - The `fe_` port takes no sample from the first `clk_fe` edge after
   `rst_fe_n` asserts, so a partial block is dropped without a swap (sample
   path unit bench).
@@ -177,25 +187,27 @@ ended on an edge made the next AHB access race the slave's sampling, which
 the netlists as Yosys reads them and the synthesized netlist resolved the
 other way from the RTL.
 
-R27 laid out both levels with the mends (runs/r27_clean_run.rst). Its
+R27 laid out both levels with the first five mends
+(runs/r27_clean_run.rst), and R28 is R27 with the writer's restart put into
+its routed top by a functional ECO (runs/r28_function_eco.rst). Their
 figures:
 
-| figure | R25 (before the mends) | R27 |
-|---|---|---|
-| bank sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS (30 checks, record 16 of 16) |
-| bank setup / hold | +0.337 / +0.1136 ns | +0.409 / +0.1049 ns |
-| bank hold buffers (limit 300) | 299 | 259 (0.724%), none on `scan_in` |
-| bank power on the workload | 56.98 mW | 57.03 mW |
-| bank decap | 1.291 nF | 1.300 nF |
-| top decap (floor 2.15 nF), spares | 2.284 nF | 2.157 nF, with the banks' 20 um halo; decap and the 1,156 spares kept through the routed ECO |
-| top hold buffers before the routed ECO | 277 | 436, 223 of them on paths over 0.5 ns |
-| top routed ECO | stopped in the shift pass's routing after antenna repair | all seven passes clean (edit, trim, shift 386 cells in 68 min, func 68 cells in 56 min, trim, capacitance and slew, trim), the last three in 48 min |
-| top hold buffers (limit 450) | not reached | 285 (0.662%), none on paths over 0.5 ns in every mode |
-| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded; `--release` PASS, 31 checks, record 16 of 16 |
-| top setup / hold at sign-off | | 0 (the lockup latches' borrow; without them +0.074 ns, `g_mem[1]`'s read data, whose clock is 0.2 ns late) / +0.10295 ns |
-| top power on the workload | 274.59 mW (R23) | 278.01 mW |
-| top clock report | | fails: `clk_rp` 0.743 ns of skew and 3.122 ns of insertion at slow; `clk_fe` 0.589 ns |
-| other own checks of the top | | pass: reset and scan simulations, hold buffers, clock pairs, utilization, flat timing, bad cases |
+| figure | R25 (before the mends) | R27 | R28 (the sixth mend by ECO) |
+|---|---|---|---|
+| bank sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS (30 checks, record 16 of 16) | R27's bank; its sign-off run again on the mended RTL and locked bench: SIGNOFF OPEN, 25 checks pass, open only on the resets run at seed 1 (bench, gatesim) and on coverage and the mutant draw |
+| bank setup / hold | +0.337 / +0.1136 ns | +0.409 / +0.1049 ns | +0.409 / +0.1049 ns |
+| bank hold buffers (limit 300) | 299 | 259 (0.724%), none on `scan_in` | 259 (0.724%) |
+| bank power on the workload | 56.98 mW | 57.03 mW | 57.03 mW |
+| bank decap | 1.291 nF | 1.300 nF | 1.300 nF |
+| top decap (floor 2.15 nF), spares | 2.284 nF | 2.157 nF, with the banks' 20 um halo; decap and the 1,156 spares kept through the routed ECO | R27's, kept through the functional ECO |
+| top hold buffers before the routed ECO | 277 | 436, 223 of them on paths over 0.5 ns | |
+| top routed ECO | stopped in the shift pass's routing after antenna repair | all seven passes clean (edit, trim, shift 386 cells in 68 min, func 68 cells in 56 min, trim, capacitance and slew, trim), the last three in 48 min | R27's, then the functional pass: 27 cone cells and the register `unserved`, 1 cell removed, 5 slew buffers, 1 diode, clean after two routings, 32 min |
+| top hold buffers (limit 450) | not reached | 285 (0.662%), none on paths over 0.5 ns in every mode | 285 (0.661%); 1 (16.3 um2) on a path of 0.507 ns in both modes (`g_mem[1]` write data bit 14, 0.462 ns in R27) |
+| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded; `--release` PASS, 31 checks, record 16 of 16 | SIGNOFF OPEN, 25 checks pass, open only on the resets run at seed 1 (bench, gatesim), coverage, the mutant draw and levels; DRC 4,723 s; figures recorded |
+| top setup / hold at sign-off | | 0 (the lockup latches' borrow; without them +0.074 ns, `g_mem[1]`'s read data, whose clock is 0.2 ns late) / +0.10295 ns | 0 / +0.1027 ns; flat +0.077 ns register to register at slow |
+| top power on the workload | 274.59 mW (R23) | 278.01 mW | 278.01 mW |
+| top clock report | | fails: `clk_rp` 0.743 ns of skew and 3.122 ns of insertion at slow; `clk_fe` 0.589 ns | fails as in R27 (the ECO leaves the trees alone) |
+| other own checks of the top | | pass: reset and scan simulations, hold buffers, clock pairs, utilization, flat timing, bad cases | pass, as in R27 |
 
 ## Release 1.2, in progress
 
@@ -269,14 +281,17 @@ Closed:
 - specification, interface, design review, integration and verification
   notes (doc/); the RTL was frozen at commit e416442, and doc/plan.rst
   lists the four changes since with the failing test of each
-- bit-exact model and full RTL; the top-level bench passes at both levels,
-  with coverage of 99.4% of lines and 98.4% of branches at the top and 100%
-  and 99.8% in the bank, and the mutant bars met at both levels; every unit
-  bench passes, the tests of the five mends included
-- the five mends after freeze in RTL, model, microcode, flow and documents
-  (see "Mends after freeze"); the bank of R27, the layout with them,
-  SIGNOFF PASS recorded in R27's clone and `signoff run --release` PASS,
-  with its own hold-buffer (259), clock and utilization reports passing
+- bit-exact model and full RTL; every unit bench passes, the tests of the
+  six mends included; the top-level bench passes at both levels but for
+  its resets run at seed 1 (see Open), and with that run following the
+  interface the coverage and mutant bars were met (29 of 30 and 17 of 20
+  mutants caught at the top)
+- the six mends after freeze in RTL, model, microcode, flow and documents
+  (see "Mends after freeze"); R28 lays them out, R27's bank and R27's top
+  with the sixth put in by the functional ECO, and passes every sign-off
+  check at both levels but those of the locked bench's resets run; the
+  bank's own hold-buffer (259), clock and utilization reports pass, and at
+  the top every own check but the clock report
 - release 1.1: both levels from RTL to GDS in one clean `make signoff` of
   one commit: SIGNOFF PASS on `tsr_bank` and `tsr_top` (R23, the top's
   sign-off run a second time on the same build), recorded in
@@ -305,6 +320,25 @@ Closed:
   `make unit-tests` included
 
 Open:
+- the locked top bench expects REC_WPTR 0 after every `rst_rp_n` and
+  restarts its record of the recorder at sample 0, against the mended
+  `rst_rp_n` row, where a waiting even sample becomes sample 0. Its resets
+  run at seed 1 meets an odd REC_WPTR at a random start and fails on the
+  mended RTL, so R28's sign-off is SIGNOFF OPEN at both levels: that run
+  under bench and gatesim, coverage and the mutant draw, which need every
+  run to pass, and the top's levels check on the bank's open run stand in
+  signoff/pending. Commit 2697261 holds a bench that follows the row (all
+  19 runs, coverage and the mutant draw passed with it); it was taken back
+  because the bench is locked. `signoff run --release` and `make handoff`
+  were not run on R28
+- the register `unserved` that the writer mend adds is a plain
+  `sg13g2_dfrbpq_1` on no scan chain in R28, the one flop of the top that
+  scan does not reach; a top laid out from the mended RTL scans it
+- a probe of the sample path found that an `rst_fe_n` held for one
+  `clk_fe` cycle can let a sample held from before the reset be written
+  at the old pointer together with the first sample after the release, in
+  2 of 6 trials, before REC_WPTR returns to 0; the RTL before the writer
+  mend does the same, and the bench does not test it
 - the routed ECO at the top takes about four hours over its seven passes
   (R27: edit 34 and first trim 25 minutes, shift 68, func 56, and the last
   three 48), longer than what a working session leaves after the flow: the
@@ -316,7 +350,7 @@ Open:
   antenna repair adds find room only in the decap's reserve slots, every
   100 um along a row, so their wires are long; letting a diode take the
   decap beside its gate is not built
-- the top of the mended design: R27's top misses the specification's
+- the top's clock limits: R28's top, R27's tree, misses the specification's
   clock limits on `clk_rp` (skew 0.743 ns and insertion 3.122 ns at slow,
   limits 0.6 and 3.0 ns), as its tree step's database already did on
   placement estimates (0.648 ns). The routed ECO's edit pass now corrects
@@ -327,12 +361,14 @@ Open:
   without a stamp, the shift pass). Its shift pass (454 cells, 141 hold
   buffers against R27's 76) left four Metal2 markers on one net at a pin
   of `_44528_` after its four rounds, blocked ones included, before
-  antenna repair; its final database, sign-off, own reports, `--release`
-  run and hand-off views are not made, and R27's hand-off views were not
-  written. runs/signoff.csv holds R27's figures
-  (the bank's and R27's top), and runs/hold_repair.rst still gives R23's. The tree step itself still
-  judges the trees on placement estimates and does not hold them to the
-  limits
+  antenna repair. It ran again from its start beside R28's sign-off and
+  was stopped in its routing with this commit, so its final database,
+  sign-off, own reports, `--release` run and hand-off views are not made.
+  Its build holds the first five mends only: the sixth goes in with `make
+  top-function-eco` once its routed ECO ends. runs/signoff.csv holds R28's
+  figures, and runs/hold_repair.rst gives R28's account. The tree step
+  itself still judges the trees on placement estimates and does not hold
+  them to the limits
 - the top's recorded setup slack is 0 in every mode and corner: data from
   the `scan_in` ports reaches the 16 lockup latches while they are open and
   borrows time there. Flat timing gives the register-to-register margin
@@ -408,7 +444,10 @@ sign-off at 12 jobs (R15, `make signoff SIGNOFF_JOBS=12`: bank 42 min, top flow
 and still in the DRC's extra rules after 2 h 45 min; R23: bank 44 min,
 top flow 2 h 38 min, top sign-off 3 h 40 min, of which 13,173 s DRC). The
 flows now run at eight threads (`NUM_CORES`), since the decap slows
-detailed routing. `make decap-capacitance` gives the kit's decap cells'
+detailed routing. `make top-function-eco` puts a mend that changes a few registers' next
+state into a top routed from older RTL (R28 at 2648e71, on R27's build),
+see runs/r28_function_eco.rst; a top laid out from the mended RTL needs
+none of it. `make decap-capacitance` gives the kit's decap cells'
 capacitance at each corner from their netlists (ngspice). The stages
 are also targets: `make bank-place`, `bank-cts`, `bank-route`, `bank-eco`,
 `bank-final`, `bank-views`, and the same for the top. `build/` holds every
