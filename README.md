@@ -314,10 +314,10 @@ Closed:
 - release 1.2's bank, decap and spares in place: SIGNOFF PASS recorded in
   R25's clone and `signoff run --release` PASS (R25); its own utilization,
   clock and hold-buffer reports pass on R25's final database
-- CI: 14 min in a fresh clone on a loaded machine (two chains side by side);
-  `make ci CI_JOBS=4` in a fresh clone of 5d3a9ea with an empty home folder,
-  beside a routed ECO and the top's sign-off, passed 7 of 7 in 20 min 21 s,
-  `make unit-tests` included
+- CI: `make ci CI_JOBS=4` in a fresh clone of 0692d5d with an empty home
+  folder, beside a routed ECO, passed 7 of 7 in about 19 minutes, `make
+  unit-tests` included; its `signoff --only` runs are open on the locked
+  bench's resets run alone (signoff/pending)
 
 Open:
 - the locked top bench expects REC_WPTR 0 after every `rst_rp_n` and
