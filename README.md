@@ -329,8 +329,14 @@ Open:
   run to pass, and the top's levels check on the bank's open run stand in
   signoff/pending. Commit 2697261 holds a bench that follows the row (all
   19 runs, coverage and the mutant draw passed with it); it was taken back
-  because the bench is locked. `signoff run --release` and `make handoff`
-  were not run on R28
+  because the bench is locked. `signoff run --release` was not run on
+  R28. `make handoff` was started on R28's build and stopped: its
+  bank-views step wrote the bank's views again, after which the top's
+  flow began again from placement and was stopped in routing. R28's
+  5_route.odb, 6_final files and SPEF are intact, but that build's top
+  stages from placement to 5_1 are from the stopped run, so a redo of R28
+  starts from a copy of R27's build and `make top-function-eco`; no
+  hand-off views were written
 - the register `unserved` that the writer mend adds is a plain
   `sg13g2_dfrbpq_1` on no scan chain in R28, the one flop of the top that
   scan does not reach; a top laid out from the mended RTL scans it
