@@ -2,10 +2,11 @@ Hold repair by cause
 ====================
 
 Each level keeps its hold buffers under 8% of its standard-cell area. The
-figures below are those of R28, which is R27's layout with one functional
-ECO on the routed top (runs/r27_clean_run.rst, runs/r28_function_eco.rst),
-against R23, the clean ``make signoff`` of release 1.1
-(runs/r23_clean_run.rst). Hold is repaired to a 0.1 ns margin at the slow
+top's figures of the current layout, R29 (runs/r29_clock_spread.rst), come
+first. The account by cause that follows them is R28's, which is R27's
+layout with one functional ECO on the routed top (runs/r27_clean_run.rst,
+runs/r28_function_eco.rst), against R23, the clean ``make signoff`` of
+release 1.1 (runs/r23_clean_run.rst); R29's bank is R28's. Hold is repaired to a 0.1 ns margin at the slow
 and fast corners in four places:
 
 - The tree step, in functional mode with the test pins free, so that the
@@ -147,6 +148,108 @@ against four from 0.51 to 0.71 ns in R23). Two sit on the write data of the
 first FFT stage's delay memory and one on the register beside it
 (``delayed_im[8]`` to ``out_im[8]``). The broadcast and configuration inputs
 need no buffer, because the bank captures them on the falling edge.
+
+Top (R29)
+---------
+
+R29 ran the top's routed ECO of R27 again from its edit pass, with the
+clock-spread edits, and then the functional ECO. The top has 704,429.9 um2
+of standard cells and 327 hold buffers, which take 5,339.8 um2, 0.758%
+against the 8% budget (R28 285, 0.661%). The stages before the routed ECO
+are R27's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - R28
+     - R29
+   * - before the routed ECO (tree step 122, shift session 256, global routing 58)
+     - 436
+     - 436
+   * - edit pass, port delay cells
+     - 3 removed
+     - 3 removed
+   * - first trim
+     - 211 of 433 removed
+     - 213 of 433 removed
+   * - shift pass
+     - 76 added
+     - 141 added
+   * - func pass
+     - 6 added
+     - 5 added
+   * - second trim
+     - 19 of 304 removed
+     - 38 of 366 removed
+   * - capacitance, slew and fanout
+     - none
+     - none
+   * - last trim
+     - none of 285 removed
+     - 1 of 328 removed
+   * - functional ECO
+     - none
+     - none
+   * - final database
+     - 285
+     - 327
+
+The shift pass added 65 more than R28's. The edit pass took out the pad
+next to ``clk_rp``'s root buffer, so that clock arrives 0.146 ns earlier at
+slow, and every one of the 84 port-output buffers of shift sits on a
+``clk_rp`` output (81 on ``rp_tdata``, 2 on ``rp_tvalid``, 1 on
+``rp_tlast``; R28 45); the scan shift paths timed in both modes went from
+33 to 46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - mode
+     - R28 buffers
+     - R29 buffers
+     - R29 area (um2)
+   * - SRAM inputs
+     - both
+     - 81
+     - 89
+     - 1,453.3
+   * - scan shift paths
+     - func / shift / both
+     - 5 / 13 / 33
+     - 5 / 14 / 46
+     - 1,061.4
+   * - port outputs held 0.3 ns
+     - func / shift
+     - 66 / 45
+     - 46 / 84
+     - 2,122.9
+   * - crossings of trees of unequal depth
+     - shift
+     - 41
+     - 42
+     - 685.8
+   * - register to register
+     - both
+     - 1
+     - 1
+     - 16.3
+   * - total
+     -
+     - 285 (4,653.9 um2, 0.661%)
+     - 327
+     - 5,339.8 (0.758%)
+   * - on hold paths over 0.5 ns in every mode
+     -
+     - 1
+     - 2
+     - 32.7
+
+The two buffers over 0.5 ns are ``hold20744`` (0.519 ns in both modes,
+``g_mem[1]`` write data bit 14; 0.507 ns in R28) and ``hold21273`` (0.692
+and 0.631 ns, port output ``rp_tdata[19]``); their causes were not traced.
+These figures are the own hold-buffer report's on R29's final database.
 
 Top (R28)
 ---------

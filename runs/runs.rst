@@ -468,3 +468,18 @@ corners, from the extracted layout, and overflow is that of global routing.
      - clean at both levels (top DRC 4,723 s)
      - bank 594,950.8, top 719,078 with spares; top hold buffers 285
      - r28_function_eco.rst
+   * - R29
+     - R27e: R27's build with its top's routed ECO run again from the edit
+       pass with the clock-spread edits (e5d1d3f), ended at d635d18, then
+       ``make top-function-eco``; sign-off at d635d18
+     - top GDS with the six mends and the clock-spread edits; SIGNOFF OPEN at
+       both levels on the same locked-bench items as R28; every own check
+       passes, the top's clock report included (``clk_rp`` skew 0.512 ns,
+       insertion 2.924 ns at slow); hand-off views written
+     - bank +0.409; top 0 (latch borrow; +0.115 register to register)
+     - 0
+     - bank +0.1049; top +0.1230
+     - 0 at both levels
+     - clean at both levels (top DRC 3,514 s)
+     - bank 594,950.8, top 719,852 with spares; top hold buffers 327
+     - r29_clock_spread.rst

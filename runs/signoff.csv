@@ -14,16 +14,16 @@ tsr_bank,synth_cells,38304
 tsr_bank,timed_endpoints,22736
 tsr_bank,wire_length_um,1.19668e+06
 tsr_top,bench_transform_cycles,144
-tsr_top,cell_area_um2,719078
+tsr_top,cell_area_um2,719852
 tsr_top,core_area_um2,8.61305e+06
 tsr_top,die_area_um2,8.69787e+06
 tsr_top,excepted_endpoints,11618
 tsr_top,exceptions,35
-tsr_top,hold_slack_ns,0.102675
+tsr_top,hold_slack_ns,0.122966
 tsr_top,max_delays_ns,63.51
 tsr_top,period_ns,8.51
-tsr_top,power_mw,278.014
+tsr_top,power_mw,278.015
 tsr_top,setup_slack_ns,0
 tsr_top,synth_cells,39818
 tsr_top,timed_endpoints,38212
-tsr_top,wire_length_um,3.22048e+06
+tsr_top,wire_length_um,3.22877e+06

@@ -9,18 +9,20 @@ reports over AXI4-Stream, records the last 8,192 samples and replays them over
 a second stream. Registers sit behind an AHB-Lite slave. The bank (`tsr_bank`)
 is hardened once and placed four times in the top (`tsr_top`).
 
-![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R28)](runs/tsr_top_routed.png)
+![Routed top: four banks along the north edge, recorder memories along the south edge from the west, the top's logic in the band between them and in the south-east (R29)](runs/tsr_top_routed.png)
 
 Status at this commit: **release 1.1 is the signed-off release** (tag
 v1.1, commit 6647e3b). This commit carries six mends made after freeze
-(see "Mends after freeze"). Their layout is R28: R27, the `make signoff
-SIGNOFF_JOBS=12` of commit 5da3cd2 with its routed ECO finished at 6590a7e
-(runs/r27_clean_run.rst), which holds the first five, and the sixth, the
-recorder writer keeping a waiting even sample at an `rst_rp_n` restart, put
-into R27's routed top by a functional ECO (`make top-function-eco` at
-commit 2648e71, runs/r28_function_eco.rst). The bank is R27's.
+(see "Mends after freeze"). Their layout is R29 (runs/r29_clock_spread.rst):
+R27's build, the `make signoff SIGNOFF_JOBS=12` of commit 5da3cd2, which
+holds the first five, with the top's routed ECO run again from its edit
+pass with the clock-spread edits (R27e, ended at commit d635d18), and the
+sixth, the recorder writer keeping a waiting even sample at an `rst_rp_n`
+restart, put in by the functional ECO (`make top-function-eco`, commit
+2648e71). The bank is R27's. Its figures below come from the sign-off and
+own checks run on that build at commit d635d18.
 
-R28's sign-off gives **SIGNOFF OPEN at both levels, not PASS**. Every check
+R29's sign-off gives **SIGNOFF OPEN at both levels, not PASS**. Every check
 passes but the locked top bench's resets run at seed 1 and what needs it:
 that bench expects REC_WPTR 0 after every `rst_rp_n`, and the mended
 interface row makes it 1 after an odd pointer, which that run meets. The
@@ -28,11 +30,11 @@ run itself (bench and gatesim), coverage and the mutant draw, which need
 every run to pass, and the top's levels check on the bank's open run stand
 in signoff/pending. With the bench following the row (commit 2697261, taken
 back since the bench is locked) all 19 runs, coverage and the mutant draw
-passed. The own clock report still fails the top's `clk_rp` tree (0.743 ns
-of skew and 3.122 ns of insertion at slow, limits 0.6 and 3.0 ns), as in
-R27; every other own check passes on R28. `signoff run --release` was not
-run on R28, since its open items fail it by definition, and neither was
-`make handoff`.
+passed. Every own check passes on R29, the top's clock report included
+(`clk_rp` 0.512 ns of skew and 2.924 ns of insertion at slow, limits 0.6
+and 3.0 ns). `make handoff` wrote both levels' views on R29's build;
+`signoff run --release` was not run, since its open items fail it by
+definition.
 
 This commit also carries release 1.2's decap and spare stages (see
 "Release 1.2, in progress"). The figures of release 1.1, R23's clean run
@@ -42,24 +44,25 @@ and release 1.1 stay buildable at their tags.
 
 ## Targets and results
 
-Figures of R28 (runs/r28_function_eco.rst), from its recorded sign-off
-(runs/signoff.csv) and the own reports on its final databases:
+Figures of R29 (runs/r29_clock_spread.rst), from its recorded sign-off
+(runs/signoff.csv) and the own reports on its final databases; the bank is
+R27's, so its figures are R27's, confirmed by R29's bank sign-off:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_dsp period, setup at slow | 8.51 ns | bank +0.409 ns; top 0 in sign-off (the lockup latches borrow at their D pins), +0.077 ns register to register (flat timing) | R28 |
-| hold, slow/typ/fast, both modes | no negative slack | bank +0.1049 ns; top +0.1027 ns | R28 |
+| clk_dsp period, setup at slow | 8.51 ns | bank +0.409 ns; top 0 in sign-off (the lockup latches borrow at their D pins), +0.115 ns register to register (flat timing) | R29 |
+| hold, slow/typ/fast, both modes | no negative slack | bank +0.1049 ns; top +0.1230 ns | R29 |
 | transform throughput | at most 272 cycles between transforms | 144 (N = 128) | bench workload |
 | hypotheses per block | up to 1,024 | 1,024 + flush in 147,600 of 150,400 cycles | bench count |
-| top tree insertion | at most 3.0 ns at slow | **fails**: latest sink 3.122 ns (`clk_rp`, `u_replay.read_words[0]`); means 2.33 (`clk_dsp`) to 2.86 ns (`clk_rp`) | R28 |
-| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.437 / 0.855 ns | R28 |
-| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.23 to 4.45 ns | R28 |
-| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.252 ns; top clk_dsp 0.369, clk_fe 0.589, hclk 0.047 ns, **clk_rp 0.743 ns fails** | R28 |
-| hold buffers | at most 8% of cell area | bank 0.724% (259); top 0.661% (285) | R28 |
-| bank outline | 56% utilization, die at most 1,410,500 um2 | 57.00% (plan 56 +/- 2 points), 1,410,181 um2 | R28 |
-| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 278.01 mW at the top, 57.03 mW a bank | R28 |
-| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 4,723 s) | R28 |
-| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,818 at the top; placed 37,667 a bank and 42,108 at the top, 192,776 in all (logic, clock, hold and repair cells, without fill, decap and spares; the hold-buffer reports), and 816 and 1,156 spares | R28 |
+| top tree insertion | at most 3.0 ns at slow | latest sink 2.924 ns (`clk_rp`, `u_replay.read_words[0]`); means 2.33 (`clk_dsp`) to 2.74 ns (`clk_rp`) | R29 |
+| scan_clk spread over the top trees in shift (plan, derived) | 0.55 ns at fast, 1.3 ns at slow | 0.479 / 0.915 ns | R29 |
+| bank flops from the top's clk_dsp port | at most 5.1 ns | 4.24 to 4.46 ns at slow | R29 |
+| skew per domain, SRAM and bank clock pins included | 0.6 ns | bank 0.252 ns; top clk_dsp 0.361, clk_fe 0.472, hclk 0.036, clk_rp 0.512 ns | R29 |
+| hold buffers | at most 8% of cell area | bank 0.724% (259); top 0.758% (327) | R29 |
+| bank outline | 56% utilization, die at most 1,410,500 um2 | 57.00% (plan 56 +/- 2 points), 1,410,181 um2 | R29 |
+| static IR drop, power | 1.5% per level | both levels pass (sign-off's ir); power on the workload 278.02 mW at the top, 57.03 mW a bank | R29 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra rules included (top DRC 3,514 s) | R29 |
+| cells | 18,000 a bank and 13,000 at the top, about 85,000 placed (specification's estimates) | FFT length 128, chosen after the first synthesis as nearest the bank's estimate (runs/r01_fft_length.rst); synthesized 38,304 a bank and 39,818 at the top; placed 37,667 a bank and 42,172 at the top, 192,840 in all (logic, clock, hold and repair cells, without fill, decap and spares; the hold-buffer reports), and 816 and 1,156 spares | R29 |
 | SRAMs | 12 | per bank two RM_IHPSG13_2P_256x32 (the block buffer, 2N x 32 since the block follows the FFT length, and the first FFT stage's delay); at the top four RM_IHPSG13_2P_1024x32 (the recorder, 8,192 samples of 8-bit I and Q) | design |
 
 ## Release 1.1
@@ -189,25 +192,27 @@ other way from the RTL.
 
 R27 laid out both levels with the first five mends
 (runs/r27_clean_run.rst), and R28 is R27 with the writer's restart put into
-its routed top by a functional ECO (runs/r28_function_eco.rst). Their
-figures:
+its routed top by a functional ECO (runs/r28_function_eco.rst). R29 is R27
+with the top's routed ECO run again from its edit pass with the
+clock-spread edits, and then the same functional ECO
+(runs/r29_clock_spread.rst). Their figures:
 
-| figure | R25 (before the mends) | R27 | R28 (the sixth mend by ECO) |
-|---|---|---|---|
-| bank sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS (30 checks, record 16 of 16) | R27's bank; its sign-off run again on the mended RTL and locked bench: SIGNOFF OPEN, 25 checks pass, open only on the resets run at seed 1 (bench, gatesim) and on coverage and the mutant draw |
-| bank setup / hold | +0.337 / +0.1136 ns | +0.409 / +0.1049 ns | +0.409 / +0.1049 ns |
-| bank hold buffers (limit 300) | 299 | 259 (0.724%), none on `scan_in` | 259 (0.724%) |
-| bank power on the workload | 56.98 mW | 57.03 mW | 57.03 mW |
-| bank decap | 1.291 nF | 1.300 nF | 1.300 nF |
-| top decap (floor 2.15 nF), spares | 2.284 nF | 2.157 nF, with the banks' 20 um halo; decap and the 1,156 spares kept through the routed ECO | R27's, kept through the functional ECO |
-| top hold buffers before the routed ECO | 277 | 436, 223 of them on paths over 0.5 ns | |
-| top routed ECO | stopped in the shift pass's routing after antenna repair | all seven passes clean (edit, trim, shift 386 cells in 68 min, func 68 cells in 56 min, trim, capacitance and slew, trim), the last three in 48 min | R27's, then the functional pass: 27 cone cells and the register `unserved`, 1 cell removed, 5 slew buffers, 1 diode, clean after two routings, 32 min |
-| top hold buffers (limit 450) | not reached | 285 (0.662%), none on paths over 0.5 ns in every mode | 285 (0.661%); 1 (16.3 um2) on a path of 0.507 ns in both modes (`g_mem[1]` write data bit 14, 0.462 ns in R27) |
-| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded; `--release` PASS, 31 checks, record 16 of 16 | SIGNOFF OPEN, 25 checks pass, open only on the resets run at seed 1 (bench, gatesim), coverage, the mutant draw and levels; DRC 4,723 s; figures recorded |
-| top setup / hold at sign-off | | 0 (the lockup latches' borrow; without them +0.074 ns, `g_mem[1]`'s read data, whose clock is 0.2 ns late) / +0.10295 ns | 0 / +0.1027 ns; flat +0.077 ns register to register at slow |
-| top power on the workload | 274.59 mW (R23) | 278.01 mW | 278.01 mW |
-| top clock report | | fails: `clk_rp` 0.743 ns of skew and 3.122 ns of insertion at slow; `clk_fe` 0.589 ns | fails as in R27 (the ECO leaves the trees alone) |
-| other own checks of the top | | pass: reset and scan simulations, hold buffers, clock pairs, utilization, flat timing, bad cases | pass, as in R27 |
+| figure | R25 (before the mends) | R27 | R28 (the sixth mend by ECO) | R29 (clock spread and the sixth mend) |
+|---|---|---|---|---|
+| bank sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS (30 checks, record 16 of 16) | R27's bank; its sign-off run again on the mended RTL and locked bench: SIGNOFF OPEN, 25 checks pass, open only on the resets run at seed 1 (bench, gatesim) and on coverage and the mutant draw | R27's bank; SIGNOFF OPEN as in R28 |
+| bank setup / hold | +0.337 / +0.1136 ns | +0.409 / +0.1049 ns | +0.409 / +0.1049 ns | +0.409 / +0.1049 ns |
+| bank hold buffers (limit 300) | 299 | 259 (0.724%), none on `scan_in` | 259 (0.724%) | 259 (0.724%) |
+| bank power on the workload | 56.98 mW | 57.03 mW | 57.03 mW | 57.03 mW |
+| bank decap | 1.291 nF | 1.300 nF | 1.300 nF | 1.300 nF |
+| top decap (floor 2.15 nF), spares | 2.284 nF | 2.157 nF, with the banks' 20 um halo; decap and the 1,156 spares kept through the routed ECO | R27's, kept through the functional ECO | R27's, kept through the routed ECO and the functional ECO |
+| top hold buffers before the routed ECO | 277 | 436, 223 of them on paths over 0.5 ns | | 436, R27's |
+| top routed ECO | stopped in the shift pass's routing after antenna repair | all seven passes clean (edit, trim, shift 386 cells in 68 min, func 68 cells in 56 min, trim, capacitance and slew, trim), the last three in 48 min | R27's, then the functional pass: 27 cone cells and the register `unserved`, 1 cell removed, 5 slew buffers, 1 diode, clean after two routings, 32 min | edit (8 clock-spread edits), trim, shift 454 cells, func 74 cells in 78 min, trim, capacitance and slew, trim (the last three in 32 min), then the functional pass: the same patch, 7 slew buffers, 2 diodes, 18 min; clean |
+| top hold buffers (limit 450) | not reached | 285 (0.662%), none on paths over 0.5 ns in every mode | 285 (0.661%); 1 (16.3 um2) on a path of 0.507 ns in both modes (`g_mem[1]` write data bit 14, 0.462 ns in R27) | 327 (0.758%); 2 (32.7 um2) on paths over 0.5 ns in every mode (`hold20744` 0.519 ns, `hold21273` on `rp_tdata[19]` 0.631 ns) |
+| top sign-off | not reached | first run SIGNOFF FAIL on crossings alone (an entry named a register that synthesis had merged; mended in e5d1d3f); DRC 4,220 s; second run SIGNOFF PASS, 30 checks, DRC 4,237 s, figures recorded; `--release` PASS, 31 checks, record 16 of 16 | SIGNOFF OPEN, 25 checks pass, open only on the resets run at seed 1 (bench, gatesim), coverage, the mutant draw and levels; DRC 4,723 s; figures recorded | SIGNOFF OPEN as in R28; DRC 3,514 s; figures recorded; hand-off views written |
+| top setup / hold at sign-off | | 0 (the lockup latches' borrow; without them +0.074 ns, `g_mem[1]`'s read data, whose clock is 0.2 ns late) / +0.10295 ns | 0 / +0.1027 ns; flat +0.077 ns register to register at slow | 0 / +0.1230 ns; flat +0.115 ns register to register at slow |
+| top power on the workload | 274.59 mW (R23) | 278.01 mW | 278.01 mW | 278.02 mW |
+| top clock report | | fails: `clk_rp` 0.743 ns of skew and 3.122 ns of insertion at slow; `clk_fe` 0.589 ns | fails as in R27 (the ECO leaves the trees alone) | passes: `clk_rp` 0.512 ns of skew and 2.924 ns of insertion at slow; `clk_fe` 0.472 ns |
+| other own checks of the top | | pass: reset and scan simulations, hold buffers, clock pairs, utilization, flat timing, bad cases | pass, as in R27 | pass |
 
 ## Release 1.2, in progress
 
@@ -287,11 +292,16 @@ Closed:
   interface the coverage and mutant bars were met (29 of 30 and 17 of 20
   mutants caught at the top)
 - the six mends after freeze in RTL, model, microcode, flow and documents
-  (see "Mends after freeze"); R28 lays them out, R27's bank and R27's top
-  with the sixth put in by the functional ECO, and passes every sign-off
-  check at both levels but those of the locked bench's resets run; the
-  bank's own hold-buffer (259), clock and utilization reports pass, and at
-  the top every own check but the clock report
+  (see "Mends after freeze"); R29 lays them out, R27's bank and R27's top
+  with its routed ECO run again with the clock-spread edits and the sixth
+  put in by the functional ECO, and passes every sign-off check at both
+  levels but those of the locked bench's resets run; every own check
+  passes on R29 at both levels, the reports' bad cases included
+- the specification's clock limits at the top: R29's trees meet them
+  (`clk_rp` 0.512 ns of skew and 2.924 ns of insertion at slow, where R27
+  and R28 had 0.743 and 3.122 ns), through the routed ECO's clock-spread
+  edits (e5d1d3f)
+- hand-off views (`make handoff`) of R29, written on its build
 - release 1.1: both levels from RTL to GDS in one clean `make signoff` of
   one commit: SIGNOFF PASS on `tsr_bank` and `tsr_top` (R23, the top's
   sign-off run a second time on the same build), recorded in
@@ -324,22 +334,28 @@ Open:
   restarts its record of the recorder at sample 0, against the mended
   `rst_rp_n` row, where a waiting even sample becomes sample 0. Its resets
   run at seed 1 meets an odd REC_WPTR at a random start and fails on the
-  mended RTL, so R28's sign-off is SIGNOFF OPEN at both levels: that run
+  mended RTL, so R29's sign-off is SIGNOFF OPEN at both levels: that run
   under bench and gatesim, coverage and the mutant draw, which need every
   run to pass, and the top's levels check on the bank's open run stand in
   signoff/pending. Commit 2697261 holds a bench that follows the row (all
   19 runs, coverage and the mutant draw passed with it); it was taken back
   because the bench is locked. `signoff run --release` was not run on
-  R28. `make handoff` was started on R28's build and stopped: its
-  bank-views step wrote the bank's views again, after which the top's
-  flow began again from placement and was stopped in routing. R28's
-  5_route.odb, 6_final files and SPEF are intact, but that build's top
-  stages from placement to 5_1 are from the stopped run, so a redo of R28
-  starts from a copy of R27's build and `make top-function-eco`; no
-  hand-off views were written
+  R29
+- R27's bank build has no stamp of its routed ECO's pass, so `make
+  handoff` on a copy of it begins the bank's ECO again from
+  5_3_fillcell.odb. On R28's build that went on to the bank's views and
+  then to the top's flow from placement before it was stopped (R28's
+  5_route.odb, 6_final files and SPEF are intact, its top stages from
+  placement to 5_1 are not); on R29's build it was stopped within a minute
+  and the stamp set by hand (runs/r29_clock_spread.rst, "Hand-off
+  views"). A build made by `make` from the start has the stamp
 - the register `unserved` that the writer mend adds is a plain
-  `sg13g2_dfrbpq_1` on no scan chain in R28, the one flop of the top that
+  `sg13g2_dfrbpq_1` on no scan chain in R28 and R29, the one flop of the top that
   scan does not reach; a top laid out from the mended RTL scans it
+- two top hold buffers of R29 sit on paths with more than 0.5 ns of slack
+  in every mode that times them: `hold20744` (0.519 ns, `g_mem[1]` write
+  data bit 14; 0.507 ns in R28) and `hold21273` (0.692 / 0.631 ns,
+  `rp_tdata[19]`); their causes were not traced
 - a probe of the sample path found that an `rst_fe_n` held for one
   `clk_fe` cycle can let a sample held from before the reset be written
   at the old pointer together with the first sample after the release, in
@@ -347,7 +363,8 @@ Open:
   mend does the same, and the bench does not test it
 - the routed ECO at the top takes about four hours over its seven passes
   (R27: edit 34 and first trim 25 minutes, shift 68, func 56, and the last
-  three 48), longer than what a working session leaves after the flow: the
+  three 48; R29's func pass 78 minutes, 58 of them in its first routing's
+  guide-tile iteration), longer than what a working session leaves after the flow: the
   shift pass took 68 minutes, 31 of them in one guide-tile iteration after
   antenna repair (43 markers to none), mostly on one thread. That iteration
   is what clears the markers after antenna repair: stopping those routings
@@ -356,29 +373,23 @@ Open:
   antenna repair adds find room only in the decap's reserve slots, every
   100 um along a row, so their wires are long; letting a diode take the
   decap beside its gate is not built
-- the top's clock limits: R28's top, R27's tree, misses the specification's
-  clock limits on `clk_rp` (skew 0.743 ns and insertion 3.122 ns at slow,
-  limits 0.6 and 3.0 ns), as its tree step's database already did on
-  placement estimates (0.648 ns). The routed ECO's edit pass now corrects
-  such a tree (e5d1d3f; on R27's final database its edits gave `clk_rp`
-  2.399 to 2.845 ns in a scratch session). R27e runs the routed ECO again
-  from that pass on a copy of R27's build (`make top` in a clone of
-  e5d1d3f or later whose build is that copy goes on at the first pass
-  without a stamp, the shift pass). Its shift pass (454 cells, 141 hold
-  buffers against R27's 76) left four Metal2 markers on one net at a pin
-  of `_44528_` after its four rounds, blocked ones included, before
-  antenna repair. It ran again from its start beside R28's sign-off and
-  was stopped in its routing with this commit, so its final database,
-  sign-off, own reports, `--release` run and hand-off views are not made.
-  Its build holds the first five mends only: the sixth goes in with `make
-  top-function-eco` once its routed ECO ends. runs/signoff.csv holds R28's
-  figures, and runs/hold_repair.rst gives R28's account. The tree step
-  itself still judges the trees on placement estimates and does not hold
-  them to the limits
+- the clock limits are met in R29 by the routed ECO's edits, not by the
+  tree step, which still judges the trees on placement estimates
+  (`clk_rp` 0.648 ns there in R27) and does not hold them to the limits.
+  The edits cost hold buffers: `clk_rp` without its pad arrives 0.146 ns
+  earlier, and the shift pass put 141 buffers in (R27 76), most on the
+  `rp_*` outputs in shift (runs/hold_repair.rst). R29's farthest `clk_fe`
+  sink is 386.4 um from its driver, against a limit of 400 um
+- R27e's shift pass kept one Metal2 marker at a pin of `_44528_` through
+  twelve rounds, and its rounds in new sessions counted shorts with their
+  own removed blockages as markers. Since d635d18 such a report is checked
+  again in a new session, and a stubborn marker over a pin of its net
+  mirrors that cell once a pass; neither has run in a layout yet (the
+  marker was gone when R29's func pass routed)
 - the top's recorded setup slack is 0 in every mode and corner: data from
   the `scan_in` ports reaches the 16 lockup latches while they are open and
   borrows time there. Flat timing gives the register-to-register margin
-  (+0.077 ns in func at slow in R27); a functional constraint that takes
+  (+0.115 ns in func at slow in R29); a functional constraint that takes
   the `scan_in` ports out of func timing would need a proof and is not
   written
 - the shift-hold session times the trees before `scan_clk` has the drivers
@@ -451,7 +462,7 @@ and still in the DRC's extra rules after 2 h 45 min; R23: bank 44 min,
 top flow 2 h 38 min, top sign-off 3 h 40 min, of which 13,173 s DRC). The
 flows now run at eight threads (`NUM_CORES`), since the decap slows
 detailed routing. `make top-function-eco` puts a mend that changes a few registers' next
-state into a top routed from older RTL (R28 at 2648e71, on R27's build),
+state into a top routed from older RTL (R28 at 2648e71 on R27's build, R29 at d635d18 on R27e's),
 see runs/r28_function_eco.rst; a top laid out from the mended RTL needs
 none of it. `make decap-capacitance` gives the kit's decap cells'
 capacitance at each corner from their netlists (ngspice). The stages
