@@ -61,7 +61,11 @@ session blocked again in a new session, and a stubborn marker over a pin of
 its net mirrors that cell in its row once a pass. Neither ran in R29: the
 func pass's first routing reported no marker, and sign-off's routing and
 DRC checks pass on the final database, so the marker that the shift pass
-had blocked did not remain.
+had blocked did not remain. In a scratch session on the shift pass's
+database, the mirroring turned ``_44528_`` from MX to R180 with its
+bounding box unchanged (pin ``B`` then at 2,032.18 um, ``A`` where ``B``
+was) and left it alone when called again, and the report reader stopped
+with an error on a report whose box had no type line.
 
 Clock trees
 -----------
