@@ -324,10 +324,11 @@ Closed:
 - release 1.2's bank, decap and spares in place: SIGNOFF PASS recorded in
   R25's clone and `signoff run --release` PASS (R25); its own utilization,
   clock and hold-buffer reports pass on R25's final database
-- CI: `make ci CI_JOBS=4` in a fresh clone of 0692d5d with an empty home
-  folder, beside a routed ECO, passed 7 of 7 in about 19 minutes, `make
-  unit-tests` included; its `signoff --only` runs are open on the locked
-  bench's resets run alone (signoff/pending)
+- CI: `.ci/run` (`make ci` at its default jobs) in a fresh clone of
+  b58948b with an empty home folder passed 7 of 7 in about 12 minutes,
+  `make unit-tests` included; its `signoff --only` runs are open on the
+  locked bench's resets run alone (signoff/pending). The later commits
+  change only records and this file
 
 Open:
 - the locked top bench expects REC_WPTR 0 after every `rst_rp_n` and
