@@ -246,7 +246,10 @@ cells"):
   1 um of it and blocks its box while it routes, in a session of its own,
   since the router reads blockages only when it first loads a design. That
   cleared R27's two stubborn markers (a Metal5 short over an SRAM and a
-  Metal2 notch) in one round. Antenna repair gets up to three rounds, routed
+  Metal2 notch) in one round. A report with markers in boxes that the
+  session blocked is checked again in a new session, and a stubborn marker
+  over a pin of its net mirrors that cell in its row once a pass (d635d18,
+  not yet run in a layout). Antenna repair gets up to three rounds, routed
   the same way. Each ECO pass leaves a stamp, and a stopped ECO goes on at
   the first pass without one (runs/r27_clean_run.rst, "Routed ECO, second
   session").
