@@ -426,9 +426,11 @@ Open:
   from their gates. The flow now keeps decap 20 um off the banks and stops
   each of the ECO's routings at iteration 3, with rounds after it (see
   "Release 1.2, in progress"); R27 is the first run with both, and its
-  guide-tile iteration after antenna repair took 31 minutes. The top's
-  figures with decap and spares, the hold-buffer account, the top's
-  `--release` run and the hand-off views wait for a top that signs off
+  guide-tile iteration after antenna repair took 31 minutes. R29's top
+  has the decap and spares, its figures and hold-buffer account are
+  recorded and its hand-off views written, but it is SIGNOFF OPEN on the
+  locked bench, so the top's `--release` run waits for a top that signs
+  off
 - the bank's hold buffers stood at 299 (R24b, R25) against a limit of 300;
   R27's bank, without the scan_in delay cells, has 259
 - the bank's free area holds 1.29 nF of decap, against the 3.13 nF that a
